@@ -1,0 +1,76 @@
+Design Review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and who reported only faults that they could show with a worked case.
+Rows R1 to R7 come from that review, and rows R8 to R11 from a second reading of the plan with Revision B.
+Every fault was fixed in the plan, and no requirement was eased.
+The fixes are part of the Lyttelton-EBR Specification and the Lyttelton-EBR Interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 34 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Muons in the overlap of a partition's two regions arrive every cycle. Each needed two writes through a four-entry queue that drained one a cycle, so from the fourth or fifth muon on muons were dropped while each region held only 3 or 4 of its 16.
+     - high
+     - No queue. A muon is written once per store with a 2-bit region mask per entry in flops, each region counts to 16, and the reader takes the next entry that has its region.
+     - ``test=r1_muon_overlap``
+   * - R2
+     - A region's bounds need at least two register writes of about 50 ns each, against an event of 141 ns. A boundary between the writes routes one event through a window that was never programmed.
+     - high
+     - Bound writes go to a shadow set, and a COMMIT loads the whole set at the next accepted boundary, shown by ``pending``. A commit in the cycle of a boundary waits for the following one.
+     - ``test=r2_commit``
+   * - R3
+     - A core reset alone, with no transfer in flight, returned the bounds to their reset values. The host saw no error, and the lanes carried wrong or empty events from then on.
+     - high
+     - The sticky STATUS bit ``core_reset_seen`` on the ``clk_cfg`` side records the reset until it is cleared. After a core reset objects and muons are discarded, and slots go out empty, until the first boundary after the first commit.
+     - ``test=r3_core_reset``
+   * - R4
+     - An entry is written one cycle after its grant, so with readout 2 cycles after the swap the reader had one cycle of margin. The next-grant flop as first worded could grant a new head while draining heads waited, so the reader could read an entry in its write cycle or skip one not yet counted.
+     - high
+     - Readout starts 3 cycles after the swap (first slot word 11 cycles after the marker, limit 20). Draining heads always win, and the Revision B rules apply only between heads of the same kind.
+     - ``test=r4_drain``, with the RTL assertions in both revisions
+   * - R5
+     - Counters cleared by a write lose every drop between the read and the clear, about 25 per counter under a sustained conflict, and counters read one by one never agree.
+     - medium
+     - A SNAPSHOT write copies every counter of the block into holding registers in one core cycle and clears the live counters. An increment in that cycle goes to the new count, and reads return the holding registers.
+     - ``test=r5_snapshot``
+   * - R6
+     - A partition of 112 x 108 um with 5,990 um2 of cells and macros is at 49.5%, not 52%. With partitions at 52% the planned L gave 51.6% at the top, and an L at 54% no longer held the planned partitions, strips and bands.
+     - high
+     - Partition about 110 x 104.6 um and L in 497 x 248.5 um with a new placement, derived by the stated rules and derived again from measured area at the first synthesis.
+     - ``scripts/check_floorplan.py``, first placement records in runs/
+   * - R7
+     - An 11 um band under the notch was the only path to ``u_part3`` for 439 nets, against about 400 M4 and M6 tracks before straps and sector wires. Nets pushed to M2 reached 350 to 400 ps of transition at SS, over the 320 ps limit, with no repeater site in reach.
+     - high
+     - Three partitions stand against the hub, ``u_part3`` beside it. ``u_part0`` and ``u_part1`` are fed through a 12 um channel and a 14.5 um strip, and long top nets stay on M4 to M7 with repeater sites in the hub and bands.
+     - ``scripts/check_floorplan.py``, first placement records in runs/
+   * - R8
+     - In Revision B as first ordered, a FIFO at three-quarter full that is refilled every cycle wins every grant, and the next-grant flop below that rule never acts. The other sector of the pair starves and overflows its FIFO.
+     - medium
+     - Order drain, owed grant, three-quarter full, round-robin. The owed flop clears at the next grant not decided by the drain rule, also when the owed sector has no entry.
+     - ``test=r4_drain`` and ``test=full_fifo`` in Revision B
+   * - R9
+     - A bound written after a COMMIT but before its boundary is loaded with the committed set, so an event uses a set that mixes two programmings.
+     - high
+     - Bound writes are refused with ``cfg_err`` while ``pending`` is set.
+     - ``test=r2_commit``
+   * - R10
+     - A SNAPSHOT request held through ``rst_cfg_n`` is forwarded before the reset and again after it. The second snapshot overwrites the holding registers, and the counts of the first are lost.
+     - medium
+     - A request already high when the ``clk_cfg`` side leaves reset is answered with ``cfg_err`` and not forwarded. Because the earlier attempt may have taken effect, the host reads the holding registers before it repeats a snapshot.
+     - ``test=reset_cfg_transfer``
+   * - R11
+     - The 12 um channel to ``u_part0`` has about 437 vertical tracks on M5 and M7 for its 439 feed nets, before any strap.
+     - high
+     - M3 is allowed for that feed (770 tracks in all), and supply straps stay out of the channel. A top-level global route confirms it.
+     - ``scripts/check_floorplan.py``, top global route record in runs/
+
+These cases were worked through and held: an object in the overlap of two regions of one partition, the last object one cycle before a marker, markers exactly 150 cycles apart, the slot alignment of the four lane groups, a bank whose sector pair sends every cycle, the port, SRAM, arbiter and broadcast timing budgets, the pin counts per edge, and the first-slot latency.
+The split of the IR-drop limit could not be judged from the plan, which did not give the top's feed spacing.
+The Lyttelton-EBR Specification now states it, and the sign-off run measures the drop.

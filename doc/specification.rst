@@ -1,0 +1,430 @@
+Lyttelton-EBR Specification
+===========================
+
+Lyttelton-EBR is the event-buffer router of a Level-1 correlator chip, built in ASAP7 for 1.06 GHz.
+It takes six sector streams of 64-bit objects and one muon stream, assigns each object to one or more of eight eta-phi regions, buffers every region's objects for one event in double-buffered SRAM banks, and sends each region's event as a burst on four lanes in a fixed 64-cycle slot.
+The top level ``ebr_top`` holds four identical hardened partitions ``ebr_partition`` (``u_part0`` to ``u_part3``), and partition p owns global regions 2p and 2p+1.
+The design has about 112,000 placed cells (24,000 in each partition and 16,000 in the top) and 28 SRAMs.
+
+The ports, the register map and every rule that can be seen at the ports are given in the Lyttelton-EBR Interface.
+This document is the implementation plan.
+
+Data flow
+---------
+
+**Top.**
+Sector and muon inputs are registered beside their pins.
+The event logic takes the boundary from any sector marker, accepts it when at least 150 cycles have passed since the last accepted one, and loads the active bound set from the shadow set when a COMMIT is pending.
+The region assignment compares each object and the muon with the eight active bound sets and registers an 8-bit region mask for each.
+The broadcast launch register in the hub holds the six objects, the mask bits of every partition and the boundary (384 + 48 + 1 = 433 bits).
+Partition p receives the six objects, its own 12 mask bits and the boundary (397 bits), all four in the same cycle.
+No retiming stage is planned in the broadcast.
+
+**Partition.**
+Each partition has twelve FIFOs, one for each sector s and local region l, of ``FIFO_DEPTH`` = 8 entries (6 to 10 accepted after trial synthesis) and 65 bits (object and event parity).
+An object is pushed when its mask bit is set, and a full FIFO drops it and counts it.
+Each FIFO keeps its fill level in a named register ``occupancy``, and each entry has its own clock gate.
+Sectors share banks in pairs, so bank (k, l) takes FIFOs (2k, l) and (2k+1, l).
+Each bank is one ``fakeregfile_128x64`` addressed by ``{half, index[5:0]}``, where the half is the entry's event parity, and each bank keeps a fill count for each half.
+The arbiter of a bank (module ``ebr_bank_arbiter``, kept as a hierarchy) grants one FIFO head per cycle.
+A draining head wins over a new one, and heads of the same kind alternate by the flop ``rr_next``.
+The granted head is popped, and in the next cycle it is written at the fill count of its half, which increments.
+A granted head whose half already holds 64 is dropped and counted instead.
+Grant, pop and fill count close in one cycle.
+
+At the boundary (cycle B, the boundary in the partition input register) the write parity toggles and the fill count of the new half clears.
+The draining entries, at most ``2 * FIFO_DEPTH`` per bank, are written one a cycle from cycle B on.
+Readout starts 3 cycles after the swap.
+In slot cycle j (cycle B+3+j) the three banks of local region ``j div 64`` read entry ``j mod 64`` of the old half, and a bank's word is valid when the entry is below that half's fill count.
+Since a grant is written one cycle after it is made and the drain adds one entry a cycle from cycle B, the reader trails the writer by at least one cycle with one cycle to spare.
+The compaction register packs the valid words onto lanes 0 to 2 in bank order, and the lane register drives the lane pins of the top.
+The half is written again only after the next accepted boundary, when both of its slots have gone out.
+
+**Muons.**
+The muon takes the same bounds and pipeline as the objects up to the region mask.
+Four ``fakeregfile_64x64`` stores at the top, one for each partition, are addressed by ``{half, entry[4:0]}``.
+A muon that matches either region of partition p is written once into store p, and a 2-bit region mask for each entry is kept in flops beside the store (64 entries by 2 bits).
+Each region counts its muons up to 16, so a half never holds more than 32.
+The halves swap with the boundary in the mask register, and the new half's counts, write pointer and masks clear.
+In a region's slot the reader takes, one a cycle, the lowest remaining entry of the old half whose mask has that region, and the muon lane register beside the lane pins sends it.
+
+**Register block.**
+The ``clk_cfg`` side of the register port holds the handshake state machine, the STATUS register and the hold registers of the request.
+Its request crosses to the core through a two-flop synchronizer, with address, data and write flag held stable, and the core acknowledge returns the same way.
+The register block in the core domain holds the shadow and active bounds, ``pending``, ``loaded``, the top's 17 counters and the register bus to the partitions.
+It answers every forwarded request 4 core cycles after it sees the request rise, which covers a partition read (``reg_read`` out, registered at the partition pin, ``reg_rdata`` loaded, captured at the top).
+Counters are ``ebr_drop_counter`` instances with a holding register each.
+A SNAPSHOT write drives ``reg_snapshot`` from a register, and the top's own counters take the same pulse one cycle later, so every counter of the block snapshots in one core cycle.
+
+Pipeline and latency
+--------------------
+
+Cycle c0 is the cycle in which the marker is at the sector pins.
+Each row names the register that holds the marker cycle's data in the given cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - cycle
+     - level
+     - register
+   * - c1
+     - top
+     - Sector and muon input registers beside the pins (valid and event reset). The accept is computed from them and a registered flag for 150 cycles, and the active bounds load at the end of c1 when the boundary is accepted with ``pending`` set.
+   * - c2
+     - top
+     - Event decision, data, valid and boundary.
+   * - c3
+     - top
+     - Region masks, masked with valid and ``loaded``. Unmatched objects and muons and muon drops are counted, and the muon halves swap.
+   * - c4
+     - top
+     - Broadcast launch register (433 bits). Muon write into its store.
+   * - c5 (B)
+     - partition
+     - Partition input registers. Parity toggles and the new half's fill count clears.
+   * - c8
+     - partition
+     - First read address in the banks (slot cycle 0).
+   * - c9
+     - partition
+     - SRAM read data. First muon read address at the top.
+   * - c10
+     - partition
+     - Compaction register. Muon read data.
+   * - c11
+     - partition
+     - Lane register at the lane pins. Muon lane register at the top.
+
+The first word of an event's first slot is at the lane pins in cycle c11, so ``first_slot_cycles`` is 11 against a limit of 20.
+The schedule of one boundary takes 128 slot cycles, within the 150-cycle minimum between events.
+
+The block takes six objects every cycle and has no backpressure.
+A bank takes at most one write a cycle and 64 objects per event, so a region sends at most 192 objects and 16 muons per event.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 18 12 30
+
+   * - wrapper
+     - macro
+     - size (um)
+     - count
+     - use
+   * - ``ebr_bank_ram``
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 6 per partition, 24
+     - region banks, both halves
+   * - ``ebr_muon_ram``
+     - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - 4 at the top
+     - muon stores
+   * - ``ebr_clock_gate``
+     - ``ICGx1_ASAP7_75t_R``
+     -
+     - 96 per partition and enable groups
+     - FIFO entries, test enable from ``scan_en``
+   * - ``ebr_sync``
+     - two scan flops
+     -
+     - one per crossing bit
+     - resets and register port
+
+Both memories read synchronously (address at one edge, data after it, held while ``read_enable`` is low) and write at the edge.
+A read and a write of one address at the same edge return unknown data, and the design never issues one.
+Their read and write clocks are both ``clk_core``, and their pins are on M4 along one long edge.
+The project models them with the pins of their LEF view, because the kit's Verilog has other ports.
+Their Liberty is typical only, so timing takes a 10% derate on them, and every figure that rests on it is an estimate.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - clock
+     - period
+     - drives
+   * - ``clk_core``
+     - 943 ps (``func``), 10 ns (``shift``)
+     - the data path, the register block and every partition
+   * - ``clk_cfg``
+     - 10 ns
+     - the ``clk_cfg`` side of the register port
+
+The clocks are asynchronous, and only the register port and the resets cross between them, each bit through ``ebr_sync``.
+Mode ``func`` holds ``scan_en`` at 0, and mode ``shift`` holds it at 1 and runs both clocks at 10 ns.
+
+Every flop is a scan flop without an asynchronous reset.
+``rst_core_n`` passes an ``ebr_sync`` on ``clk_core`` and then, in parallel, the register ``core_reset_n_q`` for the top logic and one ``rst_n`` register for each partition, which the partition registers once more at its pin.
+``rst_cfg_n`` passes an ``ebr_sync`` on ``clk_cfg`` and one register to the ``clk_cfg`` side.
+Data registers qualified by a valid flag have no reset.
+
+Both resets must be held low for at least 4 ``clk_cfg`` periods (40 ns, 43 ``clk_core`` periods) with both clocks running.
+The core reset needs 2 cycles of synchronizer and 2 of distribution before the partitions are in reset.
+The ``clk_cfg`` side must also see ``core_ready`` fall, which takes about 3 core cycles and 3 ``clk_cfg`` edges (33 ns), so that ``core_reset_seen`` records every core reset.
+The ``clk_cfg`` reset holds the request to the core low long enough for the core's acknowledge to fall and return through its synchronizer, so the ``clk_cfg`` side leaves reset with the handshake idle.
+
+A reset of the core domain alone clears every ``clk_core`` register, and the ``clk_cfg`` side refuses requests until ``core_ready`` returns and records the reset in STATUS.
+A reset of the ``clk_cfg`` side alone leaves the core domain, its bounds and its counters running.
+What each reset does at the ports, with its timing in edges, is given in the Lyttelton-EBR Interface, section Resets.
+
+Floorplan
+---------
+
+Utilization of a level is the area of its placed standard cells and macros over its core area.
+At the top the partitions count as placed blocks at their outline, and the core is the L without the notch.
+The partitions are at 52% and the top at 54%.
+The sizes below rest on cell estimates, and the same rules give the final sizes from the cell area measured at the first synthesis.
+
+Partition
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - value
+   * - standard cells (24,000, about 0.179 um2 each)
+     - 4,300 um2
+   * - six 128x64 banks (8.36 x 33.6 um)
+     - 1,685 um2
+   * - placed area
+     - 5,985 um2
+   * - core area at 52%
+     - 11,510 um2
+   * - width, three bank groups of 31.72 um and one 14 um row segment
+     - 109.2 um, taken as 110 um
+   * - height, 11,510 um2 over 110 um
+     - about 104.6 um (52.0%)
+
+The outline is the core, with pins on its left and bottom edges (orientation N).
+The broadcast, register bus, clock, reset and test pins (397 + 23 + 19 = 439) are on the left edge, and the lanes (197) on the bottom edge.
+Every input and output is registered within about 20 um of its pin.
+
+The six banks stand in a row along the top edge, flush with it (y 71.0 to 104.6), in three groups.
+Group k is bank (k, 0) in FN and bank (k, 1) in N, so their pin edges face a shared 15 um channel that holds both banks' write and read registers and hold buffers.
+A group is 8.36 + 15 + 8.36 = 31.72 um wide.
+Rows shorter than 14 um get no tap cells, so the groups abut back to back and the remaining 14.84 um stays as one row segment at the left edge for the broadcast input registers.
+Group k starts at x = 14.84 + 31.72k.
+The channel is 15 um rather than 14 um to give room for the 424 macro pin nets of a group.
+
+The four FIFOs of sector pair k stand below group k, with the bank arbiters at the lower end of the bank channel.
+The broadcast registers run along the left edge, and the compaction network and lane registers along the bottom edge above the lane pins.
+The lowest 8 rows of each bank channel (15 x 2.16 um), beside the arbiters, are kept at most 50% full by a partial placement blockage.
+They leave about 16 um2 of free sites per group for Revision B, whose logic is about 12 um2 per partition.
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - value
+   * - four partitions at their outline (110 x 104.6 um)
+     - 46,024 um2
+   * - top standard cells (16,000 at 0.179 um2)
+     - 2,867 um2
+   * - four 64x64 muon stores (8.36 x 28.0 um)
+     - 936 um2
+   * - placed area
+     - 49,827 um2
+   * - core area at 54%
+     - 92,270 um2
+   * - rectangle width W, from an L of 3/8 W squared
+     - 496.0 um, taken as 497 um
+   * - L in 497 x 248.5 um, notch at x 248.5 to 497, y 124.25 to 248.5
+     - 92,628 um2 (53.8%)
+   * - free area, for routing and repeaters
+     - about 42,800 um2
+
+The outline is a 2:1 rectangle whose top-right quarter, the notch, holds the link deserializers.
+The left half is 248.5 um wide and holds two partition columns: 2 um margin, 110 um, a 12 um channel, 110 um and a 14.5 um strip.
+Vertically the left column holds a 20 um strip, ``u_part2``, a 12 um channel, ``u_part0`` and a 7.3 um margin.
+The hub fills the bottom-left quarter to the right of ``u_part2`` (x 112 to 248.5, y 0 to 124.25) and the band below ``u_part1`` (y 124.25 to 136.6).
+It holds the sector input registers, the event logic and region assignment, the broadcast launch register, the muon stores and the register block.
+Three partitions stand against the hub, so every partition's feed is short and crosses at most one channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 10 26 20 18
+
+   * - instance
+     - origin (um)
+     - orientation
+     - outline (um)
+     - pin edge faces
+     - feed
+   * - ``u_part2``
+     - 2, 20
+     - FN
+     - x 2 to 112, y 20 to 124.6
+     - hub, to its right
+     - direct
+   * - ``u_part3``
+     - 250.5, 2
+     - N
+     - x 250.5 to 360.5, y 2 to 106.6
+     - hub, to its left
+     - direct
+   * - ``u_part1``
+     - 124, 136.6
+     - FN
+     - x 124 to 234, y 136.6 to 241.2
+     - strip at x 234 to 248.5
+     - up the strip
+   * - ``u_part0``
+     - 2, 136.6
+     - FN
+     - x 2 to 112, y 136.6 to 241.2
+     - channel at x 112 to 124
+     - up the channel
+
+FN mirrors the partition about its vertical axis, so its pin edge faces right while its banks stay at the top and its lanes at the bottom.
+The channels and strips carry only wires, and long top nets stay on M4 to M7 with repeaters in the hub and the bands.
+Each partition feed is 439 nets (397 broadcast, 23 register bus, 19 clock, reset and test).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - vertical feed path
+     - width
+     - M3 (36 nm)
+     - M5 (48 nm)
+     - M7 (64 nm)
+     - tracks
+     - nets
+   * - channel to ``u_part0``
+     - 12 um
+     - 333
+     - 250
+     - 187
+     - 770
+     - 439
+   * - strip to ``u_part1``
+     - 14.5 um
+     - 402
+     - 302
+     - 226
+     - 930
+     - 439
+
+On M5 and M7 alone the channel has 437 tracks for 439 nets, and the strip 528.
+M3 is therefore allowed for both feeds, and no supply strap enters the channel or the strip.
+The top-level global route confirms the feeds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - top edge
+     - pins
+     - count
+   * - notch vertical edge, y 124.25 to 136.6
+     - sectors 0 to 2, on M4 and M6 (450 tracks)
+     - 198
+   * - notch horizontal edge, left end from x 248.5
+     - sectors 3 to 5
+     - 198
+   * - left edge, y 0 to 20 and y 124.6 to 136.6
+     - muons, register port, clocks, resets, scan
+     - 167
+   * - bottom edge
+     - lanes, group p below partition p's column
+     - 1,056
+
+Both sector groups reach the hub within about 20 um.
+The 17.65 um band above ``u_part3`` carries sectors 3 to 5 into the hub and the muon lane of group 3, whose register and pins stand right of ``u_part3``.
+``u_part2`` and ``u_part3`` drive their lane pins directly below them, ``u_part1`` runs its lanes down through the hub, and ``u_part0`` runs its lanes over ``u_part2`` on M7 (about 160 um).
+The area right of ``u_part3`` (x 360.5 to 497) is routing room and repeater sites.
+
+Clock tree
+----------
+
+``clk_core`` enters on the left edge of the top.
+Each partition builds its own tree from its clock pin, to its flops, its FIFO entry clock gates and the read and write clocks of its banks, and its insertion delay is part of its timing view.
+The top tree drives the top registers, the clock pins of the muon stores (hung on the register tree, not on a macro tree) and the four partition clock pins.
+It is balanced to the partitions' insertion delay, so that registers on both sides of a partition boundary are within about 30 ps in flat timing.
+``clk_cfg`` has its own small tree near the left edge.
+Clock gates are ``ebr_clock_gate`` instances, with the test enable on ``scan_en``.
+
+Power grid
+----------
+
+The partition grid has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6.
+The top has the same rails and straps in its own rows and adds M7 straps over the whole L, which join the partitions' M6 pins.
+The feed channel and strip get no straps.
+Signal and supply routing end at M6 in a partition and at M7 at the top.
+
+The static drop limit of 3% per rail is shared as 1.0% inside a partition and 2.0% at the top, because the drops of the two levels add.
+Each 128x64 bank is taken at 1.5 mW (9.0 mW per partition) and each 64x64 store at 0.8 mW.
+The top is fed at a source on each M7 strap every 40 um along it, as a chip grid with M8 straps at a 40 um pitch would feed it.
+
+Scan
+----
+
+Full scan uses scan flops throughout, and a chain never mixes ``clk_core`` and ``clk_cfg``.
+Each partition has 8 balanced ``clk_core`` chains.
+The top has 9 chains.
+Chain i (0 to 7) runs through part of the top's own ``clk_core`` flops and through chain i of each partition, and chain 8 holds the ``clk_cfg`` flops.
+A lockup latch is placed wherever a chain passes between clock branches.
+The RTL ties the scan outputs to 0, and the flow inserts the chains.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - path
+     - budget
+   * - clock
+     - 943 ps at SS (0.63 V, 100 C) with 5% OCV, 28 ps setup and 8 ps hold uncertainty. Hold also at FF.
+   * - sector pin to input register
+     - 943 - 330 - 28 = 585 ps
+   * - muon pin to input register
+     - 943 - 425 - 28 = 490 ps
+   * - lane register to lane pin
+     - 943 - 470 - 28 = 445 ps, over top wire alone (at most about 160 um on M7)
+   * - register port
+     - 40% of 10 ns outside on each side, so 6 ns less uncertainty inside
+   * - SRAM read
+     - 218 ps (240 ps with the derate), into the compaction register only
+   * - bank arbiter loop
+     - about 600 ps of logic from head valid and parity through grant, pop pointer and fill count
+   * - broadcast
+     - launch register to partition input register, up to about 250 um, in one cycle
+   * - partition hold
+     - 10 ps of extra margin, since flat timing reads hold inside a block a few ps worse
+   * - transition
+     - 320 ps at SS
+
+SLVT cells are limited to 25% of cells, so synthesis maps to LVT and RVT and SLVT is left to timing repair.
+
+Revision B
+----------
+
+Revision B is the one functional change taken after netlist freeze.
+It gives a FIFO at three-quarter full priority in its bank and then owes the other sector of the pair the next grant.
+The grant order is drain, owed grant, three-quarter full (``occupancy`` of 6 or more), round-robin, and the last three apply only between heads of the same kind, so the drain and the reader's margin are unchanged.
+The owed flop of a bank (``owed``, one per bank, naming the FIFO that ``rr_next`` points at) clears at the next grant not decided by the drain rule, also when the owed sector has no entry.
+With the owed grant above the three-quarter rule, a sector that stays above three quarters takes at most every second grant while the other sector has a waiting head of the same kind.
+The exact rules are given in the Lyttelton-EBR Interface, section Bank arbitration.
+
+The change is about 100 gates and six owed flops per partition, all inside ``ebr_bank_arbiter``, and its inputs are existing nets, since ``occupancy`` is a named register.
+Macros and the clock tree stay frozen, and at most 300 cells per partition are added or moved.
+The new flops join the arbiters' clock leaf and scan chain and are placed in the free rows of the bank channels.
+The frozen revision stays buildable as it is.
+Revision B is an RTL patch applied to a copy and an ECO script on the routed partition, proved equivalent to the patched RTL and signed off again with the same limits.

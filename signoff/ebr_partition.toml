@@ -1,0 +1,26 @@
+include = "signoff/ebr_partition.limits.toml"
+design = "designs/ebr_partition.json"
+patience = 4
+
+[files]
+synth = "build/ebr_partition/results/asap7/ebr_partition/base/1_synth.v"
+odb = "build/ebr_partition/results/asap7/ebr_partition/base/6_final.odb"
+gds = "build/ebr_partition/results/asap7/ebr_partition/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ebr_partition.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ebr_partition_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; functional mode holds scan_en low"

@@ -1,0 +1,30 @@
+include = "signoff/ebr_top.limits.toml"
+design = "designs/ebr_top.json"
+patience = 6
+
+[files]
+synth = "build/ebr_top/results/asap7/ebr_top/base/1_synth.v"
+odb = "build/ebr_top/results/asap7/ebr_top/base/6_final.odb"
+gds = "build/ebr_top/results/asap7/ebr_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ebr_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ebr_top_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; functional mode holds scan_en low"
