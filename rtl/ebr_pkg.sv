@@ -25,4 +25,7 @@ package ebr_pkg;
   localparam int PART_COUNTERS = 18;
   localparam int BANK_COUNTER_BASE = 12;
 
+  // top counters, in register map order
+  localparam int TOP_COUNTERS = 17;
+
 endpackage
