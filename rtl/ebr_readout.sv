@@ -123,7 +123,10 @@ module ebr_readout
   end
 
   always_ff @(posedge clk) begin
-    lane_data <= compact_data_q;
+    if (!rst_n)
+      lane_data <= '0;
+    else
+      lane_data <= compact_data_q;
   end
 
 endmodule
