@@ -34,7 +34,7 @@ The fixes are part of the Lyttelton-EBR Specification and the Lyttelton-EBR Inte
      - An entry is written one cycle after its grant, so with readout 2 cycles after the swap the reader had one cycle of margin. The next-grant flop as first worded could grant a new head while draining heads waited, so the reader could read an entry in its write cycle or skip one not yet counted.
      - high
      - Readout starts 3 cycles after the swap (first slot word 11 cycles after the marker, limit 20). Draining heads always win, and the Revision B rules apply only between heads of the same kind.
-     - ``test=r4_drain``, with the RTL assertions in both revisions
+     - ``test=r4_drain``, with the RTL assertions (frozen revision; Revision B is not built yet)
    * - R5
      - Counters cleared by a write lose every drop between the read and the clear, about 25 per counter under a sustained conflict, and counters read one by one never agree.
      - medium
@@ -54,7 +54,7 @@ The fixes are part of the Lyttelton-EBR Specification and the Lyttelton-EBR Inte
      - In Revision B as first ordered, a FIFO at three-quarter full that is refilled every cycle wins every grant, and the next-grant flop below that rule never acts. The other sector of the pair starves and overflows its FIFO.
      - medium
      - Order drain, owed grant, three-quarter full, round-robin. The owed flop clears at the next grant not decided by the drain rule, also when the owed sector has no entry.
-     - ``test=r4_drain`` and ``test=full_fifo`` in Revision B
+     - the Revision B reference model against its own cases, which are not yet run on RTL because Revision B is not built
    * - R9
      - A bound written after a COMMIT but before its boundary is loaded with the committed set, so an event uses a set that mixes two programmings.
      - high
@@ -64,7 +64,7 @@ The fixes are part of the Lyttelton-EBR Specification and the Lyttelton-EBR Inte
      - A SNAPSHOT request held through ``rst_cfg_n`` is forwarded before the reset and again after it. The second snapshot overwrites the holding registers, and the counts of the first are lost.
      - medium
      - A request already high when the ``clk_cfg`` side leaves reset is answered with ``cfg_err`` and not forwarded. Because the earlier attempt may have taken effect, the host reads the holding registers before it repeats a snapshot.
-     - ``test=reset_cfg_transfer``
+     - ``test=resets`` shows that a request held through ``rst_cfg_n`` is refused. No run yet holds a SNAPSHOT through the reset and reads the holding registers after it.
    * - R11
      - The 12 um channel to ``u_part0`` has about 437 vertical tracks on M5 and M7 for its 439 feed nets, before any strap.
      - high

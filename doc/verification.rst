@@ -2,9 +2,15 @@ Verification
 ============
 
 The top-level testbench is self-checking and is written from the Lyttelton-EBR Interface, independently of the RTL.
-It drives the sector, muon and register ports, predicts every lane word and every register read with a reference model, and compares them cycle by cycle.
-Each run is selected by ``test=NAME``.
+It drives the sector, muon and register ports from a stimulus file, and compares the lanes of every partition in every core cycle, valid or not, and every register answer with the results that the reference model wrote beside the stimulus.
+Each run is selected by ``test=NAME`` and reads ``NAME.stim.hex`` and ``NAME.expect.hex`` from tests/cases/, or from the directory given by ``cases=DIR``.
+The case generator writes both files from the reference model, and the files are committed with it.
 The sign-off command runs the testbench on the RTL and on the netlists, with coverage and mutants, and the results of every run are recorded in runs/.
+
+Every run starts with both resets held for 40 ns from power-up, so the design starts from the simulator's initial state, which is random in gate simulation.
+The core clock runs at the period given by ``period_ns`` and ``clk_cfg`` at 10 ns.
+Sector and muon inputs change 0.1 ns after a core edge, and register requests 0.1 ns after a ``clk_cfg`` edge.
+Payloads carry a serial number and random bits up to bit 43, and the data of an invalid input is random.
 
 Runs
 ----
@@ -16,37 +22,84 @@ Runs
    * - run
      - what it checks
    * - ``workload``
-     - Six objects every cycle over many events, with overlap objects, muons and markers 150 or more cycles apart. Every slot and counter matches the model. Prints both figures and writes the switching activity for power analysis.
+     - Six objects every cycle over 12 events with markers 150 cycles apart, overlap objects and muons, and no bank past 58 objects. Every slot matches the model, nothing is dropped, and the five counters read at the end are 0. Prints both figures, and its activity is used for power analysis.
    * - ``r1_muon_overlap``
-     - 17 muons in the overlap of one partition's two regions on consecutive cycles, the last one the cycle before a marker. The first 16 appear on the muon lane in both regions' slots in arrival order, and the 17th counts once in MUON_DROP of each region.
+     - Runs of 16 to 20 muons on consecutive cycles, the last one the cycle before a marker, in the overlap of one partition's two regions, on a phi seam and on a corner, and a run of 4 in the overlap while one of the regions already holds 14. The stored muons appear on the muon lane in both slots in arrival order, and each excess muon counts once in MUON_DROP of every full region.
    * - ``r2_commit``
-     - Bounds written across several boundaries without a COMMIT leave routing unchanged. After a COMMIT the new set applies from one boundary on, for objects and muons together. Bound writes while ``pending`` is set return ``cfg_err`` and change nothing. Commits are swept across a marker in steps of one core cycle, and each loads at that boundary or the next, never in part.
+     - Bounds written across several boundaries without a COMMIT leave routing unchanged. After a COMMIT the new set applies from one boundary on, for objects and muons together. Bound writes while ``pending`` is set return ``cfg_err`` and leave the shadow set unchanged, and a second COMMIT leaves ``pending`` set. Then 32 COMMIT accesses start 8, 10 and so on up to 70 core cycles before a marker at the sector pins, and one starts 60 cycles before a marker with a new set for every region, whose upper phi bounds do not end in a run of ones. The slots of the event that starts at each of these markers must match exactly one of the two bound sets in every cycle, and the unmatched counters read at the end must agree with the outcome of the last commit. In the last event every sector and the muon stream carry objects on both sides of each bound of that set, from one step outside to 16 steps inside.
    * - ``r3_core_reset``
-     - A core reset alone between register accesses, then traffic. Requests during the reset return ``cfg_err`` while STATUS stays readable, ``core_reset_seen`` is set, and slots stay empty until the first boundary after a commit.
+     - A core reset alone with a load pending, between register accesses and with traffic throughout. ``pending``, the bounds and the counters read back as after reset, and ``core_reset_seen`` is set. Five requests, each during its own 150 ns core reset, return ``cfg_err``, except the two reads of STATUS. Slots stay empty after bounds are written without a commit, until the first boundary after the commit.
    * - ``r4_drain``
-     - A swap while both FIFOs of a pair hold entries of the old event and one of them fills past three quarters with the new event. The drain finishes first and the RTL assertions hold, in both revisions.
+     - A swap for each of the 24 banks, in which both FIFOs of the pair hold entries of the old event and one of them refills with the new event while the other still drains. Slots and the FIFO full counters of four pairs match the model, and the RTL assertions hold.
    * - ``r5_snapshot``
-     - Drops in every cycle across several snapshots, then a quiet snapshot. The sum of all snapshots equals the drops that the model predicts, for every counter.
+     - Drops, unmatched objects and muons, early and mismatched markers in every cycle across three snapshots, then a quiet snapshot. Each of 12 counters reads within the range that the snapshot window allows, and the sum of its four reads equals the count that the model predicts. Accesses to unlisted addresses, writes to read-only addresses and reads of reserved counters follow the register map.
    * - ``resets``
-     - Each reset alone and both together, at the minimum length, from a random start state and in mid-traffic. No port takes a transfer in reset, the outputs follow the Interface, section Resets, and an access in the first cycle after each reset ends is carried out.
+     - Each reset alone and both together, at the minimum length of 40 ns, in the middle of slots and with traffic throughout, so that each reset starts from a state reached through traffic. Lanes follow the Interface, section Resets, and no sector or muon input is taken while the core is in reset. After ``rst_cfg_n``, alone or with ``rst_core_n``, a request first sampled high at Gr+1 or at Gr+2, the last ``clk_cfg`` edge in reset, is refused as held, and one first sampled at the next edge (Gr+3) is carried out. The first access after a core reset alone either is refused or returns the reset value.
    * - ``reset_cfg_transfer``
-     - ``rst_cfg_n``, and separately ``rst_core_n``, at the minimum length starting in each ``clk_cfg`` cycle of a register transfer. A held request returns ``cfg_err`` and is not forwarded, the handshake recovers, and no request takes effect twice.
+     - ``rst_core_n``, ``rst_cfg_n`` and both, at the minimum length, falling 1.3 ns after each of 20 successive ``clk_cfg`` edges around a bound write (see below). Every transfer finishes with the answer in the table below, and the handshake recovers. After each reset the bound and STATUS are read, STATUS is cleared and the bound is written again.
    * - ``markers``
-     - Mismatched sector markers, ``mu_event`` alone, markers 149 and 150 cycles apart, markers held for several cycles and the first marker after a reset. Boundaries, MARKER_MISMATCH and MARKER_EARLY match the model.
+     - Mismatched sector markers, ``mu_event`` alone, markers 149 and 150 cycles apart, markers held for several cycles and the first marker after a core reset, 113 cycles after the last one. Boundaries, MARKER_MISMATCH and MARKER_EARLY match the model.
    * - ``full_fifo``
-     - One FIFO driven past full, with a drop in a cycle in which an entry leaves. Drops are counted for that FIFO. In Revision B the other sector of the pair, while it has a waiting head, still gets at least every second grant.
+     - Bursts into three banks of one partition per event over 10 events, so that FIFOs run full and drop, also in cycles in which an entry leaves. Both sectors of every pair send in every cycle from 5 to 29 cycles after each marker, so both FIFOs of every pair fill. Each partition takes part in events of both parities and in both regions of every bank. Slots and 38 drop counters match the model.
    * - ``full_half``
-     - More than 64 objects for one bank and more than 16 muons for one region in one event. The excess is dropped and counted, and the stored objects and muons all go out.
+     - More than 64 objects for one bank and more than 16 muons for one region in one event, for each partition. Then two events for each partition with overlap objects from all six sectors, in which the even or the odd sector of every pair stops 24 cycles before the marker. Both halves overflow, and after the swap every draining head is dropped while the other FIFO of its pair is empty. The excess is dropped and counted, and the stored objects and muons all go out unchanged.
    * - ``saturation``
      - Counters driven past 0xFFFF stay at 0xFFFF, and a snapshot of a saturated counter restarts the count.
+
+In ``reset_cfg_transfer`` the reset falls 1.3 ns after edge E(d-1) for d = 0 to 19, where E0 is the edge that first samples ``cfg_req`` high.
+The expected answer depends on d as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - reset
+     - refused
+     - either
+     - normal answer
+   * - ``rst_core_n``
+     - d = 0 to 2
+     - d = 3 to 5
+     - d = 6 and later
+   * - ``rst_cfg_n``
+     - d = 0 and 1
+     - d = 2 and 3
+     - d = 4 and later
+   * - both
+     - d = 0 to 2
+     - d = 3 to 5
+     - d = 6 and later
+
+A core reset that falls before E2 clears the core's answer before any ``clk_cfg`` edge can sample it, and a ``clk_cfg`` reset that falls before E2 takes that side into reset by E4, before the earliest ``cfg_ack``.
+Once the reset falls after ``cfg_ack`` has risen and been sampled, the answer is the normal one.
+In between either answer is accepted, with ``cfg_rdata`` = 0.
+After a core reset the bound reads 0.
+After ``rst_cfg_n`` alone it reads the new value once the write was answered normally, and for d = 0 to 3 either the new or the previous value, since a refused request may have been forwarded before the reset.
+The run cannot show whether a request took effect twice, because a repeated bound write leaves the same value.
 
 Reference model
 ---------------
 
-The reference model takes the port stimulus and predicts the lanes and the register port.
+The reference model takes the port stimulus and predicts the lanes and the register answers.
 It models the event logic, the shadow and active bounds with ``pending`` and ``loaded``, and the region match.
 For every partition it models the FIFOs, the bank arbiters of the revision under test, the fill counts of both halves and the muon stores cycle by cycle, so the order and the drops of objects are exact.
-A COMMIT or SNAPSHOT takes effect in a core cycle that the ports bound only to a window, so the model accepts each cycle in that window and checks that one of them explains every later output.
+
+A register access takes effect in a core cycle that the ports bound only to a window, from 1 to 100 core cycles after the access starts.
+The case generator runs the model twice, with every access at the start and at the end of its window, and requires both runs to give the same lanes and answers.
+Where they differ by plan, the expected results carry both outcomes.
+
+* A commit near a marker gives two lane predictions for the slots of the event that starts at that marker, and the testbench accepts them only if one of the two matches in every cycle. Reads that depend on the outcome are checked against it.
+* A counter read after a snapshot that is not quiet is checked against the range of counts between the earliest and latest cycle in which the snapshot can fall.
+
+For 6 cycles after ``rst_core_n`` falls the lanes may still carry part of a slot, and they are not compared.
+
+Revision B
+----------
+
+The RTL under test is the frozen revision, and tests/cases/ holds cases for it only.
+The Revision B arbiter is checked only by exact comparison with the model in Revision B.
+The case generator writes those cases with ``--revision B`` into a separate directory, which the testbench reads with ``cases=DIR``.
+No run checks a Revision B grant rule on its own, for example that the other sector of a pair still gets every second grant.
 
 Figures
 -------
@@ -70,7 +123,7 @@ The ``workload`` run prints two figures for sign-off.
 Assertions
 ----------
 
-The partition RTL carries three SystemVerilog assertions, which Verilator checks in every run of both revisions.
+The partition RTL carries three SystemVerilog assertions, which Verilator checks in every run on the RTL.
 
 * The reader never reads a bank entry at or beyond the fill count of its half.
 * The reader never reads the entry that is written in the same cycle.

@@ -24,6 +24,15 @@ REVISION = "A"
 RESET_CYCLES = 43
 PIPELINE_SLACK = 12
 
+# cycles between the last object of the early FIFO of a pair and the marker, enough to empty it
+DRAIN_GAP = 24
+
+# a reset during a transfer, by the clk_cfg cycle in which it falls
+CORE_REFUSED_BELOW = 3
+CFG_REFUSED_BELOW = 2
+CORE_SETTLED_FROM = 6
+CFG_SETTLED_FROM = 4
+
 # command kinds and reset selections, as the testbench decodes them
 ACCESS, RESET_THEN_ACCESS, RESET_ONLY, RESET_DURING, RESET_AROUND = 0, 1, 2, 3, 4
 RESET_KINDS = (RESET_THEN_ACCESS, RESET_ONLY, RESET_DURING, RESET_AROUND)
@@ -37,6 +46,8 @@ EXACT, IGNORE, EITHER, ONEOF, RANGE, TOTAL, RACE = range(7)
 
 # expect records
 LANE, SLOT, UNSETTLED, RACE_BEGIN, RACE_END, END = 1, 2, 3, 4, 5, 15
+
+PAYLOAD_BITS = 44
 
 T1_MARGIN_PHI = 16
 T1_MARGIN_ETA = 8
@@ -68,6 +79,7 @@ class Case:
     def __init__(self, name, seed):
         self.name = name
         self.random = random.Random(seed)
+        self.payload_bits = random.Random(seed + 100)
         self.pins = []
         self.setup = []
         self.commands = []
@@ -91,8 +103,10 @@ class Case:
         pins.mu_event = muon
 
     def word(self, phi, eta):
+        # the upper payload bits come from their own generator, so that placement draws stay as they were
         self.payload += 1
-        return ebr.make_word(phi, eta, (self.payload << 8) | self.random.getrandbits(8))
+        high = self.payload_bits.getrandbits(PAYLOAD_BITS - 24) << 24
+        return ebr.make_word(phi, eta, high ^ (self.payload << 8) | self.random.getrandbits(8))
 
     def put(self, cycle, sector, phi, eta):
         pins = self.at(cycle)
@@ -213,7 +227,7 @@ def simulate(case, latency):
         model.step(cycle, case.pins[cycle] if cycle < len(case.pins) else ebr.IDLE)
         for command in effects.get(cycle, []):
             if command.kind == RESET_DURING:
-                command.results[latency] = None
+                command.results[latency] = during_result(command, model, cycle)
             elif command.kind == RESET_THEN_ACCESS and command.reset & CFG and command.delay < 2:
                 # held: the request is already high when the clk_cfg side leaves reset
                 command.results[latency] = (1, 0)
@@ -224,6 +238,20 @@ def simulate(case, latency):
             else:
                 command.results[latency] = model.access(cycle, command.write, command.address, command.data)
     return model
+
+
+def during_result(command, model, cycle):
+    """Answer to a request with a reset falling 1.3 ns after clk_cfg edge E(delay - 1), or None if either answer is
+    allowed. A core reset that falls before E2 clears the core's answer before clk_cfg can sample it, and a clk_cfg
+    reset that falls before E2 takes that side into reset by E4, so both refuse the request. Once a reset falls late
+    enough that cfg_ack has risen and been seen, the answer is the normal one."""
+    core = command.reset & CORE
+    cfg = command.reset & CFG
+    if (core and command.delay < CORE_REFUSED_BELOW) or (cfg and command.delay < CFG_REFUSED_BELOW):
+        return (1, 0)
+    if command.delay >= (CORE_SETTLED_FROM if core else CFG_SETTLED_FROM):
+        return model.access(cycle, command.write, command.address, command.data)
+    return None
 
 
 def reset_cycles(command):
@@ -287,6 +315,13 @@ def expectation(case, command, early, late, model):
     check = command.check
     if check == IGNORE or command.kind == RESET_ONLY:
         return (IGNORE, 0, 0, 0, 0, 0)
+    if command.kind == RESET_DURING:
+        # only the early run takes the access before the reset falls
+        if early is not None:
+            return (EXACT, 0, early[0], early[1], 0, 0)
+        if not command.write:
+            raise SystemExit(f"{case.name}: a read at {command.start} with a reset during it has no single rdata")
+        return (EITHER, 0, 0, 0, 0, 0)
     if check == EXACT:
         if early != late:
             raise SystemExit(f"{case.name}: access to {command.address:#x} at {command.start} depends on its timing")
@@ -539,10 +574,30 @@ def tiling_two():
 
 
 def tiling_three():
+    """Eight phi bands with uneven gaps, so that the upper bounds do not end in a run of ones."""
     bounds = []
     for region in range(ebr.REGIONS):
-        bounds += ebr.bound_words(-300, 300, 128 * region, 128 * region + 127)
+        bounds += ebr.bound_words(-300, 300, 128 * region, 128 * region + 127 - (5 * region + 8) % 16)
     return bounds
+
+
+def bound_edges(case, first, bounds):
+    """Objects and muons on both sides of every bound of a set, so that every sector and the muon stream meet each
+    point once; returns the next free cycle."""
+    rng = case.random
+    points = []
+    for eta_lo, eta_hi, phi_lo, phi_hi in ebr.decode_bounds(bounds):
+        eta = rng.randrange(eta_lo, eta_hi + 1)
+        phi = phi_lo + (phi_hi - phi_lo) // 2
+        points += [(value % 1024, eta) for value in range(phi_lo - 1, phi_lo + 16)]
+        points += [(value % 1024, eta) for value in range(phi_hi - 15, phi_hi + 2)]
+        points += [(phi, value) for value in range(eta_lo - 1, eta_lo + 16)]
+        points += [(phi, value) for value in range(eta_hi - 15, eta_hi + 2)]
+    for number, point in enumerate(points):
+        for sector in range(ebr.SECTORS):
+            case.put(first + number, sector, *points[(number + 91 * sector) % len(points)])
+        case.put_muon(first + number, *point)
+    return first + len(points)
 
 
 def tiling_one_wide():
@@ -611,12 +666,14 @@ def r2_commit():
     case.write(boundary - 60, ebr.ADDR_COMMIT, 1)
     markers += [boundary, boundary + 400]
     case.race += 1
-    last = boundary + 800
+    last = boundary + 1000
     markers.append(last)
     case.read(boundary + 410, ebr.ADDR_COMMIT)
     for marker in markers:
         case.marker(marker)
     steady_traffic(case, marker_after(markers, load), last, per_cycle=1, muon_every=7)
+    if bound_edges(case, boundary + 420, three) > last:
+        raise SystemExit("r2_commit: the last event is too short for the bound edges")
 
     start = case.snapshot_and_read(last + 60, [])
     for sector in range(ebr.SECTORS):
@@ -685,6 +742,8 @@ def r4_drain():
     case.marker(marker)
     plans = [(0, 0, 0, False), (1, 1, 1, True), (2, 2, 0, True), (3, 0, 1, False), (0, 2, 1, True), (2, 1, 0, True),
              (1, 0, 0, True), (3, 2, 1, True)]
+    plans += [(partition, bank, local, (partition + bank + local) % 2 == 0) for partition in range(4) for bank in range(3)
+              for local in range(2) if not any(plan[:3] == (partition, bank, local) for plan in plans)]
     for partition, bank, local, uneven in plans:
         region = 2 * partition + local
         nxt = marker + 200
@@ -850,8 +909,8 @@ def reset_cfg_transfer():
     for reset in (CORE, CFG, BOTH):
         for delay in range(20):
             value = 0x00010001 * ((delay + 17 * reset) & 0x1FF)
-            case.add(Command(start, 1, 1, value, kind=RESET_DURING, reset=reset, delay=delay, asap=True, check=IGNORE))
-            if reset == CFG:
+            case.add(Command(start, 1, 1, value, kind=RESET_DURING, reset=reset, delay=delay, asap=True))
+            if reset == CFG and delay < CFG_SETTLED_FROM:
                 case.read(start + 400, 1, asap=True, gap=8, check=ONEOF, values=(known, value))
             else:
                 case.read(start + 400, 1, asap=True, gap=8)
@@ -908,14 +967,17 @@ def full_fifo():
     for marker in markers:
         case.marker(marker)
     for number, marker in enumerate(markers[:-1]):
-        partition = number % 4
+        # each partition in events of both parities, and both regions of every bank
+        partition = (number + number // 4) % 4
         for cycle in range(marker + 5, marker + 200):
             for bank in range(3):
                 local = (bank + number) % 2
                 region = 2 * partition + local
                 burst = rng.random() < (0.95 if (cycle // 20) % 2 == 0 else 0.3)
+                # both FIFOs of every pair run full early in each event
+                forced = cycle < marker + 30
                 for sector in (2 * bank, 2 * bank + 1):
-                    if burst and rng.random() < 0.8:
+                    if forced or (burst and rng.random() < 0.8):
                         case.put(cycle, sector, *core_point(rng, region))
                     elif rng.random() < 0.05:
                         case.put(cycle, sector, *overlap_point(rng, partition))
@@ -931,10 +993,10 @@ def full_half():
     case = Case("full_half", 11)
     case.program(None, tiling_one())
     rng = case.random
-    markers = every(20, 150, 6)
+    markers = every(20, 150, 14)
     for marker in markers:
         case.marker(marker)
-    for number, marker in enumerate(markers[:-1]):
+    for number, marker in enumerate(markers[:5]):
         partition = number % 4
         for cycle in range(marker, marker + 150):
             if cycle % 3 == 0:
@@ -945,6 +1007,15 @@ def full_half():
                     case.put(cycle, sector, *overlap_point(rng, partition))
                 else:
                     case.put(cycle, sector, *core_point(rng, 2 * partition + local))
+
+    # Both halves of a partition overflow while every FIFO is full, and one FIFO of each pair stops early, so that
+    # after the swap the other FIFO's draining heads meet an empty partner and are all dropped.
+    for number, marker in enumerate(markers[5:-1]):
+        partition, early = divmod(number, 2)
+        for cycle in range(marker, marker + 150):
+            for sector in range(ebr.SECTORS):
+                if sector % 2 != early or cycle < marker + 150 - DRAIN_GAP:
+                    case.put(cycle, sector, *overlap_point(rng, partition))
     addresses = [ebr.ADDR_PART_COUNTER + 32 * partition + 12 + index for partition in range(4) for index in range(6)]
     # the last read repeats one: reads have no side effect
     addresses += [ebr.ADDR_MUON_DROP + region for region in range(ebr.REGIONS)]

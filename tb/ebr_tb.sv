@@ -550,7 +550,9 @@ module ebr_tb;
             apply_reset(which, length_ns);
           end
         join
-        if (!finished)
+        if (finished)
+          check_result(number, err, rdata);
+        else
           fail($sformatf("access %0d did not finish after a reset during it", number));
       end
       RESET_AROUND: begin
