@@ -64,7 +64,7 @@ The fixes are part of the Lyttelton-EBR Specification and the Lyttelton-EBR Inte
      - A SNAPSHOT request held through ``rst_cfg_n`` is forwarded before the reset and again after it. The second snapshot overwrites the holding registers, and the counts of the first are lost.
      - medium
      - A request already high when the ``clk_cfg`` side leaves reset is answered with ``cfg_err`` and not forwarded. Because the earlier attempt may have taken effect, the host reads the holding registers before it repeats a snapshot.
-     - ``test=resets`` shows that a request held through ``rst_cfg_n`` is refused. No run yet holds a SNAPSHOT through the reset and reads the holding registers after it.
+     - ``test=r5_snapshot`` holds SNAPSHOT writes through ``rst_cfg_n`` at seven points of the transfer and reads the holding registers after each. ``test=resets`` covers bound writes raised in the last ``clk_cfg`` cycles of the reset.
    * - R11
      - The 12 um channel to ``u_part0`` has about 437 vertical tracks on M5 and M7 for its 439 feed nets, before any strap.
      - high

@@ -30,9 +30,9 @@ Runs
    * - ``r3_core_reset``
      - A core reset alone with a load pending, between register accesses and with traffic throughout. ``pending``, the bounds and the counters read back as after reset, and ``core_reset_seen`` is set. Five requests, each during its own 150 ns core reset, return ``cfg_err``, except the two reads of STATUS. Slots stay empty after bounds are written without a commit, until the first boundary after the commit.
    * - ``r4_drain``
-     - A swap for each of the 24 banks, in which both FIFOs of the pair hold entries of the old event and one of them refills with the new event while the other still drains. Slots and the FIFO full counters of four pairs match the model, and the RTL assertions hold.
+     - A swap for each of the 24 banks, in which both FIFOs of the pair hold entries of the old event and one of them refills with the new event while the other still drains. Then six events that take three FIFO pairs through parity changes (see below). Slots and the FIFO full counters of four pairs match the model, and the RTL assertions hold.
    * - ``r5_snapshot``
-     - Drops, unmatched objects and muons, early and mismatched markers in every cycle across three snapshots, then a quiet snapshot. Each of 12 counters reads within the range that the snapshot window allows, and the sum of its four reads equals the count that the model predicts. Accesses to unlisted addresses, writes to read-only addresses and reads of reserved counters follow the register map.
+     - Drops, unmatched objects and muons, early and mismatched markers in every cycle across three snapshots, then a quiet snapshot. Each of 12 counters reads within the range that the snapshot window allows, and the sum of its four reads equals the count that the model predicts. Accesses to unlisted addresses, writes to read-only addresses and reads of reserved counters follow the register map. Then seven SNAPSHOT writes held through ``rst_cfg_n`` (see below).
    * - ``resets``
      - Each reset alone and both together, at the minimum length of 40 ns, in the middle of slots and with traffic throughout, so that each reset starts from a state reached through traffic. Lanes follow the Interface, section Resets, and no sector or muon input is taken while the core is in reset. After ``rst_cfg_n``, alone or with ``rst_core_n``, a request first sampled high at Gr+1 or at Gr+2, the last ``clk_cfg`` edge in reset, is refused as held, and one first sampled at the next edge (Gr+3) is carried out. The first access after a core reset alone either is refused or returns the reset value.
    * - ``reset_cfg_transfer``
@@ -77,6 +77,19 @@ After a core reset the bound reads 0.
 After ``rst_cfg_n`` alone it reads the new value once the write was answered normally, and for d = 0 to 3 either the new or the previous value, since a refused request may have been forwarded before the reset.
 The run cannot show whether a request took effect twice, because a repeated bound write leaves the same value.
 
+In ``r4_drain`` the pairs are those of FIFO (4, 0) in partition 1, FIFO (1, 1) in partition 0 and FIFO (3, 1) in partition 3.
+In the middle of an event the named FIFO alone receives 9 to 11 objects, so that every entry holds that event's parity.
+The next event opens with a burst of five cycles from both sectors of the pair, so heads leave while an entry of the new event waits behind them and entries further on still hold the parity of the previous event.
+The lone fills differ in length, so the bursts start at different entries.
+
+In ``r5_snapshot`` the host holds a SNAPSHOT write high through ``rst_cfg_n`` at its minimum length, which falls 1.3 ns after edge E(d-1) for d = 0 to 5 and 7, and lowers the request only at the first ``cfg_ack`` after the reset.
+For d = 0 to 3 the reset can reach the ``clk_cfg`` side before the core has taken the snapshot, and for d = 4 and later the snapshot has been taken and answered before the reset.
+Before each held request a quiet snapshot leaves one count in the holding registers, and further drops leave a larger count in the live counters.
+The counters are SECTOR_UNMATCHED[4], MUON_UNMATCHED, MARKER_MISMATCH and bank (0, 0) overflow of partition 0, and each counts once in every cycle of the drops.
+Every held request must be answered with ``cfg_err`` after the reset, and an answer before the reset must be a normal one.
+The holding registers read afterwards must return the live count, or for d = 0 to 3 the earlier count.
+A second snapshot after the reset would leave 0, which fails the check.
+
 Reference model
 ---------------
 
@@ -90,6 +103,7 @@ Where they differ by plan, the expected results carry both outcomes.
 
 * A commit near a marker gives two lane predictions for the slots of the event that starts at that marker, and the testbench accepts them only if one of the two matches in every cycle. Reads that depend on the outcome are checked against it.
 * A counter read after a snapshot that is not quiet is checked against the range of counts between the earliest and latest cycle in which the snapshot can fall.
+* A request held through ``rst_cfg_n`` that falls before its answer may have taken effect once or not at all. The early run takes it and the late run does not, and the reads that follow accept either count.
 
 For 6 cycles after ``rst_core_n`` falls the lanes may still carry part of a slot, and they are not compared.
 

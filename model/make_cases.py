@@ -27,15 +27,23 @@ PIPELINE_SLACK = 12
 # cycles between the last object of the early FIFO of a pair and the marker, enough to empty it
 DRAIN_GAP = 24
 
+# pairs (partition, bank, local) whose FIFOs are left with entries of an older parity
+STALE_EVENTS = 6
+STALE_BURST = 5
+STALE_PAIRS = ((1, 2, 0), (0, 0, 1), (3, 1, 1))
+
 # a reset during a transfer, by the clk_cfg cycle in which it falls
 CORE_REFUSED_BELOW = 3
 CFG_REFUSED_BELOW = 2
 CORE_SETTLED_FROM = 6
 CFG_SETTLED_FROM = 4
 
+# a SNAPSHOT held high through a clk_cfg reset that falls after edge E(d - 1), for these d
+HELD_DELAYS = (0, 1, 2, 3, 4, 5, 7)
+
 # command kinds and reset selections, as the testbench decodes them
-ACCESS, RESET_THEN_ACCESS, RESET_ONLY, RESET_DURING, RESET_AROUND = 0, 1, 2, 3, 4
-RESET_KINDS = (RESET_THEN_ACCESS, RESET_ONLY, RESET_DURING, RESET_AROUND)
+ACCESS, RESET_THEN_ACCESS, RESET_ONLY, RESET_DURING, RESET_AROUND, HELD = 0, 1, 2, 3, 4, 5
+RESET_KINDS = (RESET_THEN_ACCESS, RESET_ONLY, RESET_DURING, RESET_AROUND, HELD)
 CORE, CFG, BOTH = 1, 2, 3
 
 MAGIC = 0x4542522000000001
@@ -209,7 +217,7 @@ def simulate(case, latency):
         if command.kind in (RESET_THEN_ACCESS, RESET_ONLY):
             resets.setdefault(command.start, []).append(command)
             effect += RESET_CYCLES + CFG_CYCLE * command.delay
-        elif command.kind == RESET_DURING:
+        elif command.kind in (RESET_DURING, HELD):
             resets.setdefault(command.start + CFG_CYCLE * (command.delay + 1), []).append(command)
         elif command.kind == RESET_AROUND:
             resets.setdefault(command.start, []).append(command)
@@ -228,6 +236,8 @@ def simulate(case, latency):
         for command in effects.get(cycle, []):
             if command.kind == RESET_DURING:
                 command.results[latency] = during_result(command, model, cycle)
+            elif command.kind == HELD:
+                command.results[latency] = held_result(command, model, cycle, latency)
             elif command.kind == RESET_THEN_ACCESS and command.reset & CFG and command.delay < 2:
                 # held: the request is already high when the clk_cfg side leaves reset
                 command.results[latency] = (1, 0)
@@ -252,6 +262,15 @@ def during_result(command, model, cycle):
     if command.delay >= (CORE_SETTLED_FROM if core else CFG_SETTLED_FROM):
         return model.access(cycle, command.write, command.address, command.data)
     return None
+
+
+def held_result(command, model, cycle, latency):
+    """Answer to a request held high through a clk_cfg reset that falls 1.3 ns after edge E(delay - 1). The answer
+    after the reset is cfg_err. The forwarded copy takes effect once in the early run, and in the late run only if the
+    reset falls after it was answered, since before that it may be lost in the reset."""
+    if latency == EFFECT_EARLY or command.delay >= CFG_SETTLED_FROM:
+        model.access(cycle, command.write, command.address, command.data)
+    return (1, 0)
 
 
 def reset_cycles(command):
@@ -328,6 +347,11 @@ def expectation(case, command, early, late, model):
         return (EXACT, 0, early[0], early[1], 0, 0)
     if check == EITHER:
         return (EITHER, 0, 0, command.values[0], 0, 0)
+    if check == ONEOF and command.values is None:
+        # either outcome of an access that the model takes in one run and not in the other
+        if early[0] or late[0]:
+            raise SystemExit(f"{case.name}: read of {command.address:#x} at {command.start} is refused")
+        return (ONEOF, 0, 0, early[1], late[1], 0)
     if check == ONEOF:
         return (ONEOF, 0, 0, command.values[0], command.values[1], 0)
     if check == RACE:
@@ -348,7 +372,7 @@ def counter_range(case, command, model):
     before = windows[-2] if len(windows) > 1 else (-10**9, -10**9)
     low = count_between(counter.log, before[1], first[0])
     high = count_between(counter.log, before[0], first[1])
-    total = counter.total if command.check == TOTAL else 0
+    total = count_between(counter.log, -10**9, first[1]) if command.check == TOTAL else 0
     return (command.check, command.index, 0, low, high, total)
 
 
@@ -763,6 +787,7 @@ def r4_drain():
             case.put(cycle, rng.randrange(ebr.SECTORS), *core_point(rng, rng.randrange(ebr.REGIONS)))
         marker = nxt
         case.marker(marker)
+    marker = stale_parity(case, marker)
     marker += 200
     case.marker(marker)
     addresses = [ebr.ADDR_PART_COUNTER + 32 * partition + 2 * sector + local
@@ -770,6 +795,20 @@ def r4_drain():
     start = case.snapshot_and_read(marker + 150, addresses)
     case.at(start)
     return case
+
+
+def stale_parity(case, marker):
+    """One FIFO of each pair filled alone in the middle of an event, so that every entry holds that event's parity,
+    then a burst from both sectors of the pair as the next event opens. Fills of different lengths start each burst at
+    another entry."""
+    for number in range(STALE_EVENTS):
+        for partition, bank, local in STALE_PAIRS:
+            region = 2 * partition + local
+            flood(case, marker, (2 * bank, 2 * bank + 1), region, STALE_BURST)
+            flood(case, marker + 60, (2 * bank + local,), region, ebr.FIFO_DEPTH + 1 + number % 3)
+        marker += 200
+        case.marker(marker)
+    return marker
 
 
 def tiling_with_hole():
@@ -836,8 +875,44 @@ def r5_snapshot():
     case.read(start + SPACING, 9)
     case.write(start + 2 * SPACING, 9, tiling_with_hole()[9])
     case.read(start + 3 * SPACING, 9)
-    case.at(start + 4 * SPACING)
+    start = held_snapshots(case, start + 4 * SPACING)
+    case.at(start)
     return case
+
+
+def counted_drops(case, first, count):
+    """Drops that count once per cycle in four counters, with no boundary: a bank overflow of partition 0, an
+    unmatched object of sector 4, an unmatched muon and a muon marker alone."""
+    rng = case.random
+    for cycle in range(first, first + count):
+        case.put(cycle, 0, *core_point(rng, 0))
+        case.put(cycle, 4, rng.randrange(1024), rng.randrange(401, 512))
+        case.put_muon(cycle, rng.randrange(1024), rng.randrange(401, 512))
+        case.marker(cycle, 0, 1)
+
+
+def held_snapshots(case, start):
+    """SNAPSHOT requests held high through a clk_cfg reset that falls at several points of the transfer. Before each
+    one the holding registers take one count and the live counters another, so that the first snapshot of the held
+    request, a second one after the reset and none at all leave three different values."""
+    watched = (ebr.ADDR_SECTOR_UNMATCHED + 4, ebr.ADDR_MUON_UNMATCHED, ebr.ADDR_MARKER_MISMATCH,
+               ebr.ADDR_PART_COUNTER + 12)
+
+    # bank (0, 0) of partition 0 full for the rest of the event, so that each later object of sector 0 overflows
+    flood(case, start, (0,), 0, ebr.HALF_ENTRIES + 8)
+    start += 2 * SPACING
+    for number, delay in enumerate(HELD_DELAYS):
+        case.write(start, ebr.ADDR_SNAPSHOT, 0)
+        counted_drops(case, start + SPACING - 40, 3 + number)
+        case.write(start + 2 * SPACING, ebr.ADDR_SNAPSHOT, 0)
+        counted_drops(case, start + 3 * SPACING - 40, 9 + 2 * number)
+        held = start + 4 * SPACING
+        case.add(Command(held, 1, ebr.ADDR_SNAPSHOT, 0, kind=HELD, reset=CFG, delay=delay))
+        start = held + SPACING + RESET_CYCLES + CFG_CYCLE * delay
+        for address in watched:
+            case.read(start, address, check=ONEOF)
+            start += SPACING
+    return start
 
 
 def resets():

@@ -13,6 +13,7 @@ module ebr_tb;
   localparam int RESET_ONLY = 2;
   localparam int RESET_DURING = 3;
   localparam int RESET_AROUND = 4;
+  localparam int HELD = 5;
   localparam int RACES = 256;
 
   // result checks
@@ -433,6 +434,63 @@ module ebr_tb;
     finished = 1'b1;
   endtask
 
+  // the request stays high through the clk_cfg reset, also after an answer before it, and the answer taken is the
+  // first one after the reset
+  task automatic held_transfer(input logic write, input logic [9:0] address, input logic [31:0] data,
+                               output logic err, output logic [31:0] rdata, output bit finished);
+    int unsigned waited;
+    bit in_reset;
+    finished = 1'b0;
+    err = 1'b0;
+    rdata = '0;
+    #(drive_ns);
+    cfg_req = 1'b1;
+    cfg_write = write;
+    cfg_addr = address;
+    cfg_wdata = data;
+    waited = 0;
+    in_reset = 1'b0;
+    do begin
+      @(posedge clk_cfg);
+      waited++;
+      if (!rst_cfg_n)
+        in_reset = 1'b1;
+      else if (!in_reset && cfg_ack === 1'b1 && (cfg_err !== 1'b0 || cfg_rdata !== '0))
+        fail($sformatf("held access to %h answered with cfg_err %b cfg_rdata %h before the reset", address, cfg_err,
+                       cfg_rdata));
+      if (waited > TRANSFER_LIMIT) begin
+        fail($sformatf("no clk_cfg reset during the held access to %h", address));
+        return;
+      end
+    end while (!in_reset || !rst_cfg_n);
+    while (cfg_ack !== 1'b1) begin
+      @(posedge clk_cfg);
+      waited++;
+      if (cfg_ack === 1'b0 && (cfg_err !== 1'b0 || cfg_rdata !== '0))
+        fail($sformatf("cfg_err %b cfg_rdata %h while cfg_ack is 0", cfg_err, cfg_rdata));
+      if (waited > TRANSFER_LIMIT) begin
+        fail($sformatf("no cfg_ack after the reset during the held access to %h", address));
+        return;
+      end
+    end
+    err = cfg_err;
+    rdata = cfg_rdata;
+    #(drive_ns);
+    cfg_req = 1'b0;
+    do begin
+      @(posedge clk_cfg);
+      waited++;
+      if (waited > 2 * TRANSFER_LIMIT) begin
+        fail($sformatf("cfg_ack stays high after the held access to %h", address));
+        return;
+      end
+    end while (cfg_ack !== 1'b0);
+    transfers++;
+    if (waited > longest_transfer)
+      longest_transfer = waited;
+    finished = 1'b1;
+  endtask
+
   task automatic apply_reset(input logic [1:0] which, input real length_ns);
     if (which[0])
       rst_core_n = 1'b0;
@@ -554,6 +612,19 @@ module ebr_tb;
           check_result(number, err, rdata);
         else
           fail($sformatf("access %0d did not finish after a reset during it", number));
+      end
+      HELD: begin
+        @(posedge clk_cfg);
+        fork
+          held_transfer(word[50], word[49:40], data, err, rdata, finished);
+          begin
+            repeat (delay) @(posedge clk_cfg);
+            #1.3;
+            apply_reset(which, length_ns);
+          end
+        join
+        if (finished)
+          check_result(number, err, rdata);
       end
       RESET_AROUND: begin
         @(posedge clk_core);
