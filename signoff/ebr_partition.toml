@@ -24,3 +24,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; functional mode holds scan_en low"
+
+# partition port budgets: registers stand beside every pin, so each side keeps most of the cycle
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.33]
+output_ns = [0.0, 0.47]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4

@@ -1,0 +1,36 @@
+FLOW_HOME ?= /opt/orfs/flow
+PARTITION_CORES = 8
+PYTHON_EXE ?= python3
+
+# the platform sets its own DONT_USE_CELLS, so the full list goes on the command line
+PARTITION_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+PARTITION_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/ebr_partition/config.mk \
+	WORK_HOME=build/ebr_partition \
+	NUM_CORES=$(PARTITION_CORES) \
+	DONT_USE_CELLS='$(PARTITION_DONT_USE)'
+
+.PHONY: partition-synth partition-floorplan partition-global-place partition-place partition-place-report
+
+partition-synth:
+	$(PARTITION_FLOW) synth
+
+partition-floorplan:
+	$(PARTITION_FLOW) floorplan
+
+partition-global-place:
+	$(PARTITION_FLOW) 3_3_place_gp
+
+partition-place:
+	$(PARTITION_FLOW) place
+
+# timing, area and cell counts of the placed partition, and its picture
+partition-place-report: partition-place
+	$(PARTITION_FLOW) run RUN_SCRIPT=flow/ebr_partition/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
+	$(PYTHON_EXE) flow/ebr_partition/picture.py \
+		build/ebr_partition/reports/asap7/ebr_partition/base/3_place_shapes.tsv \
+		build/ebr_partition/reports/asap7/ebr_partition/base/3_place.png
+
+-include flow/ebr_top/rules.mk
+-include scripts/checks.mk

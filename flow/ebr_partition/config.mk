@@ -1,0 +1,70 @@
+export PLATFORM = asap7
+export DESIGN_NAME = ebr_partition
+export DESIGN_NICKNAME = ebr_partition
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = rtl/ebr_pkg.sv \
+                       rtl/ebr_partition.sv \
+                       rtl/ebr_sector_fifo.sv \
+                       rtl/ebr_clock_gate.sv \
+                       rtl/ebr_bank.sv \
+                       rtl/ebr_bank_arbiter.sv \
+                       rtl/ebr_bank_ram.sv \
+                       rtl/ebr_readout.sv \
+                       rtl/ebr_merge.sv \
+                       rtl/ebr_part_regs.sv \
+                       rtl/ebr_drop_counter.sv
+export SDC_FILE = constraints/ebr_partition.sdc
+
+# only the bank arbiters keep their hierarchy, for the arbitration change
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 1000000
+export SYNTH_CANONICALIZE_TCL = flow/ebr_partition/synth_keep.tcl
+
+# flops and clock buffers take the first flavor, SLVT is left to later repair
+export ASAP7_USE_VT = LVT RVT
+export CORNER = WC
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+export POST_SYNTH_TCL = flow/ebr_partition/synth.tcl
+
+# repair corners, the macro has its typical view in both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan
+# The core takes the synthesized cells and banks (6,013 um2) at 52%. Its height
+# is 388 rows, since a bank flush with the top edge needs its bottom on a row
+# and its pins on M4 tracks, which repeat every 8 rows. Its width is 2044
+# sites, the bank row (95.25 um) and a strip of 15.12 um on the left. The
+# margin of a site and a row keeps the edge rails inside the die.
+export DIE_AREA = 0 0 110.7 105.3
+export CORE_AREA = 0.162 0.27 110.538 105.03
+export MACRO_PLACEMENT_TCL = flow/ebr_partition/floorplan.tcl
+
+# pins are placed with the floorplan, which skips the flow's own pin placement
+export FOOTPRINT_TCL = flow/ebr_partition/pins.tcl
+
+# rows keep 9 sites (0.486 um) from the pin edges, which leaves 14 um rows
+# with taps in the 15.02 um channels, and 2 rows below the banks
+export MACRO_ROWS_HALO_X = 0.486
+export MACRO_ROWS_HALO_Y = 0.54
+
+export PDN_TCL = flow/ebr_partition/pdn.tcl
+export MAX_ROUTING_LAYER = M6
+
+# placement
+export POST_GLOBAL_PLACE_TCL = flow/ebr_partition/global_place.tcl
+export POST_DETAIL_PLACE_TCL = flow/ebr_partition/detail_place.tcl
+
+# a change to a hook script reruns its stage and those after it
+stage_results = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)
+$(stage_results)/1_1_yosys_canonicalize.rtlil: flow/ebr_partition/synth_keep.tcl
+$(stage_results)/1_synth.odb: flow/ebr_partition/synth.tcl flow/lib/scan.tcl
+$(stage_results)/2_1_floorplan.odb: flow/lib/pins.tcl
+$(stage_results)/3_3_place_gp.odb: flow/ebr_partition/global_place.tcl

@@ -1,0 +1,2 @@
+# buffers added by placement repair come without supply connections
+global_connect

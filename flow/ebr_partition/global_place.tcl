@@ -1,0 +1,73 @@
+# Free rows beside each bank arbiter for the arbitration change: a placement
+# blockage 4 rows high over the arbiter's own span, at least 5.4 um wide, just
+# above its cells. Detailed placement clears it, and the change removes it.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set core [$block getCoreArea]
+set free_width [expr { 100 * $site_width }]
+set free_rows 4
+
+set arbiters [dict create]
+foreach inst [$block getInsts] {
+  if { [regexp {^(.*u_arbiter)/} [$inst getName] -> arbiter] } {
+    dict lappend arbiters $arbiter [$inst getBBox]
+  }
+}
+if { [dict size $arbiters] != 6 } {
+  utl::error FLW 740 "found [dict size $arbiters] bank arbiters, expected 6"
+}
+
+set taps {}
+foreach inst [$block getInsts] {
+  if { [$inst isFixed] && ![[$inst getMaster] isBlock] } {
+    lappend taps $inst
+  }
+}
+
+dict for {arbiter boxes} $arbiters {
+  set left [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
+  set right [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
+  set top [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
+
+  set middle [expr { ($left + $right) / 2 }]
+  set width [expr { max($right - $left, $free_width) }]
+  set left [expr { $middle - $width / 2 }]
+  set left [expr { $left - ($left - [$core xMin]) % $site_width }]
+  set right [expr { $left + $width + $site_width - 1 }]
+  set right [expr { $right - ($right - [$core xMin]) % $site_width }]
+  set bottom [expr { $top + $row_height - 1 }]
+  set bottom [expr { $bottom - ($bottom - [$core yMin]) % $row_height }]
+  set top [expr { $bottom + $free_rows * $row_height }]
+
+  # step right past any tap cell in the way
+  set moved 1
+  while { $moved } {
+    set moved 0
+    foreach fixed $taps {
+      set box [$fixed getBBox]
+      if { [$box xMax] > $left && [$box xMin] < $right && [$box yMax] > $bottom && [$box yMin] < $top } {
+        set shift [expr { [$box xMax] - $left }]
+        set shift [expr { $shift + ($site_width - $shift % $site_width) % $site_width }]
+        set left [expr { $left + $shift }]
+        set right [expr { $right + $shift }]
+        set moved 1
+      }
+    }
+  }
+
+  odb::dbBlockage_create $block $left $bottom $right $top
+  utl::info FLW 741 [format "free rows beside %s: %.3f %.3f to %.3f %.3f um" $arbiter \
+    [expr { double($left) / $dbu }] [expr { double($bottom) / $dbu }] \
+    [expr { double($right) / $dbu }] [expr { double($top) / $dbu }]]
+}
+
+# detailed placement takes the density limit in the channels for a full
+# blockage, so it ends with global placement
+foreach blockage [$block getBlockages] {
+  if { [$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100 } {
+    odb::dbBlockage_destroy $blockage
+  }
+}
