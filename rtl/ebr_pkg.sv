@@ -6,7 +6,7 @@ package ebr_pkg;
   localparam int PARTITIONS = 4;
   localparam int LOCAL_REGIONS = 2;
   localparam int BANKS_PER_REGION = 3;
-  localparam int FIFO_DEPTH = 8;
+  localparam int FIFO_DEPTH = 10;
   localparam int HALF_ENTRIES = 64;
   localparam int MUON_REGION_LIMIT = 16;
   localparam int EVENT_MIN_CYCLES = 150;
