@@ -54,7 +54,7 @@ The fixes are part of the Lyttelton-EBR Specification and the Lyttelton-EBR Inte
      - In Revision B as first ordered, a FIFO at three-quarter full that is refilled every cycle wins every grant, and the next-grant flop below that rule never acts. The other sector of the pair starves and overflows its FIFO.
      - medium
      - Order drain, owed grant, three-quarter full, round-robin. The owed flop clears at the next grant not decided by the drain rule, also when the owed sector has no entry.
-     - the Revision B reference model against its own cases, which are not yet run on RTL because Revision B is not built
+     - the unit tests of the Revision B reference model, and its own cases, which are not yet run on RTL because Revision B is not built
    * - R9
      - A bound written after a COMMIT but before its boundary is loaded with the committed set, so an event uses a set that mixes two programmings.
      - high

@@ -481,8 +481,8 @@ Each drop then falls clearly before or after the snapshot.
 Bank arbitration
 ----------------
 
-Within a partition, FIFO (s, l) holds up to 8 objects (``FIFO_DEPTH``) of sector s for local region l.
-An object in the partition input register in cycle t is pushed at the end of cycle t, unless the FIFO holds 8 at the start of cycle t.
+Within a partition, FIFO (s, l) holds up to 10 objects (``FIFO_DEPTH``) of sector s for local region l.
+An object in the partition input register in cycle t is pushed at the end of cycle t, unless the FIFO holds 10 at the start of cycle t.
 In that case the object is dropped and counted, even if an entry leaves in cycle t.
 The head of a FIFO is its oldest entry at the start of a cycle, so a pushed object can be granted from cycle t+1.
 A head is draining when its event has been closed, that is from cycle B of the closing boundary on, and every head present in cycle B is draining.
@@ -506,7 +506,7 @@ The owed FIFO is the one that ``rr_next`` names, because ``rr_next`` points at t
 #. A single head is granted.
 #. Of a draining and a new head, the draining head is granted. While ``owed`` = 1 this grant leaves ``owed`` and ``rr_next`` unchanged.
 #. Of two heads of the same kind with ``owed`` = 1, the head of the FIFO named by ``rr_next`` is granted.
-#. Of two heads of the same kind, a head whose FIFO holds 6 or more (``ceil(3/4 FIFO_DEPTH)``) at the start of the cycle is granted over one whose FIFO holds fewer. This sets ``owed``.
+#. Of two heads of the same kind, a head whose FIFO holds 8 or more (``ceil(3/4 FIFO_DEPTH)``) at the start of the cycle is granted over one whose FIFO holds fewer. This sets ``owed``.
 #. Otherwise the head of the FIFO named by ``rr_next`` is granted.
 
 ``owed`` clears at every grant decided by rules 1, 3 and 5, also when the owed FIFO has no head.

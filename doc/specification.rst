@@ -21,7 +21,8 @@ Partition p receives the six objects, its own 12 mask bits and the boundary (397
 No retiming stage is planned in the broadcast.
 
 **Partition.**
-Each partition has twelve FIFOs, one for each sector s and local region l, of ``FIFO_DEPTH`` = 8 entries (6 to 10 accepted after trial synthesis) and 65 bits (object and event parity).
+Each partition has twelve FIFOs, one for each sector s and local region l, of ``FIFO_DEPTH`` = 10 entries and 65 bits (object and event parity).
+The depth was set at the first synthesis, within the accepted range of 6 to 10, as the one that comes nearest 24,000 placed cells per partition (depth 8 gave 21,432).
 An object is pushed when its mask bit is set, and a full FIFO drops it and counts it.
 Each FIFO keeps its fill level in a named register ``occupancy``, and each entry has its own clock gate.
 Sectors share banks in pairs, so bank (k, l) takes FIFOs (2k, l) and (2k+1, l).
@@ -33,7 +34,7 @@ A granted head whose half already holds 64 is dropped and counted instead.
 Grant, pop and fill count close in one cycle.
 
 At the boundary (cycle B, the boundary in the partition input register) the write parity toggles and the fill count of the new half clears.
-The draining entries, at most ``2 * FIFO_DEPTH`` per bank, are written one a cycle from cycle B on.
+The draining entries, at most ``2 * FIFO_DEPTH`` (20) per bank, are written one a cycle from cycle B on.
 Readout starts 3 cycles after the swap.
 In slot cycle j (cycle B+3+j) the three banks of local region ``j div 64`` read entry ``j mod 64`` of the old half, and a bank's word is valid when the entry is below that half's fill count.
 Since a grant is written one cycle after it is made and the drain adds one entry a cycle from cycle B, the reader trails the writer by at least one cycle with one cycle to spare.
@@ -128,7 +129,7 @@ Memories
    * - ``ebr_clock_gate``
      - ``ICGx1_ASAP7_75t_R``
      -
-     - 96 per partition and enable groups
+     - 120 per partition and enable groups
      - FIFO entries, test enable from ``scan_en``
    * - ``ebr_sync``
      - two scan flops
@@ -418,7 +419,7 @@ Revision B
 
 Revision B is the one functional change taken after netlist freeze.
 It gives a FIFO at three-quarter full priority in its bank and then owes the other sector of the pair the next grant.
-The grant order is drain, owed grant, three-quarter full (``occupancy`` of 6 or more), round-robin, and the last three apply only between heads of the same kind, so the drain and the reader's margin are unchanged.
+The grant order is drain, owed grant, three-quarter full (``occupancy`` of 8 or more), round-robin, and the last three apply only between heads of the same kind, so the drain and the reader's margin are unchanged.
 The owed flop of a bank (``owed``, one per bank, naming the FIFO that ``rr_next`` points at) clears at the next grant not decided by the drain rule, also when the owed sector has no entry.
 With the owed grant above the three-quarter rule, a sector that stays above three quarters takes at most every second grant while the other sector has a waiting head of the same kind.
 The exact rules are given in the Lyttelton-EBR Interface, section Bank arbitration.

@@ -30,7 +30,7 @@ Runs
    * - ``r3_core_reset``
      - A core reset alone with a load pending, between register accesses and with traffic throughout. ``pending``, the bounds and the counters read back as after reset, and ``core_reset_seen`` is set. Five requests, each during its own 150 ns core reset, return ``cfg_err``, except the two reads of STATUS. Slots stay empty after bounds are written without a commit, until the first boundary after the commit.
    * - ``r4_drain``
-     - A swap for each of the 24 banks, in which both FIFOs of the pair hold entries of the old event and one of them refills with the new event while the other still drains. Then six events that take three FIFO pairs through parity changes (see below). Slots and the FIFO full counters of four pairs match the model, and the RTL assertions hold.
+     - A swap for each of the 24 banks, in which both FIFOs of the pair hold entries of the old event and one of them refills with the new event while the other still drains. In 14 of the swaps that FIFO first runs down to two entries while the other stays full. Then six events that take three FIFO pairs through parity changes (see below). Slots and the FIFO full counters of four pairs match the model, and the RTL assertions hold.
    * - ``r5_snapshot``
      - Drops, unmatched objects and muons, early and mismatched markers in every cycle across three snapshots, then a quiet snapshot. Each of 12 counters reads within the range that the snapshot window allows, and the sum of its four reads equals the count that the model predicts. Accesses to unlisted addresses, writes to read-only addresses and reads of reserved counters follow the register map. Then seven SNAPSHOT writes held through ``rst_cfg_n`` (see below).
    * - ``resets``
@@ -40,9 +40,9 @@ Runs
    * - ``markers``
      - Mismatched sector markers, ``mu_event`` alone, markers 149 and 150 cycles apart, markers held for several cycles and the first marker after a core reset, 113 cycles after the last one. Boundaries, MARKER_MISMATCH and MARKER_EARLY match the model.
    * - ``full_fifo``
-     - Bursts into three banks of one partition per event over 10 events, so that FIFOs run full and drop, also in cycles in which an entry leaves. Both sectors of every pair send in every cycle from 5 to 29 cycles after each marker, so both FIFOs of every pair fill. Each partition takes part in events of both parities and in both regions of every bank. Slots and 38 drop counters match the model.
+     - Bursts into three banks of one partition per event over 10 events, so that FIFOs run full and drop, also in cycles in which an entry leaves. Both sectors of every pair send in every cycle from 5 to 33 cycles after each marker, so both FIFOs of every pair fill. Each partition takes part in events of both parities and in both regions of every bank. Slots and 38 drop counters match the model.
    * - ``full_half``
-     - More than 64 objects for one bank and more than 16 muons for one region in one event, for each partition. Then two events for each partition with overlap objects from all six sectors, in which the even or the odd sector of every pair stops 24 cycles before the marker. Both halves overflow, and after the swap every draining head is dropped while the other FIFO of its pair is empty. The excess is dropped and counted, and the stored objects and muons all go out unchanged.
+     - More than 64 objects for one bank and more than 16 muons for one region in one event, for each partition. Then two events for each partition with overlap objects from all six sectors, in which the even or the odd sector of every pair stops 28 cycles before the marker. Both halves overflow, and after the swap every draining head is dropped while the other FIFO of its pair is empty. The excess is dropped and counted, and the stored objects and muons all go out unchanged.
    * - ``saturation``
      - Counters driven past 0xFFFF stay at 0xFFFF, and a snapshot of a saturated counter restarts the count.
 
@@ -78,7 +78,7 @@ After ``rst_cfg_n`` alone it reads the new value once the write was answered nor
 The run cannot show whether a request took effect twice, because a repeated bound write leaves the same value.
 
 In ``r4_drain`` the pairs are those of FIFO (4, 0) in partition 1, FIFO (1, 1) in partition 0 and FIFO (3, 1) in partition 3.
-In the middle of an event the named FIFO alone receives 9 to 11 objects, so that every entry holds that event's parity.
+In the middle of an event the named FIFO alone receives 11 to 13 objects, one to three more than ``FIFO_DEPTH``, so that every entry holds that event's parity.
 The next event opens with a burst of five cycles from both sectors of the pair, so heads leave while an entry of the new event waits behind them and entries further on still hold the parity of the previous event.
 The lone fills differ in length, so the bursts start at different entries.
 
@@ -111,9 +111,12 @@ Revision B
 ----------
 
 The RTL under test is the frozen revision, and tests/cases/ holds cases for it only.
-The Revision B arbiter is checked only by exact comparison with the model in Revision B.
+The Revision B arbiter is checked by exact comparison with the model in Revision B.
 The case generator writes those cases with ``--revision B`` into a separate directory, which the testbench reads with ``cases=DIR``.
-No run checks a Revision B grant rule on its own, for example that the other sector of a pair still gets every second grant.
+No testbench run checks a Revision B grant rule on its own.
+The unit tests of the model (``python3 -m unittest discover -s model``) check the rules on the model alone.
+A FIFO held at three quarters and refilled in every cycle takes every second grant against a waiting head of the same kind, and the frozen revision grants the same traffic in the other order.
+They also check that ``owed`` clears at a grant to a single head of either FIFO, and that a drain-rule grant to either FIFO leaves ``owed`` and ``rr_next`` unchanged while ``owed`` is set.
 
 Figures
 -------

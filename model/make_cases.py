@@ -24,8 +24,12 @@ REVISION = "A"
 RESET_CYCLES = 43
 PIPELINE_SLACK = 12
 
-# cycles between the last object of the early FIFO of a pair and the marker, enough to empty it
-DRAIN_GAP = 24
+# cycles between the last object of the early FIFO of a pair and the marker: a full FIFO that shares its bank
+# empties in 2 * FIFO_DEPTH cycles
+DRAIN_GAP = 2 * ebr.FIFO_DEPTH + 8
+
+# cycles in which both FIFOs of a pair fill in full_fifo, and then drop for ten more
+FORCED_CYCLES = 2 * ebr.FIFO_DEPTH - 1 + 10
 
 # pairs (partition, bank, local) whose FIFOs are left with entries of an older parity
 STALE_EVENTS = 6
@@ -768,21 +772,22 @@ def r4_drain():
              (1, 0, 0, True), (3, 2, 1, True)]
     plans += [(partition, bank, local, (partition + bank + local) % 2 == 0) for partition in range(4) for bank in range(3)
               for local in range(2) if not any(plan[:3] == (partition, bank, local) for plan in plans)]
+    drain = 2 * ebr.FIFO_DEPTH - 4
     for partition, bank, local, uneven in plans:
         region = 2 * partition + local
         nxt = marker + 200
         pair = (2 * bank, 2 * bank + 1)
         kept = rng.randrange(2)
         # both FIFOs of the pair full of the old event
-        flood(case, nxt - 42, pair, region, 30)
+        flood(case, nxt - drain - 30, pair, region, 30)
         if uneven:
-            # one FIFO runs nearly empty while the other stays full, then the nearly empty one refills with the
-            # new event while the full one still drains, so that a new-event head meets a draining head
-            flood(case, nxt - 12, (pair[1 - kept],), region, 12)
-            flood(case, nxt, (pair[kept],), region, 14)
+            # one FIFO runs down to two entries while the other stays full, then the nearly empty one refills with
+            # the new event while the full one still drains, so that a new-event head meets a draining head
+            flood(case, nxt - drain, (pair[1 - kept],), region, drain)
+            flood(case, nxt, (pair[kept],), region, ebr.FIFO_DEPTH + 6)
         else:
-            flood(case, nxt - 12, pair, region, 12)
-            flood(case, nxt, (pair[kept],), region, 12)
+            flood(case, nxt - drain, pair, region, drain)
+            flood(case, nxt, (pair[kept],), region, ebr.FIFO_DEPTH + 4)
         for cycle in range(marker + 15, nxt - 50, 3):
             case.put(cycle, rng.randrange(ebr.SECTORS), *core_point(rng, rng.randrange(ebr.REGIONS)))
         marker = nxt
@@ -1050,7 +1055,7 @@ def full_fifo():
                 region = 2 * partition + local
                 burst = rng.random() < (0.95 if (cycle // 20) % 2 == 0 else 0.3)
                 # both FIFOs of every pair run full early in each event
-                forced = cycle < marker + 30
+                forced = cycle < marker + 5 + FORCED_CYCLES
                 for sector in (2 * bank, 2 * bank + 1):
                     if forced or (burst and rng.random() < 0.8):
                         case.put(cycle, sector, *core_point(rng, region))

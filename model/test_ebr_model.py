@@ -5,6 +5,7 @@ import unittest
 import ebr_model as ebr
 
 ONE_REGION = list(ebr.bound_words(-100, 100, 100, 200)) + [0, 0] * 7
+THREE_QUARTERS = -(-3 * ebr.FIFO_DEPTH // 4)
 
 
 def loaded_model(bounds=ONE_REGION, revision="A"):
@@ -81,12 +82,12 @@ class Arbiter(unittest.TestCase):
         model = loaded_model()
         word = ebr.make_word(150, 0, 7)
         pins = {10: marker()}
-        for cycle in range(20, 40):
+        for cycle in range(20, 20 + 2 * ebr.FIFO_DEPTH + 4):
             pins[cycle] = ebr.Inputs(valid=0b11, data=[word, word, 0, 0, 0, 0])
-        run(model, pins, 100)
+        run(model, pins, 200)
         full = model.partitions[0].fifo_full
-        # two pushes and one grant a cycle fill both FIFOs by partition cycle 39, and the six pushes from then on
-        # each meet a full FIFO, alternately, although that FIFO is granted in the same cycle
+        # two pushes and one grant a cycle fill both FIFOs in 2 * FIFO_DEPTH - 1 cycles, and each of the last six
+        # pushes meets a full FIFO, alternately, although that FIFO is granted in the same cycle
         self.assertEqual((full[0].total, full[2].total), (3, 3))
 
     def grant(self, partition, heads, occupancy=(0, 0)):
@@ -109,19 +110,90 @@ class Arbiter(unittest.TestCase):
     def test_revision_b_owed_grant(self):
         partition = ebr.Model(revision="B").partitions[0]
         partition.parity = 1
-        old, new = (0, 0), (0, 1)
+        new = (0, 1)
         partition.rr_next[0][0] = 1
         # three-quarter full wins over round-robin and owes the next grant to the other FIFO
-        self.assertEqual(self.grant(partition, [new, new], (6, 2)), 0)
+        self.assertEqual(self.grant(partition, [new, new], (THREE_QUARTERS, 2)), 0)
         self.assertEqual((partition.owed[0][0], partition.rr_next[0][0]), (1, 1))
-        # a drain decision leaves the debt alone
-        self.assertEqual(self.grant(partition, [old, new], (6, 2)), 0)
-        self.assertEqual((partition.owed[0][0], partition.rr_next[0][0]), (1, 1))
-        self.assertEqual(self.grant(partition, [new, new], (7, 2)), 1)
+        self.assertEqual(self.grant(partition, [new, new], (THREE_QUARTERS + 1, 2)), 1)
         self.assertEqual((partition.owed[0][0], partition.rr_next[0][0]), (0, 0))
-        self.assertEqual(self.grant(partition, [new, new], (5, 6)), 1)
-        self.assertEqual(self.grant(partition, [new, None], (5, 0)), 0)
+        self.assertEqual(self.grant(partition, [new, new], (THREE_QUARTERS - 1, THREE_QUARTERS)), 1)
+        self.assertEqual(partition.owed[0][0], 1)
+        # both at three quarters, or both below, is round-robin
+        partition.owed[0][0] = 0
+        self.assertEqual(self.grant(partition, [new, new], (ebr.FIFO_DEPTH, THREE_QUARTERS)), 0)
+        self.assertEqual(self.grant(partition, [new, new], (THREE_QUARTERS - 1, 1)), 1)
         self.assertEqual(partition.owed[0][0], 0)
+
+    def test_revision_b_drain_grant_keeps_the_debt(self):
+        partition = ebr.Model(revision="B").partitions[0]
+        partition.parity = 1
+        old, new = (0, 0), (0, 1)
+        self.assertEqual(self.grant(partition, [new, new], (THREE_QUARTERS, 0)), 0)
+        self.assertEqual((partition.owed[0][0], partition.rr_next[0][0]), (1, 1))
+        # drain grants to either FIFO leave owed and rr_next alone
+        self.assertEqual(self.grant(partition, [old, new], (THREE_QUARTERS, 1)), 0)
+        self.assertEqual((partition.owed[0][0], partition.rr_next[0][0]), (1, 1))
+        self.assertEqual(self.grant(partition, [new, old], (THREE_QUARTERS, 1)), 1)
+        self.assertEqual((partition.owed[0][0], partition.rr_next[0][0]), (1, 1))
+        # the owed grant then goes ahead of a FIFO at three quarters
+        self.assertEqual(self.grant(partition, [new, new], (ebr.FIFO_DEPTH, 1)), 1)
+        self.assertEqual((partition.owed[0][0], partition.rr_next[0][0]), (0, 0))
+
+    def test_revision_b_debt_lapses_when_the_owed_fifo_has_no_head(self):
+        partition = ebr.Model(revision="B").partitions[0]
+        partition.parity = 1
+        old, new = (0, 0), (0, 1)
+        self.assertEqual(self.grant(partition, [new, new], (THREE_QUARTERS, 0)), 0)
+        self.assertEqual((partition.owed[0][0], partition.rr_next[0][0]), (1, 1))
+        self.assertEqual(self.grant(partition, [new, None], (THREE_QUARTERS, 0)), 0)
+        self.assertEqual((partition.owed[0][0], partition.rr_next[0][0]), (0, 1))
+        # FIFO 1 now has a head but is owed nothing, so three-quarter full wins again
+        self.assertEqual(self.grant(partition, [new, new], (THREE_QUARTERS, 1)), 0)
+        self.assertEqual(partition.owed[0][0], 1)
+        # a single draining head clears the debt too
+        self.assertEqual(self.grant(partition, [old, None], (THREE_QUARTERS, 0)), 0)
+        self.assertEqual((partition.owed[0][0], partition.rr_next[0][0]), (0, 1))
+        # and so does a single head of the owed FIFO
+        self.assertEqual(self.grant(partition, [new, new], (THREE_QUARTERS, 1)), 0)
+        self.assertEqual(self.grant(partition, [None, new], (0, 1)), 1)
+        self.assertEqual((partition.owed[0][0], partition.rr_next[0][0]), (0, 0))
+
+    def fill_pair(self, revision, cycles):
+        """FIFO (0, 0) starts full and is pushed in every cycle, FIFO (1, 0) starts with one head and is pushed in every
+        other cycle, all in one event, and rr_next names FIFO (1, 0). Returns winner, occupancy and owed per grant."""
+        partition = ebr.Model(revision=revision).partitions[0]
+        partition.fifos[0][0].extend((number, 0) for number in range(ebr.FIFO_DEPTH))
+        partition.fifos[1][0].append((1000, 0))
+        partition.rr_next[0][0] = 1
+        grants = []
+        choose = partition.choose
+
+        def record(bank, local, heads, occupancy):
+            owed = partition.owed[bank][local]
+            winner = choose(bank, local, heads, occupancy)
+            grants.append((winner, occupancy, owed))
+            return winner
+
+        partition.choose = record
+        for cycle in range(cycles):
+            bits = 0b001 | (0b100 if cycle % 2 else 0)
+            partition.step(cycle, ([100 + cycle, 1000 + cycle, 0, 0, 0, 0], bits, 0))
+        return partition, grants
+
+    def test_revision_b_three_quarter_fifo_takes_every_second_grant(self):
+        cycles = 4 * ebr.FIFO_DEPTH
+        partition, grants = self.fill_pair("B", cycles)
+        self.assertEqual(len(grants), cycles)
+        self.assertTrue(all(occupancy[0] >= THREE_QUARTERS > occupancy[1] for _, occupancy, _ in grants))
+        # FIFO 0 wins by three-quarter full and owes the next grant, which FIFO 1 takes
+        self.assertEqual([winner for winner, _, _ in grants], [0, 1] * (cycles // 2))
+        self.assertEqual([owed for _, _, owed in grants], [0, 1] * (cycles // 2))
+        self.assertEqual(partition.fifo_full[2].total, 0)
+        self.assertGreater(partition.fifo_full[0].total, 0)
+        # the frozen revision gives the first grant to FIFO 1, as rr_next names it
+        _, frozen = self.fill_pair("A", cycles)
+        self.assertEqual([winner for winner, _, _ in frozen], [1, 0] * (cycles // 2))
 
 
 class Muons(unittest.TestCase):
