@@ -1,0 +1,150 @@
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set pin_length 0.2
+set ::used_tracks [dict create]
+
+# nearest free track of a layer to a target coordinate along an edge, two tracks from any other pin
+proc claim_track { edge layer_name target } {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  if { [$layer getDirection] == "HORIZONTAL" } {
+    lassign [$grid getGridPatternY 0] origin count step
+  } else {
+    lassign [$grid getGridPatternX 0] origin count step
+  }
+  set key "$edge $layer_name"
+  set nearest [expr { int(round(([dbu $target] - $origin) / double($step))) }]
+  for { set distance 0 } { $distance < $count } { incr distance } {
+    foreach index [list [expr { $nearest + $distance }] [expr { $nearest - $distance }]] {
+      if { $index < 0 || $index >= $count } {
+        continue
+      }
+      if { [dict exists $::used_tracks $key [expr { $index - 1 }]] ||
+           [dict exists $::used_tracks $key $index] ||
+           [dict exists $::used_tracks $key [expr { $index + 1 }]] } {
+        continue
+      }
+      dict set ::used_tracks $key $index 1
+      return [um [expr { $origin + $index * $step }]]
+    }
+  }
+  utl::error FLW 730 "no free $layer_name track on the $edge edge near $target"
+}
+
+# the better of a list of layers: the free track closest to the target
+proc claim_nearest_track { edge layer_names target } {
+  set best ""
+  foreach layer_name $layer_names {
+    set saved $::used_tracks
+    set position [claim_track $edge $layer_name $target]
+    set ::used_tracks $saved
+    if { $best == "" || abs($position - $target) < abs([lindex $best 1] - $target) } {
+      set best [list $layer_name $position]
+    }
+  }
+  lassign $best layer_name position
+  claim_track $edge $layer_name $position
+  return $best
+}
+
+# a pin on an edge of the L, its shape inside the L and touching the edge
+proc place_edge_pin { name edge layer_name position edge_coordinate } {
+  global pin_length
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set width [um [$layer getWidth]]
+  set half [expr { $pin_length / 2 }]
+  switch $edge {
+    left { set location [list [expr { $edge_coordinate + $half }] $position]; set size [list $pin_length $width] }
+    notch_vertical { set location [list [expr { $edge_coordinate - $half }] $position]; set size [list $pin_length $width] }
+    bottom { set location [list $position [expr { $edge_coordinate + $half }]]; set size [list $width $pin_length] }
+    notch_horizontal { set location [list $position [expr { $edge_coordinate - $half }]]; set size [list $width $pin_length] }
+  }
+  place_pin -pin_name $name -layer $layer_name -location $location -pin_size $size
+}
+
+proc port_names { pattern } {
+  return [lsort -dictionary [lmap port [get_ports $pattern] { get_name $port }]]
+}
+
+set partitions [partition_instances]
+lassign [notch_box] notch_x notch_y die_width die_height
+set horizontal_layers {M4 M6}
+set vertical_layers {M5 M7}
+
+# sector streams on the notch's inner edges, fanning out from its inner corner
+set corner_gap 0.3
+foreach sector {0 1 2} {
+  foreach name [port_names sec${sector}_*] {
+    lassign [claim_nearest_track notch_vertical $horizontal_layers [expr { $notch_y + $corner_gap }]] layer position
+    place_edge_pin $name notch_vertical $layer $position $notch_x
+  }
+}
+foreach sector {3 4 5} {
+  foreach name [port_names sec${sector}_*] {
+    lassign [claim_nearest_track notch_horizontal $vertical_layers [expr { $notch_x + $corner_gap }]] layer position
+    place_edge_pin $name notch_horizontal $layer $position $notch_y
+  }
+}
+
+# left edge: muons and the register port in the strip below u_part2, core clock, core reset and
+# test pins in the channel between u_part2 and u_part0
+set strip_start 3.0
+foreach name [concat [port_names mu_*] [port_names cfg_*] [port_names clk_cfg] [port_names rst_cfg_n]] {
+  lassign [claim_nearest_track left $horizontal_layers $strip_start] layer position
+  place_edge_pin $name left $layer $position 0
+}
+
+set lower_box [box_um [[dict get $partitions 2] getBBox]]
+set upper_box [box_um [[dict get $partitions 0] getBBox]]
+set channel_low [lindex $lower_box 3]
+set channel_high [lindex $upper_box 1]
+set channel_names [concat [port_names clk_core] [port_names rst_core_n] [port_names scan_*]]
+set spacing [expr { ($channel_high - $channel_low) / ([llength $channel_names] + 1) }]
+set target [expr { $channel_low + $spacing }]
+foreach name $channel_names {
+  lassign [claim_nearest_track left $horizontal_layers $target] layer position
+  place_edge_pin $name left $layer $position 0
+  set target [expr { $target + $spacing }]
+}
+
+# lanes leave at the bottom, each bit straight below its partition pin; u_part0's lanes cross
+# u_part2 on M7, so its pins are on M7
+foreach index {0 1 2 3} {
+  set inst [dict get $partitions $index]
+  set layer [expr { $index == 0 ? "M7" : "M5" }]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || ![regexp {^lane_} [[$iterm getMTerm] getName]] } {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      set x [expr { ([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2 }]
+      set position [claim_track bottom $layer [um $x]]
+      place_edge_pin [$bterm getName] bottom $layer $position 0
+    }
+  }
+}
+
+# muon lanes and the constant region bits: groups 0 and 2 at the hub end of u_part2's column,
+# group 1 at the hub end of u_part1's column, group 3 right of u_part3
+set muon_targets [dict create \
+  0 [lindex $lower_box 2] \
+  2 [lindex $lower_box 2] \
+  1 [lindex [box_um [[dict get $partitions 1] getBBox]] 2] \
+  3 [expr { [lindex [box_um [[dict get $partitions 3] getBBox]] 2] + 4.0 }]]
+dict for {index target} $muon_targets {
+  foreach name [port_names lane${index}_*] {
+    if { [[$block findBTerm $name] getFirstPinPlacementStatus] != "NONE" } {
+      continue
+    }
+    lassign [claim_nearest_track bottom $vertical_layers $target] layer position
+    place_edge_pin $name bottom $layer $position 0
+  }
+}
+
+foreach bterm [$block getBTerms] {
+  if { [$bterm getFirstPinPlacementStatus] == "NONE" } {
+    utl::error FLW 731 "pin [$bterm getName] has no place"
+  }
+}

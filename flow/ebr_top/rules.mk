@@ -1,0 +1,26 @@
+TOP_NUM_CORES = 4
+
+# the platform sets its own DONT_USE_CELLS, so the full list goes on the command line
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/ebr_top/config.mk \
+	WORK_HOME=build/ebr_top \
+	NUM_CORES=$(TOP_NUM_CORES) \
+	DONT_USE_CELLS='$(TOP_DONT_USE)'
+
+.PHONY: top-synth top-floorplan top-place top-place-route
+
+top-synth:
+	$(TOP_FLOW) synth
+
+top-floorplan:
+	$(TOP_FLOW) floorplan
+
+top-place:
+	$(TOP_FLOW) place
+
+# global route and congestion of the placed top, with pictures, ahead of the clock tree
+top-place-route: top-place
+	QT_QPA_PLATFORM=offscreen $(TOP_FLOW) run RUN_SCRIPT=flow/ebr_top/place_route.tcl \
+		RUN_LOG_NAME_STEM=3_6_place_route
