@@ -11,7 +11,8 @@ PARTITION_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(PARTITION_CORES) \
 	DONT_USE_CELLS='$(PARTITION_DONT_USE)'
 
-.PHONY: partition-synth partition-floorplan partition-global-place partition-place partition-place-report
+.PHONY: partition-synth partition-floorplan partition-global-place partition-place partition-place-report \
+	partition-views
 
 partition-synth:
 	$(PARTITION_FLOW) synth
@@ -31,6 +32,12 @@ partition-place-report: partition-place
 	$(PYTHON_EXE) flow/ebr_partition/picture.py \
 		build/ebr_partition/reports/asap7/ebr_partition/base/3_place_shapes.tsv \
 		build/ebr_partition/reports/asap7/ebr_partition/base/3_place.png
+
+# abstract and Liberty views of the placed partition for the top, one corner a session
+partition-views: partition-place
+	$(PARTITION_FLOW) run RUN_SCRIPT=flow/ebr_partition/views.tcl RUN_LOG_NAME_STEM=3_views_slow CORNERS=slow
+	$(PARTITION_FLOW) run RUN_SCRIPT=flow/ebr_partition/views.tcl RUN_LOG_NAME_STEM=3_views_fast CORNERS=fast
+	$(PARTITION_FLOW) run RUN_SCRIPT=flow/ebr_partition/views.tcl RUN_LOG_NAME_STEM=3_views_typical CORNERS=typical
 
 -include flow/ebr_top/rules.mk
 -include scripts/checks.mk

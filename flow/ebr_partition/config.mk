@@ -36,15 +36,18 @@ export POST_SYNTH_TCL = flow/ebr_partition/synth.tcl
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
-# The core takes the synthesized cells and banks (6,013 um2) at 52%. Its height
-# is 388 rows, since a bank flush with the top edge needs its bottom on a row
-# and its pins on M4 tracks, which repeat every 8 rows. Its width is 2044
-# sites, the bank row (95.25 um) and a strip of 15.12 um on the left. The
-# margin of a site and a row keeps the edge rails inside the die.
-export DIE_AREA = 0 0 110.7 105.3
-export CORE_AREA = 0.162 0.27 110.538 105.03
+# The core takes the synthesized cells and banks (6,787 um2) at 52%. Its height
+# is 412 rows, since a bank flush with the top edge needs its bottom on a row
+# and its pins on M4 tracks, which repeat every 8 rows, and only a height of
+# 4 rows more than a multiple of 8 leaves its top edge within 0.2 um of the
+# core's. Its width is 2173 sites, the bank row (95.25 um) and a strip of
+# 22.09 um on the left. The margin of 3 sites and a row keeps the edge rails
+# inside the die.
+export DIE_AREA = 0 0 117.666 111.78
+export CORE_AREA = 0.162 0.27 117.504 111.51
 export MACRO_PLACEMENT_TCL = flow/ebr_partition/floorplan.tcl
 
 # pins are placed with the floorplan, which skips the flow's own pin placement
@@ -59,6 +62,7 @@ export PDN_TCL = flow/ebr_partition/pdn.tcl
 export MAX_ROUTING_LAYER = M6
 
 # placement
+export PRE_GLOBAL_PLACE_TCL = flow/ebr_partition/pin_registers.tcl
 export POST_GLOBAL_PLACE_TCL = flow/ebr_partition/global_place.tcl
 export POST_DETAIL_PLACE_TCL = flow/ebr_partition/detail_place.tcl
 
@@ -67,4 +71,5 @@ stage_results = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_
 $(stage_results)/1_1_yosys_canonicalize.rtlil: flow/ebr_partition/synth_keep.tcl
 $(stage_results)/1_synth.odb: flow/ebr_partition/synth.tcl flow/lib/scan.tcl
 $(stage_results)/2_1_floorplan.odb: flow/lib/pins.tcl
-$(stage_results)/3_3_place_gp.odb: flow/ebr_partition/global_place.tcl
+$(stage_results)/3_3_place_gp.odb: flow/ebr_partition/global_place.tcl \
+  flow/ebr_partition/pin_registers.tcl flow/lib/pin_registers.tcl

@@ -1,3 +1,6 @@
+# the pin registers were locked only for global placement
+release_pin_registers $::pin_register_names
+
 # Free rows beside each bank arbiter for the arbitration change: a placement
 # blockage 4 rows high over the arbiter's own span, at least 5.4 um wide, just
 # above its cells. Detailed placement clears it, and the change removes it.

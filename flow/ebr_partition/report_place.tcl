@@ -30,6 +30,10 @@ foreach {key value} [lsort -stride 2 -index {1 1} -real [dict get $endpoints]] {
   puts [format "%8.1f ps %6d  %s" $worst $count $key]
 }
 
+# distance from each port to its register
+source flow/lib/pin_registers.tcl
+report_pin_registers
+
 # area and cells
 report_design_area
 set kinds {
@@ -54,7 +58,7 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   dict incr areas $kind [expr { [$box getDX] * [$box getDY] }]
   puts $shapes [join [list $kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]] "\t"]
-  if { [regexp {_ASAP7_75t_([A-Z]+)$} $master -> flavor] } {
+  if { $kind ne "taps" && [regexp {_ASAP7_75t_([A-Z]+)$} $master -> flavor] } {
     dict incr counts "flavor $flavor"
   }
 }
