@@ -9,7 +9,7 @@ OPENROAD_PYTHON = openroad -python -exit
 	check-floorplan-partition check-floorplan-faults check-placed-partition
 
 ci: docs-check function-top function-partition partition-place check-placed-partition \
-	check-floorplan-partition check-floorplan-faults early-partition early-top
+	check-floorplan-partition check-floorplan-faults early-partition partition-views top-synth early-top
 	@echo "CI PASS"
 
 docs-check:
@@ -17,10 +17,10 @@ docs-check:
 	@echo "documents build without warnings"
 
 function-top:
-	signoff run signoff/ebr_top.toml --only lock,design,bench --out build/signoff_ci_top
+	signoff run signoff/ebr_top.toml --only lock,design,bench,mutants --out build/signoff_ci_top
 
 function-partition:
-	signoff run signoff/ebr_partition.toml --only lock,design,bench --out build/signoff_ci_partition
+	signoff run signoff/ebr_partition.toml --only lock,design,bench,mutants --out build/signoff_ci_partition
 
 early-partition:
 	signoff run signoff/ebr_partition.toml --early $(PARTITION_PLACED) --out build/signoff_early_partition
