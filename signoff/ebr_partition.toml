@@ -19,6 +19,11 @@ sdc = ["constraints/ebr_partition_shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
 
+# the top's muon memories, met by the bench that tests the partition where it stands
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
