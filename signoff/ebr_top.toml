@@ -15,6 +15,13 @@ sdc = ["constraints/ebr_top.sdc"]
 name = "shift"
 sdc = ["constraints/ebr_top_shift.sdc"]
 
+# the hardened partition, by the views that its own flow writes
+[[macro]]
+name = "ebr_partition"
+lef = "build/ebr_partition/results/asap7/ebr_partition/base/ebr_partition.lef"
+gds = "build/ebr_partition/results/asap7/ebr_partition/base/6_final.gds"
+lib = { slow = "build/ebr_partition/results/asap7/ebr_partition/base/ebr_partition_slow.lib", fast = "build/ebr_partition/results/asap7/ebr_partition/base/ebr_partition_fast.lib", typical = "build/ebr_partition/results/asap7/ebr_partition/base/ebr_partition_typical.lib" }
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.v"]

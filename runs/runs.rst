@@ -1,0 +1,46 @@
+Runs
+====
+
+Each row is one run of the flow at full size.
+Slack figures before routing rest on estimated parasitics and ideal clocks, and the macros' typical-only timing carries a 10% derate, so every figure here is an estimate until sign-off extracts the routed layout.
+A record of each run that decided something stands beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - setup WNS / TNS at SS
+     - hold WNS at FF
+     - global-route overflow
+     - DRC
+     - area (cells and macros, um2) and utilization
+     - record
+   * - 001
+     - ebr_partition
+     - detailed placement
+     - +36.4 ps / 0
+     - -16.5 ps (before the tree)
+     - not run
+     - not run
+     - 6,013 at synthesis, 52.8% placed
+     - FIFO depth 8 gives 21,432 placed cells; depth set to 10
+   * - 002
+     - ebr_partition
+     - detailed placement, timing views
+     - +26.5 ps / 0
+     - -16.3 ps (before the tree)
+     - not run
+     - not run
+     - 6,787 at synthesis, 52.8% placed
+     - outline derived again at depth 10, pin registers within 14 um
+   * - 003
+     - ebr_top
+     - global route
+     - -486.5 ps / -1,053,830 ps
+     - not judged
+     - 16,245
+     - not run
+     - 3,314 of the top's own cells at synthesis, 54.3% placed
+     - first L against a depth-8 abstract; unbuffered scan_en and nets across the partitions
