@@ -18,6 +18,10 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_64x64]
 
+# scan_en is held low in functional operation and high in shift, so its own paths are timed in
+# the shift mode at 10 ns; the net is still buffered for slew and capacitance by repair_design
+set_case_analysis 0 [get_ports scan_en]
+
 # port environment
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
@@ -48,24 +52,16 @@ set_output_delay {*}$cfg_outside -max 4000 $cfg_outputs
 set_output_delay {*}$cfg_outside -min 0 $cfg_outputs
 
 # test; chains 0 to 7 are clk_core's, chain 8 is clk_cfg's
-set core_test_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_test_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core_outside -max 330 $core_test_inputs
 set_input_delay {*}$core_outside -min 0 $core_test_inputs
 set_output_delay {*}$core_outside -max 470 $core_test_outputs
 set_output_delay {*}$core_outside -min 0 $core_test_outputs
-set_input_delay {*}$cfg_outside -max 330 -add_delay [get_ports scan_en]
-set_input_delay {*}$cfg_outside -min 0 -add_delay [get_ports scan_en]
 set_input_delay {*}$cfg_outside -max 330 [get_ports {scan_in[8]}]
 set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$cfg_outside -max 470 [get_ports {scan_out[8]}]
 set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[8]}]
-
-# scan_en reaches both domains with a delay for each clock, and each delay is timed only
-# against its own clock
-set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_cfg]
-# scan_en, the clk_cfg delay against clk_core
-set_false_path -from [get_clocks clk_cfg] -through [get_ports scan_en] -to [get_clocks clk_core]
 
 # resets
 # rst_core_n is asynchronous at the pin and enters only through its synchronizer, so the path is
@@ -90,21 +86,21 @@ set held_response [get_cells {u_reg_block.response_error* u_reg_block.response_d
 
 # request into the core synchronizer
 set_max_delay -ignore_clock_latency 943 -from [get_clocks clk_cfg] -to $cfg_request_sync
-# request, hold
+# the request has no hold check into its synchronizer
 set_false_path -hold -from [get_clocks clk_cfg] -to $cfg_request_sync
 # write flag, address and write data, held by clk_cfg registers while the request is high
 set_max_delay -ignore_clock_latency 943 -from $held_access -to [get_clocks clk_core]
-# held access, hold
+# the held access has no hold check
 set_false_path -hold -from $held_access -to [get_clocks clk_core]
 # acknowledge into the clk_cfg synchronizer
 set_max_delay -ignore_clock_latency 943 -from [get_clocks clk_core] -to $core_acknowledge_sync
-# acknowledge, hold
+# the acknowledge has no hold check into its synchronizer
 set_false_path -hold -from [get_clocks clk_core] -to $core_acknowledge_sync
 # core_ready into the clk_cfg synchronizer
 set_max_delay -ignore_clock_latency 943 -from [get_clocks clk_core] -to $core_ready_sync
-# core_ready, hold
+# core_ready has no hold check into its synchronizer
 set_false_path -hold -from [get_clocks clk_core] -to $core_ready_sync
 # error flag and read data, held by core registers while the acknowledge is high
 set_max_delay -ignore_clock_latency 943 -from $held_response -to [get_clocks clk_cfg]
-# held response, hold
+# the held response has no hold check
 set_false_path -hold -from $held_response -to [get_clocks clk_cfg]

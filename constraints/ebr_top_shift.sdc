@@ -68,21 +68,21 @@ set held_response [get_cells {u_reg_block.response_error* u_reg_block.response_d
 
 # request into the core synchronizer
 set_max_delay -ignore_clock_latency 943 -from [get_clocks clk_cfg] -to $cfg_request_sync
-# request, hold
+# the request has no hold check into its synchronizer
 set_false_path -hold -from [get_clocks clk_cfg] -to $cfg_request_sync
 # write flag, address and write data, held by clk_cfg registers while the request is high
 set_max_delay -ignore_clock_latency 943 -from $held_access -to [get_clocks clk_core]
-# held access, hold
+# the held access has no hold check
 set_false_path -hold -from $held_access -to [get_clocks clk_core]
 # acknowledge into the clk_cfg synchronizer
 set_max_delay -ignore_clock_latency 943 -from [get_clocks clk_core] -to $core_acknowledge_sync
-# acknowledge, hold
+# the acknowledge has no hold check into its synchronizer
 set_false_path -hold -from [get_clocks clk_core] -to $core_acknowledge_sync
 # core_ready into the clk_cfg synchronizer
 set_max_delay -ignore_clock_latency 943 -from [get_clocks clk_core] -to $core_ready_sync
-# core_ready, hold
+# core_ready has no hold check into its synchronizer
 set_false_path -hold -from [get_clocks clk_core] -to $core_ready_sync
 # error flag and read data, held by core registers while the acknowledge is high
 set_max_delay -ignore_clock_latency 943 -from $held_response -to [get_clocks clk_cfg]
-# held response, hold
+# the held response has no hold check
 set_false_path -hold -from $held_response -to [get_clocks clk_cfg]

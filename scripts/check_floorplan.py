@@ -153,7 +153,7 @@ def check_utilization(block, target, core):
     if notch:
         inside = [inst.getName() for inst in block.getInsts() if inst.isPlaced() and overlap(microns(block, inst.getBBox()), tuple(notch)) > 1e-6]
         report("notch/cells", not inside, f"{len(inside)} instances in the notch {inside[:3]}")
-        layers = {blockage.getTechLayer().getName() for blockage in block.getObstructions()
+        layers = {blockage.getBBox().getTechLayer().getName() for blockage in block.getObstructions()
                   if overlap(microns(block, blockage.getBBox()), tuple(notch)) >= 0.99 * area(tuple(notch))}
         wanted = set(target["notch_layers"])
         report("notch/routing", wanted <= layers, f"obstructions over the whole notch on {sorted(layers)}, needed {sorted(wanted)}")

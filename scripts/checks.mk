@@ -6,7 +6,7 @@ PARTITION_PLACED = $(PARTITION_RESULTS)/3_place.odb
 OPENROAD_PYTHON = openroad -python -exit
 
 .PHONY: ci docs-check function-partition function-top early-partition early-top \
-	check-floorplan-partition check-floorplan-faults check-placed-partition
+	check-floorplan-partition check-floorplan-faults check-placed-partition check-floorplan-top
 
 ci: docs-check function-top function-partition partition-place check-placed-partition \
 	check-floorplan-partition check-floorplan-faults early-partition partition-views top-synth early-top
@@ -41,3 +41,6 @@ check-floorplan-faults:
 	grep -q "^FAIL macros/.*/orientation" build/floorplan_fault.log
 	grep -q "^FAIL pins/sides" build/floorplan_fault.log
 	@echo "the floorplan check fails on the damaged copy as it should"
+
+check-floorplan-top:
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py ebr_top $(TOP_RESULTS)/3_place.odb

@@ -35,3 +35,28 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; functional mode holds scan_en low"
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into the two-flop synchronizer of its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["shift"]
+reason = "both resets are held inactive while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.request", "u_reg_block.acknowledge", "u_reg_block.core_ready"]
+to = ["u_reg_block.u_request_sync.stage1", "u_cfg_port.u_acknowledge_sync.stage1", "u_cfg_port.u_ready_sync.stage1"]
+reason = "four-phase register port handshake and the core ready flag"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.request_write", "u_cfg_port.request_address", "u_cfg_port.request_low", "u_cfg_port.request_high", "u_reg_block.response_error", "u_reg_block.response_data"]
+gated_by = ["u_reg_block.u_request_sync", "u_cfg_port.u_acknowledge_sync"]
+reason = "access and response words are held stable by their own side while the synchronized request or acknowledge is high"

@@ -30,6 +30,9 @@ export VERILOG_FILES = rtl/ebr_pkg.sv \
                        rtl/ebr_cfg_port.sv \
                        rtl/ebr_reg_block.sv
 export ASAP7_USE_VT = LVT RVT
+# the stock half-adder map builds the drop counters' increment as a 16-stage ripple, about 200 ps
+# over the core period, so ABC maps the adders for delay instead
+export ADDER_MAP_FILE =
 export CORNER = WC
 export ADDITIONAL_LEFS = $(PARTITION_LEF) $(MUON_RAM_LEF)
 export ADDITIONAL_LIBS = $(PARTITION_SLOW_LIB) $(MUON_RAM_LIB)
@@ -43,8 +46,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_SLOW_LIB) $(MUON_RAM_LI
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_FAST_LIB) $(MUON_RAM_LIB)
 
 # floorplan
-export DIE_AREA = 0 0 505.08 252.54
-export CORE_AREA = 1.08 1.08 504.0 251.46
+export DIE_AREA = 0 0 534.6 267.3
+export CORE_AREA = 1.08 1.08 533.52 266.22
 export MACRO_PLACEMENT_TCL = flow/ebr_top/floorplan.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
@@ -54,6 +57,8 @@ export POST_PDN_TCL = flow/ebr_top/pdn_trim.tcl
 # placement
 export PLACE_DENSITY = 0.45
 export PRE_GLOBAL_PLACE_TCL = flow/ebr_top/place.tcl
+export POST_GLOBAL_PLACE_TCL = flow/ebr_top/global_place.tcl
+export PRE_RESIZE_TCL = flow/ebr_top/scan_enable.tcl
 
 # routing
 export MIN_ROUTING_LAYER = M2

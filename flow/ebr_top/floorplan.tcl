@@ -132,3 +132,15 @@ foreach channel_box [feed_channels] {
 }
 
 source flow/ebr_top/pins.tcl
+
+# Right of u_part3 only group 3's muon lane registers stand, in a column beside their pins. The
+# rest of that area has no rows, because the global router finds no layer over u_part3, so
+# any cell placed there would wire back to the hub across the partition. The registers' memory
+# side reaches the column through the band above u_part3.
+set core_right [um [$core xMax]]
+lassign [box_um [[dict get $partitions 3] getBBox]] part3_x1 part3_y1 part3_x2 part3_y2
+set column_x1 [on_grid [expr { $part3_x2 + 1.0 }] $site_width $core_x]
+set column_x2 [on_grid [expr { $column_x1 + 14.0 }] $site_width $core_x]
+cut_rows_in $column_x2 $core_y $core_right $notch_y
+utl::info FLW 723 [format "no rows right of u_part3: %.2f %.2f %.2f %.2f" $column_x2 $core_y \
+  $core_right $notch_y]

@@ -3,8 +3,9 @@ set tech [ord::get_db_tech]
 set pin_length 0.2
 set ::used_tracks [dict create]
 
-# nearest free track of a layer to a target coordinate along an edge, two tracks from any other pin
-proc claim_track { edge layer_name target } {
+# nearest free track of a layer to a target coordinate along an edge, two tracks from any other pin,
+# and no lower than low
+proc claim_track { edge layer_name target { low "" } } {
   set block [ord::get_db_block]
   set layer [[ord::get_db_tech] findLayer $layer_name]
   set grid [$block findTrackGrid $layer]
@@ -20,6 +21,9 @@ proc claim_track { edge layer_name target } {
       if { $index < 0 || $index >= $count } {
         continue
       }
+      if { $low != "" && $origin + $index * $step < [dbu $low] } {
+        continue
+      }
       if { [dict exists $::used_tracks $key [expr { $index - 1 }]] ||
            [dict exists $::used_tracks $key $index] ||
            [dict exists $::used_tracks $key [expr { $index + 1 }]] } {
@@ -33,18 +37,18 @@ proc claim_track { edge layer_name target } {
 }
 
 # the better of a list of layers: the free track closest to the target
-proc claim_nearest_track { edge layer_names target } {
+proc claim_nearest_track { edge layer_names target { low "" } } {
   set best ""
   foreach layer_name $layer_names {
     set saved $::used_tracks
-    set position [claim_track $edge $layer_name $target]
+    set position [claim_track $edge $layer_name $target $low]
     set ::used_tracks $saved
     if { $best == "" || abs($position - $target) < abs([lindex $best 1] - $target) } {
       set best [list $layer_name $position]
     }
   }
   lassign $best layer_name position
-  claim_track $edge $layer_name $position
+  claim_track $edge $layer_name $position $low
   return $best
 }
 
@@ -72,17 +76,19 @@ lassign [notch_box] notch_x notch_y die_width die_height
 set horizontal_layers {M4 M6}
 set vertical_layers {M5 M7}
 
-# sector streams on the notch's inner edges, fanning out from its inner corner
+# sector streams on the notch's inner edges, fanning out from its inner corner and never past it
 set corner_gap 0.3
 foreach sector {0 1 2} {
   foreach name [port_names sec${sector}_*] {
-    lassign [claim_nearest_track notch_vertical $horizontal_layers [expr { $notch_y + $corner_gap }]] layer position
+    lassign [claim_nearest_track notch_vertical $horizontal_layers [expr { $notch_y + $corner_gap }] \
+      [expr { $notch_y + $corner_gap }]] layer position
     place_edge_pin $name notch_vertical $layer $position $notch_x
   }
 }
 foreach sector {3 4 5} {
   foreach name [port_names sec${sector}_*] {
-    lassign [claim_nearest_track notch_horizontal $vertical_layers [expr { $notch_x + $corner_gap }]] layer position
+    lassign [claim_nearest_track notch_horizontal $vertical_layers [expr { $notch_x + $corner_gap }] \
+      [expr { $notch_x + $corner_gap }]] layer position
     place_edge_pin $name notch_horizontal $layer $position $notch_y
   }
 }
@@ -108,21 +114,33 @@ foreach name $channel_names {
   set target [expr { $target + $spacing }]
 }
 
-# lanes leave at the bottom, each bit straight below its partition pin; u_part0's lanes cross
-# u_part2 on M7, so its pins are on M7
-foreach index {0 1 2 3} {
+# lanes leave at the bottom. u_part2's and u_part3's go straight down from their partition pins.
+# The global router takes M7 over a partition as blocked, so u_part0's lanes cannot cross u_part2
+# and go down the channel between u_part0 and u_part1 instead, with their pins at its foot.
+set feed_x [expr { ([lindex [box_um [[dict get $partitions 0] getBBox]] 2] + \
+  [lindex [box_um [[dict get $partitions 1] getBBox]] 0]) / 2 }]
+foreach index {2 3 1 0} {
   set inst [dict get $partitions $index]
-  set layer [expr { $index == 0 ? "M7" : "M5" }]
+  set lane_pins {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net == "NULL" || ![regexp {^lane_} [[$iterm getMTerm] getName]] } {
       continue
     }
     foreach bterm [$net getBTerms] {
-      set x [expr { ([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2 }]
-      set position [claim_track bottom $layer [um $x]]
-      place_edge_pin [$bterm getName] bottom $layer $position 0
+      lappend lane_pins [list [um [expr { ([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2 }]] \
+        [$bterm getName]]
     }
+  }
+  foreach lane_pin [lsort -real -index 0 $lane_pins] {
+    lassign $lane_pin x name
+    if { $index == 0 } {
+      lassign [claim_nearest_track bottom $vertical_layers $feed_x] layer position
+    } else {
+      set layer M5
+      set position [claim_track bottom $layer $x]
+    }
+    place_edge_pin $name bottom $layer $position 0
   }
 }
 

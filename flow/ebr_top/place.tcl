@@ -1,3 +1,7 @@
+source flow/ebr_top/geometry.tcl
+source flow/ebr_top/scan_enable.tcl
+source flow/ebr_top/lane_registers.tcl
+
 # lanes from the partitions reach their pins over top wire alone, so those nets get no port
 # buffers or repeaters; the strip under u_part3 has no rows for them anyway
 set block [ord::get_db_block]

@@ -143,3 +143,5 @@ puts [exec cat $reports/3_6_feeds.rpt]
 gui::show "source flow/ebr_top/images.tcl" false
 
 orfs_write_db $::env(RESULTS_DIR)/3_6_place_route.odb
+
+source flow/ebr_top/power_sources.tcl
