@@ -44,3 +44,12 @@ A record of each run that decided something stands beside this table.
      - not run
      - 3,314 of the top's own cells at synthesis, 54.3% placed
      - first L against a depth-8 abstract; unbuffered scan_en and nets across the partitions
+   * - 004
+     - ebr_top
+     - global route
+     - +123.7 ps / 0 placed, +85.1 ps at global route
+     - not judged
+     - 8,226
+     - not run
+     - 3,562 of the top's own cells placed, 53.9%
+     - L derived again on the depth-10 abstract; scan_en held and buffered; overflow from lanes of ``u_part0``
