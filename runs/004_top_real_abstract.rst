@@ -32,6 +32,10 @@ The plan's rule (width 4W + 57 um and height 2W + 28.5 um for a partition width 
 
 The channels between partitions are 11.868 um and 11.982 um, and placed utilization is 53.9%.
 
+The top's own logic synthesizes to 24,066 cells, against the specification's estimate of 16,000.
+The region match takes most of the difference: seven streams are compared with eight bound sets, four 10-bit comparisons each, about 10,600 cells, and the shadow and active bounds add 640 flops.
+Nothing was padded or cut to move the count.
+
 Timing
 ------
 
