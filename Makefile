@@ -11,8 +11,10 @@ PARTITION_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(PARTITION_CORES) \
 	DONT_USE_CELLS='$(PARTITION_DONT_USE)'
 
+PARTITION_REPORTS = build/ebr_partition/reports/asap7/ebr_partition/base
+
 .PHONY: partition-synth partition-floorplan partition-global-place partition-place partition-place-report \
-	partition-views
+	partition-cts partition-grt partition-route partition-final partition-views
 
 partition-synth:
 	$(PARTITION_FLOW) synth
@@ -33,11 +35,28 @@ partition-place-report: partition-place
 		build/ebr_partition/reports/asap7/ebr_partition/base/3_place_shapes.tsv \
 		build/ebr_partition/reports/asap7/ebr_partition/base/3_place.png
 
-# abstract and Liberty views of the placed partition for the top, one corner a session
-partition-views: partition-place
-	$(PARTITION_FLOW) run RUN_SCRIPT=flow/ebr_partition/views.tcl RUN_LOG_NAME_STEM=3_views_slow CORNERS=slow
-	$(PARTITION_FLOW) run RUN_SCRIPT=flow/ebr_partition/views.tcl RUN_LOG_NAME_STEM=3_views_fast CORNERS=fast
-	$(PARTITION_FLOW) run RUN_SCRIPT=flow/ebr_partition/views.tcl RUN_LOG_NAME_STEM=3_views_typical CORNERS=typical
+partition-cts: partition-place
+	$(PARTITION_FLOW) cts
+
+# global route and its congestion map
+partition-grt: partition-cts
+	$(PARTITION_FLOW) grt
+	$(PYTHON_EXE) flow/ebr_partition/congestion.py $(PARTITION_REPORTS)/5_1_congestion.csv \
+		$(PARTITION_REPORTS)/5_1_congestion.png
+
+partition-route: partition-grt
+	$(PARTITION_FLOW) route
+
+# GDS, and timing of the extracted layout at both corners
+partition-final: partition-route
+	$(PARTITION_FLOW) finish
+	$(PARTITION_FLOW) run RUN_SCRIPT=flow/ebr_partition/report_final.tcl RUN_LOG_NAME_STEM=6_report_corners
+
+# abstract and Liberty views of the routed partition for the top, one corner a session
+partition-views: partition-final
+	$(PARTITION_FLOW) run RUN_SCRIPT=flow/ebr_partition/views.tcl RUN_LOG_NAME_STEM=6_views_slow CORNERS=slow
+	$(PARTITION_FLOW) run RUN_SCRIPT=flow/ebr_partition/views.tcl RUN_LOG_NAME_STEM=6_views_fast CORNERS=fast
+	$(PARTITION_FLOW) run RUN_SCRIPT=flow/ebr_partition/views.tcl RUN_LOG_NAME_STEM=6_views_typical CORNERS=typical
 
 -include flow/ebr_top/rules.mk
 -include scripts/checks.mk

@@ -66,10 +66,35 @@ export PRE_GLOBAL_PLACE_TCL = flow/ebr_partition/pin_registers.tcl
 export POST_GLOBAL_PLACE_TCL = flow/ebr_partition/global_place.tcl
 export POST_DETAIL_PLACE_TCL = flow/ebr_partition/detail_place.tcl
 
+# scan chains, stitched by location after global placement
+export SCAN_CHAINS = 8
+
+# clock tree
+export LAYER_PARASITICS_FILE = flow/ebr_partition/wire_rc.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = flow/ebr_partition/clock_tree.tcl
+
+# Timing is repaired after the tree in the hook, with the constraints read
+# again so that the port budgets follow the tree. The flow unsets SDC_FILE
+# by then, so the hook takes the path under its own name. Hold keeps 10 ps
+# more, since flat timing reads hold inside a block a few ps worse.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/ebr_partition/cts_repair.tcl
+export PARTITION_SDC = constraints/ebr_partition.sdc
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+export POST_GLOBAL_ROUTE_TCL = flow/ebr_partition/global_route.tcl
+export POST_FILLCELL_TCL = flow/ebr_partition/fill.tcl
+
 # a change to a hook script reruns its stage and those after it
 stage_results = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)
 $(stage_results)/1_1_yosys_canonicalize.rtlil: flow/ebr_partition/synth_keep.tcl
 $(stage_results)/1_synth.odb: flow/ebr_partition/synth.tcl flow/lib/scan.tcl
 $(stage_results)/2_1_floorplan.odb: flow/lib/pins.tcl
 $(stage_results)/3_3_place_gp.odb: flow/ebr_partition/global_place.tcl \
-  flow/ebr_partition/pin_registers.tcl flow/lib/pin_registers.tcl
+  flow/ebr_partition/pin_registers.tcl flow/lib/pin_registers.tcl flow/lib/scan_chains.tcl
+$(stage_results)/4_1_cts.odb: flow/ebr_partition/clock_tree.tcl flow/ebr_partition/cts_repair.tcl \
+  flow/ebr_partition/wire_rc.tcl flow/lib/clock_tree.tcl constraints/ebr_partition.sdc
+$(stage_results)/5_1_grt.odb: flow/ebr_partition/global_route.tcl
+$(stage_results)/5_3_fillcell.odb: flow/ebr_partition/fill.tcl

@@ -74,3 +74,7 @@ foreach blockage [$block getBlockages] {
     odb::dbBlockage_destroy $blockage
   }
 }
+
+# scan chains by location, in place of the shared scan input ties
+source flow/lib/scan_chains.tcl
+stitch_scan_chains $::env(SCAN_CHAINS) 2.16 $::env(REPORTS_DIR)/3_scan_chains.txt

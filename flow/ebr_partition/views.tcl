@@ -2,14 +2,14 @@
 # loaded every view takes the slow corner's clock-to-output.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/6_final.odb
+read_spef $::env(RESULTS_DIR)/6_final.spef
 
 # write_timing_model counts the clock port's driving cell into every arc, so
 # the constraints are read without it
 set ::timing_views 1
-read_sdc constraints/ebr_partition.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(PARTITION_SDC)
 
 # the model takes source latency into its arcs
 set_clock_latency -source 0 [all_clocks]

@@ -1,0 +1,126 @@
+# a clock net reaches the clock port through buffers and inverters alone
+proc clock_net_ungated { net } {
+  for { set depth 0 } { $depth < 32 } { incr depth } {
+    if { [llength [$net getBTerms]] > 0 } {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return 0
+    }
+    set master [[$driver getInst] getMaster]
+    if { ![regexp {^(BUF|INV|HB)} [$master getName]] } {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if { $net eq "NULL" } {
+      return 0
+    }
+  }
+  return 0
+}
+
+# Each bank clock pin gets a buffer of its own beside it, driven from the
+# parent net of the ungated leaf whose buffer stands nearest the pin, so that
+# the pin is clocked like the registers of that leaf. A bank pin takes as much
+# as 30 flops, so it is not hung on a leaf net directly.
+proc hang_bank_clocks { pins buffer_name } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_name]
+  set leaves {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" || ![clock_net_ungated $net] } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential] } {
+        lappend leaves $net
+        break
+      }
+    }
+  }
+
+  set index 0
+  foreach entry $pins {
+    lassign $entry name pin
+    set inst [$block findInst $name]
+    set clock_iterm [$inst findITerm $pin]
+    lassign [$clock_iterm getAvgXY] found x y
+    set nearest ""
+    foreach net $leaves {
+      lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+      set distance [expr { abs($driver_x - $x) + abs($driver_y - $y) }]
+      if { $nearest eq "" || $distance < [lindex $nearest 0] } {
+        set nearest [list $distance $net]
+      }
+    }
+    set leaf [lindex $nearest 1]
+    set parent [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
+
+    set buffer [odb::dbInst_create $block $master "bank_clock_buffer_$index"]
+    set net [odb::dbNet_create $block "bank_clock_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $clock_iterm connect $net
+    set box [$inst getBBox]
+    set left [expr { [$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin] - [$master getWidth] }]
+    $buffer setLocation $left [expr { int($y) }]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 771 "$name/$pin on bank_clock_buffer_$index from [$parent getName], beside [$leaf getName]"
+    incr index
+  }
+}
+
+# Insertion delay and skew of the rising edge at the register clock pins, late
+# at the slow corner and early at the fast one, and the bank clock pins beside
+# them. Loaded corners: slow is the latest and fast the earliest.
+proc report_clock_tree { } {
+  sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
+  set pins [dict create registers {} banks {}]
+  foreach pin [sta::all_registers -clock_pins] {
+    if { [[[$pin instance] cell] name] ne "fakeregfile_128x64" } {
+      dict lappend pins registers $pin
+    }
+  }
+  foreach pin [get_pins -of_objects [get_cells * -filter "ref_name == fakeregfile_128x64"]] {
+    if { [get_property $pin lib_pin_name] in {rclk wclk} } {
+      dict lappend pins banks $pin
+    }
+  }
+  dict for {kind members} $pins {
+    foreach {side corner} {max "slow, late" min "fast, early"} {
+      set times {}
+      foreach pin $members {
+        set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $side]
+        if { $path ne "NULL" } {
+          lappend times [sta::time_sta_ui [$path arrival]]
+        }
+      }
+      if { [llength $times] == 0 } {
+        puts "clock tree $kind ($corner): no arrivals"
+        continue
+      }
+      set low [tcl::mathfunc::min {*}$times]
+      set high [tcl::mathfunc::max {*}$times]
+      set mean [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
+      puts [format "clock tree %s (%s): %d pins, insertion %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" \
+        $kind $corner [llength $times] $low $high $mean [expr { $high - $low }]]
+    }
+  }
+}
+
+# worst and total slack, setup and hold at both corners
+proc report_timing_corners { label } {
+  foreach corner {slow fast} {
+    foreach {side check} {max setup min hold} {
+      puts [format "%s: %s %s wns %.1f ps tns %.1f ps" $label $check $corner \
+        [sta::worst_slack -corner $corner -$side] [sta::total_negative_slack -corner $corner -$side]]
+    }
+  }
+}
