@@ -12,9 +12,10 @@ PARTITION_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(PARTITION_DONT_USE)'
 
 PARTITION_REPORTS = build/ebr_partition/reports/asap7/ebr_partition/base
+PARTITION_FINAL = build/ebr_partition/results/asap7/ebr_partition/base/6_final.odb
 
 .PHONY: partition-synth partition-floorplan partition-global-place partition-place partition-place-report \
-	partition-cts partition-grt partition-route partition-final partition-views
+	partition-cts partition-grt partition-route partition-final partition-views partition-placed-views
 
 partition-synth:
 	$(PARTITION_FLOW) synth
@@ -52,11 +53,24 @@ partition-final: partition-route
 	$(PARTITION_FLOW) finish
 	$(PARTITION_FLOW) run RUN_SCRIPT=flow/ebr_partition/report_final.tcl RUN_LOG_NAME_STEM=6_report_corners
 
-# abstract and Liberty views of the routed partition for the top, one corner a session
-partition-views: partition-final
+$(PARTITION_FINAL):
+	$(MAKE) --no-print-directory partition-final
+
+# Abstract and Liberty views of the routed partition for the top, one corner a
+# session. They follow the final database file, since the flow's finish step
+# streams the GDS again on every call.
+partition-views: $(PARTITION_FINAL)
 	$(PARTITION_FLOW) run RUN_SCRIPT=flow/ebr_partition/views.tcl RUN_LOG_NAME_STEM=6_views_slow CORNERS=slow
 	$(PARTITION_FLOW) run RUN_SCRIPT=flow/ebr_partition/views.tcl RUN_LOG_NAME_STEM=6_views_fast CORNERS=fast
 	$(PARTITION_FLOW) run RUN_SCRIPT=flow/ebr_partition/views.tcl RUN_LOG_NAME_STEM=6_views_typical CORNERS=typical
+
+# early views of the placed partition, for the top's synthesis and early sign-off in CI
+PLACED_VIEWS = build/ebr_partition/placed_views
+
+partition-placed-views: partition-place
+	$(PARTITION_FLOW) run RUN_SCRIPT=flow/ebr_partition/views.tcl RUN_LOG_NAME_STEM=3_views_slow CORNERS=slow VIEWS_STAGE=3_place VIEWS_DIR=$(PLACED_VIEWS)
+	$(PARTITION_FLOW) run RUN_SCRIPT=flow/ebr_partition/views.tcl RUN_LOG_NAME_STEM=3_views_fast CORNERS=fast VIEWS_STAGE=3_place VIEWS_DIR=$(PLACED_VIEWS)
+	$(PARTITION_FLOW) run RUN_SCRIPT=flow/ebr_partition/views.tcl RUN_LOG_NAME_STEM=3_views_typical CORNERS=typical VIEWS_STAGE=3_place VIEWS_DIR=$(PLACED_VIEWS)
 
 -include flow/ebr_top/rules.mk
 -include scripts/checks.mk

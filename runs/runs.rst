@@ -53,3 +53,12 @@ A record of each run that decided something stands beside this table.
      - not run
      - 3,562 of the top's own cells placed, 53.9%
      - L derived again on the depth-10 abstract; scan_en held and buffered; overflow from lanes of ``u_part0``
+   * - 005
+     - ebr_partition
+     - GDS, full sign-off (FAIL: slew, IR drop, record)
+     - +14.5 ps / 0 routed (+0.4 ps after the tree, -4.7 ps / -50.5 ps at global route)
+     - +5.2 ps routed (+7.4 ps after the tree, +9.9 ps at global route)
+     - 0
+     - 0 (router), 0 beyond stock (sign-off)
+     - 6,376 of cells, 62.2% routed
+     - 8 chains of 1,257 flops, bank clock pins on their own leaf buffers, 11,210 hold buffers

@@ -9,7 +9,7 @@ OPENROAD_PYTHON = openroad -python -exit
 	check-floorplan-partition check-floorplan-faults check-placed-partition check-floorplan-top
 
 ci: docs-check function-top function-partition partition-place check-placed-partition \
-	check-floorplan-partition check-floorplan-faults early-partition partition-views top-synth early-top
+	check-floorplan-partition check-floorplan-faults early-partition partition-placed-views top-synth-placed-views early-top
 	@echo "CI PASS"
 
 docs-check:
@@ -25,8 +25,12 @@ function-partition:
 early-partition:
 	signoff run signoff/ebr_partition.toml --early $(PARTITION_PLACED) --out build/signoff_early_partition
 
+# CI has no routed partition, so the top is synthesized and judged against the placed one's views
+top-synth-placed-views:
+	$(MAKE) --no-print-directory top-synth PARTITION_VIEWS=$(PLACED_VIEWS)
+
 early-top:
-	signoff run signoff/ebr_top.toml --early $(TOP_RESULTS)/1_synth.v --out build/signoff_early_top
+	signoff run signoff/ebr_top.toml --early $(TOP_RESULTS)/1_synth.v -D partition_views=$(PLACED_VIEWS) --out build/signoff_early_top
 
 check-placed-partition:
 	IN_DB=$(PARTITION_PLACED) openroad -exit -no_init scripts/check_placed.tcl

@@ -2,6 +2,9 @@ include = "signoff/ebr_top.limits.toml"
 design = "designs/ebr_top.json"
 patience = 6
 
+[vars]
+partition_views = "build/ebr_partition/results/asap7/ebr_partition/base"
+
 [files]
 synth = "build/ebr_top/results/asap7/ebr_top/base/1_synth.v"
 odb = "build/ebr_top/results/asap7/ebr_top/base/6_final.odb"
@@ -18,9 +21,9 @@ sdc = ["constraints/ebr_top_shift.sdc"]
 # the hardened partition, by the views that its own flow writes
 [[macro]]
 name = "ebr_partition"
-lef = "build/ebr_partition/results/asap7/ebr_partition/base/ebr_partition.lef"
+lef = "$partition_views/ebr_partition.lef"
 gds = "build/ebr_partition/results/asap7/ebr_partition/base/6_final.gds"
-lib = { slow = "build/ebr_partition/results/asap7/ebr_partition/base/ebr_partition_slow.lib", fast = "build/ebr_partition/results/asap7/ebr_partition/base/ebr_partition_fast.lib", typical = "build/ebr_partition/results/asap7/ebr_partition/base/ebr_partition_typical.lib" }
+lib = { slow = "$partition_views/ebr_partition_slow.lib", fast = "$partition_views/ebr_partition_fast.lib", typical = "$partition_views/ebr_partition_typical.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"

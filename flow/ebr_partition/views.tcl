@@ -2,8 +2,20 @@
 # loaded every view takes the slow corner's clock-to-output.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(RESULTS_DIR)/6_final.spef
+# the routed partition by default; CI takes early views of the placed one
+set stage 6_final
+if { [info exists ::env(VIEWS_STAGE)] } {
+  set stage $::env(VIEWS_STAGE)
+}
+set views $::env(RESULTS_DIR)
+if { [info exists ::env(VIEWS_DIR)] } {
+  set views $::env(VIEWS_DIR)
+  file mkdir $views
+}
+read_db $::env(RESULTS_DIR)/$stage.odb
+if { $stage eq "6_final" } {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+}
 
 # write_timing_model counts the clock port's driving cell into every arc, so
 # the constraints are read without it
@@ -15,7 +27,7 @@ read_sdc $::env(PARTITION_SDC)
 set_clock_latency -source 0 [all_clocks]
 
 set corner $::env(CORNERS)
-write_timing_model $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model $views/$::env(DESIGN_NAME)_$corner.lib
 if { $corner eq "slow" } {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
 }
