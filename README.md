@@ -6,7 +6,7 @@ The top level `ebr_top` is L-shaped and holds four instances of one hardened par
 
 <img src="runs/images/004_top_placed.png" width="480" alt="placed top level: four partitions, the hub with the muon memories, and the notch at the top right">
 
-The design is **not signed off**. Both levels are synthesized and placed at full size at the target clock, and the top is routed globally. Clock trees, detailed routing and the full `signoff run` are the next work, so every timing figure below rests on estimated parasitics and ideal clocks and is an estimate.
+The design is **not signed off**. The partition is routed to GDS and has had one full `signoff run`, which fails on slew at 69 pins and on a VDD drop of 1.017% against 1.0% (run 005); timing, DRC and LVS pass there. The top is placed and routed globally only, so its figures rest on estimated parasitics and ideal clocks and are estimates.
 
 ## Targets and measured results
 
@@ -14,24 +14,26 @@ Figures come from the run named in `runs/` at the commit that recorded it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core at SS, 0.63 V, 100 C, 5% OCV | 943 ps, setup slack >= 0 | partition +26.5 ps placed; top +85.1 ps at global route (estimates) | 002, 004 |
-| hold at FF, 8 ps uncertainty | >= 0 | partition -16.3 ps before the clock tree, at bank inputs; top not judged | 002 |
+| clk_core at SS, 0.63 V, 100 C, 5% OCV | 943 ps, setup slack >= 0 | partition +14.9 ps at sign-off (extracted); top +85.1 ps at global route (estimate) | 005, 004 |
+| hold at FF, 8 ps uncertainty | >= 0 | partition +5.2 ps at sign-off; top not judged | 005 |
 | throughput | >= 6 objects per cycle | 6.0 (`FIGURE objects_per_cycle`, workload run) | bench |
 | first slot after a marker | <= 20 cycles | 11 (`FIGURE first_slot_cycles`) | bench |
-| SLVT share | <= 25% of cells | partition 0%; top not counted yet | 002 |
-| partition utilization | 52% | 52.0% at synthesis, 52.8% placed | 002 |
+| SLVT share | <= 25% of cells | partition 0% placed; no own script yet for the routed levels | 002 |
+| partition utilization | 52% | 52.0% at synthesis, 52.8% placed, 62.2% routed (11,210 hold buffers on scan hops) | 002, 005 |
 | top utilization (L without the notch) | 54% | 53.9% placed | 004 |
 | channels between partitions | <= 12 um | 11.868 and 11.982 um | 004 |
 | pin sides | as the specification's floorplan | floorplan check passes at both levels | 002, 004 |
-| routing layers | partition M1 to M6, top M1 to M7 | set in the flows; not yet routed | |
-| static IR drop | 1.0% partition, 2.0% top | not run | |
+| routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6; top not yet routed | 005 |
+| static IR drop | 1.0% partition, 2.0% top | partition VDD 1.017%, VSS 0.881%; top not run | 005 |
 | global-route overflow | 0 | top 8,226 | 004 |
 | testbench | all runs pass | 12 of 12 | bench |
 | mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | bench |
 | coverage | 90% of lines and branches | 100% lines, 99.5% branches | bench |
-| sign-off | SIGNOFF PASS at every level | not run | |
+| clock tree, partition | skew and latency | 38.2 ps skew, 273.5 ps latency at SS, clock slew 22.5 ps | 005 |
+| DRC, LVS, routing | clean | partition: 0 markers beyond stock, LVS pass, 0 router violations | 005 |
+| sign-off | SIGNOFF PASS at every level | partition FAIL in run 005 on slew, IR drop and the record, each listed in `signoff/pending`; top not run | 005 |
 
-Open items are listed with their figures in `signoff/pending` once the first full sign-off run has been made.
+Open items stand with their figures in `signoff/pending`.
 
 ## Repository
 
@@ -58,5 +60,8 @@ Only SIGNOFF PASS from `signoff` counts as signed off.
 |---|---|
 | `make ci` | the test command: documents, sign-off of design and bench with mutants at both levels, the partition's flow through placement with its own checks, and `signoff run --early` at both levels |
 | `make partition-place` | the partition from RTL to a placed database under `build/ebr_partition` |
-| `make top-place` | the top from RTL to a placed database under `build/ebr_top`, against the placed partition's abstract |
+| `make partition-final` | the partition on from placement through scan stitching, clock tree, routing and fill to GDS (about 80 minutes on 8 threads, most of it detailed routing) |
+| `make partition-views` | abstract LEF and Liberty views of the routed partition, one corner a session |
+| `make top-place` | the top from RTL to a placed database under `build/ebr_top`, against the partition's views |
+| `make top-place-route` | the top's global route with its congestion map and pictures |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
