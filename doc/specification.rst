@@ -183,7 +183,8 @@ Floorplan
 Utilization of a level is the area of its placed standard cells and macros over its core area.
 At the top the partitions count as placed blocks at their outline, and the core is the L without the notch.
 The partitions are at 52% and the top at 54%.
-The sizes below rest on cell estimates, and the same rules give the final sizes from the cell area measured at the first synthesis.
+The plan's first sizes rested on cell estimates (24,000 cells of about 0.179 um2 per partition, 16,000 in the top).
+The outlines below are derived by the same rules from the cell area measured at the first synthesis at ``FIFO_DEPTH`` 10.
 
 Partition
 ~~~~~~~~~
@@ -194,34 +195,37 @@ Partition
 
    * - item
      - value
-   * - standard cells (24,000, about 0.179 um2 each)
-     - 4,300 um2
+   * - standard cells after the scan flop swap (24,030 cells)
+     - 5,101.2 um2
    * - six 128x64 banks (8.36 x 33.6 um)
-     - 1,685 um2
+     - 1,685.4 um2
    * - placed area
-     - 5,985 um2
+     - 6,786.6 um2
    * - core area at 52%
-     - 11,510 um2
-   * - width, three bank groups of 31.72 um and one 14 um row segment
-     - 109.2 um, taken as 110 um
-   * - height, 11,510 um2 over 110 um
-     - about 104.6 um (52.0%)
+     - 13,051 um2
+   * - height, 412 rows of 0.27 um
+     - 111.24 um
+   * - width, 13,051 um2 over 111.24 um, 2,173 sites of 0.054 um
+     - 117.342 um (52.0%)
+   * - die, with the row and site margins
+     - 117.666 x 111.78 um
 
-The outline is the core, with pins on its left and bottom edges (orientation N).
+The height steps by 8 rows, because the banks keep their M4 pins on tracks that repeat every 8 rows while their tops stay flush with the core edge.
+A core of 420 rows would be squarer, but the top keeps its planned rows of partitions only while a partition is at least 5.4 um wider than it is tall.
+The outline is the die, with pins on its left and bottom edges (orientation N).
 The broadcast, register bus, clock, reset and test pins (397 + 23 + 19 = 439) are on the left edge, and the lanes (197) on the bottom edge.
-Every input and output is registered within about 20 um of its pin.
+Every input and output is registered within about 20 um of its pin, and the placed partition has its farthest pin register 13.4 um from its pin.
 
-The six banks stand in a row along the top edge, flush with it (y 71.0 to 104.6), in three groups.
-Group k is bank (k, 0) in FN and bank (k, 1) in N, so their pin edges face a shared 15 um channel that holds both banks' write and read registers and hold buffers.
-A group is 8.36 + 15 + 8.36 = 31.72 um wide.
-Rows shorter than 14 um get no tap cells, so the groups abut back to back and the remaining 14.84 um stays as one row segment at the left edge for the broadcast input registers.
-Group k starts at x = 14.84 + 31.72k.
+The six banks stand in a row along the top edge, their tops 0.15 um under the core edge, in three groups.
+Group k is bank (k, 0) in FN and bank (k, 1) in N, so their pin edges face a shared channel of 15.02 um (433 sites) that holds both banks' write and read registers and hold buffers.
+A group is 588 sites (31.75 um) wide.
+Rows shorter than 14 um get no tap cells, so the groups abut back to back, and rows stop 0.486 um from the pin edges so that the channel rows keep 14 um.
+The bank row (95.25 um) stands against the right edge and leaves a 22.1 um row segment at the left edge for the broadcast input registers.
 The channel is 15 um rather than 14 um to give room for the 424 macro pin nets of a group.
 
-The four FIFOs of sector pair k stand below group k, with the bank arbiters at the lower end of the bank channel.
+The four FIFOs of sector pair k stand below group k.
 The broadcast registers run along the left edge, and the compaction network and lane registers along the bottom edge above the lane pins.
-The lowest 8 rows of each bank channel (15 x 2.16 um), beside the arbiters, are kept at most 50% full by a partial placement blockage.
-They leave about 16 um2 of free sites per group for Revision B, whose logic is about 12 um2 per partition.
+Placement puts each bank arbiter among the FIFO heads below its channel, and a blockage of 4 rows over at least 5.4 um is kept free just above every arbiter through global placement, for Revision B, whose logic is about 12 um2 per partition.
 
 Top
 ~~~
@@ -232,33 +236,33 @@ Top
 
    * - item
      - value
-   * - four partitions at their outline (110 x 104.6 um)
-     - 46,024 um2
-   * - top standard cells (16,000 at 0.179 um2)
-     - 2,867 um2
+   * - four partitions at their outline (117.666 x 111.78 um)
+     - 52,610.7 um2
+   * - top standard cells (24,066 cells at synthesis, as placed)
+     - 3,721.5 um2
    * - four 64x64 muon stores (8.36 x 28.0 um)
-     - 936 um2
+     - 936.3 um2
    * - placed area
-     - 49,827 um2
+     - 57,268.5 um2
    * - core area at 54%
-     - 92,270 um2
-   * - rectangle width W, from an L of 3/8 W squared
-     - 496.0 um, taken as 497 um
-   * - L in 497 x 248.5 um, notch at x 248.5 to 497, y 124.25 to 248.5
-     - 92,628 um2 (53.8%)
+     - about 106,050 um2
+   * - L in a 534.6 x 267.3 um die, notch from x 267.3 and y 133.65
+     - 105,878.4 um2 of core (53.9% placed)
    * - free area, for routing and repeaters
-     - about 42,800 um2
+     - about 48,600 um2
 
+The top's own logic is larger than its estimate of 16,000 cells, mostly because the region match compares seven streams with eight bound sets (four 10-bit comparisons each, about 10,600 cells).
+With partition width W, the planned rows of partitions, channels and strip need an L of at least 4W + 57 by 2W + 28.5 um (527.66 x 263.83 um), so the 54% outline holds them with a little more room in the strip and the band above ``u_part3``.
 The outline is a 2:1 rectangle whose top-right quarter, the notch, holds the link deserializers.
-The left half is 248.5 um wide and holds two partition columns: 2 um margin, 110 um, a 12 um channel, 110 um and a 14.5 um strip.
-Vertically the left column holds a 20 um strip, ``u_part2``, a 12 um channel, ``u_part0`` and a 7.3 um margin.
-The hub fills the bottom-left quarter to the right of ``u_part2`` (x 112 to 248.5, y 0 to 124.25) and the band below ``u_part1`` (y 124.25 to 136.6).
+The left half holds two partition columns: a 2 um margin, ``u_part2`` and ``u_part0``, a 12 um channel, ``u_part1`` and a 17.96 um strip.
+Vertically the left column holds a 20 um strip, ``u_part2``, a 12 um channel, ``u_part0`` and a margin of about 10.8 um.
+The hub fills the bottom-left quarter to the right of ``u_part2`` and the band below ``u_part1``.
 It holds the sector input registers, the event logic and region assignment, the broadcast launch register, the muon stores and the register block.
 Three partitions stand against the hub, so every partition's feed is short and crosses at most one channel.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 14 10 26 20 18
+   :widths: 12 16 10 28 18 16
 
    * - instance
      - origin (um)
@@ -267,31 +271,32 @@ Three partitions stand against the hub, so every partition's feed is short and c
      - pin edge faces
      - feed
    * - ``u_part2``
-     - 2, 20
+     - 2.022, 20.016
      - FN
-     - x 2 to 112, y 20 to 124.6
+     - x 2.0 to 119.7, y 20.0 to 131.8
      - hub, to its right
      - direct
    * - ``u_part3``
-     - 250.5, 2
+     - 269.328, 1.92
      - N
-     - x 250.5 to 360.5, y 2 to 106.6
+     - x 269.3 to 387.0, y 1.9 to 113.7
      - hub, to its left
      - direct
    * - ``u_part1``
-     - 124, 136.6
+     - 131.67, 143.664
      - FN
-     - x 124 to 234, y 136.6 to 241.2
-     - strip at x 234 to 248.5
+     - x 131.7 to 249.3, y 143.7 to 255.4
+     - strip at x 249.3 to 267.3
      - up the strip
    * - ``u_part0``
-     - 2, 136.6
+     - 2.022, 143.664
      - FN
-     - x 2 to 112, y 136.6 to 241.2
-     - channel at x 112 to 124
+     - x 2.0 to 119.7, y 143.7 to 255.4
+     - channel at x 119.7 to 131.7
      - up the channel
 
 FN mirrors the partition about its vertical axis, so its pin edge faces right while its banks stay at the top and its lanes at the bottom.
+The channels between partitions are 11.87 um and 11.98 um wide.
 The channels and strips carry only wires, and long top nets stay on M4 to M7 with repeaters in the hub and the bands.
 Each partition feed is 439 nets (397 broadcast, 23 register bus, 19 clock, reset and test).
 
@@ -314,16 +319,16 @@ Each partition feed is 439 nets (397 broadcast, 23 register bus, 19 clock, reset
      - 770
      - 439
    * - strip to ``u_part1``
-     - 14.5 um
-     - 402
-     - 302
-     - 226
-     - 930
+     - 17.96 um
+     - 498
+     - 374
+     - 280
+     - 1,152
      - 439
 
-On M5 and M7 alone the channel has 437 tracks for 439 nets, and the strip 528.
+On M5 and M7 alone the channel has 437 tracks for 439 nets.
 M3 is therefore allowed for both feeds, and no supply strap enters the channel or the strip.
-The top-level global route confirms the feeds.
+The top-level global route confirms the feeds, with no congested cell in either.
 
 .. list-table::
    :header-rows: 1
@@ -332,23 +337,24 @@ The top-level global route confirms the feeds.
    * - top edge
      - pins
      - count
-   * - notch vertical edge, y 124.25 to 136.6
-     - sectors 0 to 2, on M4 and M6 (450 tracks)
+   * - notch vertical edge, y 133.65 to 143.66
+     - sectors 0 to 2, on M4 and M6
      - 198
-   * - notch horizontal edge, left end from x 248.5
+   * - notch horizontal edge, left end from x 267.3
      - sectors 3 to 5
      - 198
-   * - left edge, y 0 to 20 and y 124.6 to 136.6
+   * - left edge, y 0 to 20 and y 131.8 to 143.7
      - muons, register port, clocks, resets, scan
      - 167
-   * - bottom edge
+   * - bottom edge and the foot of the channel between ``u_part0`` and ``u_part1``
      - lanes, group p below partition p's column
      - 1,056
 
 Both sector groups reach the hub within about 20 um.
-The 17.65 um band above ``u_part3`` carries sectors 3 to 5 into the hub and the muon lane of group 3, whose register and pins stand right of ``u_part3``.
-``u_part2`` and ``u_part3`` drive their lane pins directly below them, ``u_part1`` runs its lanes down through the hub, and ``u_part0`` runs its lanes over ``u_part2`` on M7 (about 160 um).
-The area right of ``u_part3`` (x 360.5 to 497) is routing room and repeater sites.
+The 19.95 um band above ``u_part3`` carries sectors 3 to 5 into the hub, and the muon lane registers of group 3 stand right of ``u_part3`` beside their pins.
+``u_part2`` and ``u_part3`` drive their lane pins directly below them, and ``u_part1`` runs its lanes down through the hub.
+The plan ran ``u_part0``'s lanes over ``u_part2`` on M7, but the global router treats every layer over a partition as blocked, M7 included, so these lanes leave down the channel between ``u_part0`` and ``u_part1`` to pins at its foot.
+The area right of ``u_part3`` (x 387 to 534.6) is routing room and repeater sites.
 
 Clock tree
 ----------
