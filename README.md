@@ -58,7 +58,7 @@ Only SIGNOFF PASS from `signoff` counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: documents, sign-off of design and bench with mutants at both levels, the partition's flow through placement with its own checks, and `signoff run --early` at both levels |
+| `make ci` | the test command (14 minutes from a clean checkout): documents, sign-off of design and bench with mutants at both levels, the partition's flow through placement with its own checks, and `signoff run --early` at both levels |
 | `make partition-place` | the partition from RTL to a placed database under `build/ebr_partition` |
 | `make partition-final` | the partition on from placement through scan stitching, clock tree, routing and fill to GDS (about 80 minutes on 8 threads, most of it detailed routing) |
 | `make partition-views` | abstract LEF and Liberty views of the routed partition, one corner a session |
