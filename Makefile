@@ -15,7 +15,8 @@ PARTITION_REPORTS = build/ebr_partition/reports/asap7/ebr_partition/base
 PARTITION_FINAL = build/ebr_partition/results/asap7/ebr_partition/base/6_final.odb
 
 .PHONY: partition-synth partition-floorplan partition-global-place partition-place partition-place-report \
-	partition-cts partition-grt partition-route partition-final partition-views partition-placed-views
+	partition-cts partition-grt partition-route partition-final partition-eco partition-views \
+	partition-placed-views
 
 partition-synth:
 	$(PARTITION_FLOW) synth
@@ -55,6 +56,22 @@ partition-final: partition-route
 
 $(PARTITION_FINAL):
 	$(MAKE) --no-print-directory partition-final
+
+# Slew and IR drop repair on the routed partition. The signed-off database and
+# its extraction are kept under their own names once, and every ECO run starts
+# from them. The ECO writes 6_1_fill.odb, from which the flow's final report
+# writes 6_final.odb, .def and .spef, and the GDS is merged again.
+PARTITION_RESULTS = build/ebr_partition/results/asap7/ebr_partition/base
+PARTITION_BEFORE_ECO = $(PARTITION_RESULTS)/6_final_before_eco.odb
+
+$(PARTITION_BEFORE_ECO): | $(PARTITION_FINAL)
+	cp $(PARTITION_RESULTS)/6_final.spef $(PARTITION_RESULTS)/6_final_before_eco.spef
+	cp $(PARTITION_FINAL) $@
+
+partition-eco: $(PARTITION_BEFORE_ECO)
+	$(PARTITION_FLOW) run RUN_SCRIPT=flow/ebr_partition/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route
+	$(PARTITION_FLOW) do-6_report do-gds
+	$(PARTITION_FLOW) run RUN_SCRIPT=flow/ebr_partition/report_final.tcl RUN_LOG_NAME_STEM=6_report_corners
 
 # Abstract and Liberty views of the routed partition for the top, one corner a
 # session. They follow the final database file, since the flow's finish step

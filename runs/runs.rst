@@ -62,3 +62,12 @@ A record of each run that decided something stands beside this table.
      - 0 (router), 0 beyond stock (sign-off)
      - 6,376 of cells, 62.2% routed
      - 8 chains of 1,257 flops, bank clock pins on their own leaf buffers, 11,210 hold buffers
+   * - 006
+     - ebr_partition
+     - ECO on the routed partition, stopped in detailed route
+     - not measured (+14.9 ps / 0 at sign-off before the ECO)
+     - not measured (+5.2 ps before the ECO)
+     - not reported
+     - about 1,200 router violations after 2 iterations (M1 and M2 spacing)
+     - 4 buffers added and 2 moved in the attempt; files of run 005 unchanged
+     - scan enable split, repeaters on two AOI22x1 nets, two bank clock buffers off the weak VDD rail
