@@ -22,8 +22,11 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_64x64]
 # the shift mode at 10 ns; the net is still buffered for slew and capacitance by repair_design
 set_case_analysis 0 [get_ports scan_en]
 
-# port environment
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# port environment; the hand-off timing views leave the driving cell out, because
+# write_timing_model would count it into every arc
+if { ![info exists ::timing_views] } {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # port budgets, from the mean clock arrival at the registers
@@ -62,6 +65,10 @@ set_input_delay {*}$cfg_outside -max 330 [get_ports {scan_in[8]}]
 set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$cfg_outside -max 470 [get_ports {scan_out[8]}]
 set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[8]}]
+# A partition's scan inputs reach only the scan input of its chains' first flops, which ignore
+# them while scan_en is low, as this mode holds it. The lockup latches in front of them give a
+# half cycle, and the shift mode times these paths.
+set_false_path -to [get_pins u_part*/scan_in*]
 
 # resets
 # rst_core_n is asynchronous at the pin and enters only through its synchronizer, so the path is

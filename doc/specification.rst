@@ -343,17 +343,23 @@ The top-level global route confirms the feeds, with no congested cell in either.
    * - notch horizontal edge, left end from x 267.3
      - sectors 3 to 5
      - 198
-   * - left edge, y 0 to 20 and y 131.8 to 143.7
-     - muons, register port, clocks, resets, scan
-     - 167
-   * - bottom edge and the foot of the channel between ``u_part0`` and ``u_part1``
+   * - left edge, y 0 to 20
+     - muons, register port, ``clk_cfg``, ``rst_cfg_n``, scan
+     - 165
+   * - left edge, y 131.8 to 143.7
+     - ``clk_core``, ``rst_core_n``
+     - 2
+   * - bottom edge
      - lanes, group p below partition p's column
      - 1,056
 
 Both sector groups reach the hub within about 20 um.
 The 19.95 um band above ``u_part3`` carries sectors 3 to 5 into the hub, and the muon lane registers of group 3 stand right of ``u_part3`` beside their pins.
 ``u_part2`` and ``u_part3`` drive their lane pins directly below them, and ``u_part1`` runs its lanes down through the hub.
-The plan ran ``u_part0``'s lanes over ``u_part2`` on M7, but the global router treats every layer over a partition as blocked, M7 included, so these lanes leave down the channel between ``u_part0`` and ``u_part1`` to pins at its foot.
+The pins of ``u_part0``'s lanes are on M7 below ``u_part2``, each beside the pin of the same lane of ``u_part2``.
+The plan ran these lanes straight over ``u_part2`` on M7, but the global router treats every layer over a partition as blocked, M7 included.
+They therefore come down the channel between ``u_part0`` and ``u_part1``, past ``u_part2``, and back along the strip below it, which routes without overflow.
+Gathered at the foot of the channel, the same pins left a global-route overflow of 8,226.
 The area right of ``u_part3`` (x 387 to 534.6) is routing room and repeater sites.
 
 Clock tree
@@ -387,6 +393,16 @@ The top has 9 chains.
 Chain i (0 to 7) runs through part of the top's own ``clk_core`` flops and through chain i of each partition, and chain 8 holds the ``clk_cfg`` flops.
 A lockup latch is placed wherever a chain passes between clock branches.
 The RTL ties the scan outputs to 0, and the flow inserts the chains.
+
+The partition stitches its chains by location after global placement, 1,257 flops each.
+The top stitches its own after global placement too: each ``clk_core`` chain starts and ends on top flops and passes through one chain of every partition, with a ``DLLx1`` lockup latch (``scan_lockup_*``) at every entry into and exit from a partition, five a chain.
+The partition order of each chain is the one with the least wire, and a chain never ends on the first stage of a synchronizer.
+The scan pins enter in the strip below ``u_part2``, where rows hold the repeaters of their wires to the hub.
+
+A negative-level lockup latch in front of a partition gives the path to the partition's first flop half a cycle, which the functional clock does not allow.
+The functional constraints therefore declare the partitions' scan inputs false paths.
+This is true because each scan input reaches only the scan input (SI) of its chain's first flop, and every scan flop's scan enable follows ``scan_en``, which functional operation holds low.
+The scan check proves both on the partition's netlist, and the shift mode times these paths.
 
 Timing budgets
 --------------

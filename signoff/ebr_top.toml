@@ -34,10 +34,15 @@ name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "ebr_partition/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after placement; functional mode holds scan_en low"
+reason = "scan chains are stitched after placement; functional mode holds scan_en low, and the partitions' chain inputs, tied low in the RTL, are fed from the top's chains"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "negative-level lockup latches where a scan chain enters or leaves a partition's clock branch"
 
 # crossings
 [[crossing]]

@@ -83,6 +83,12 @@ export POST_CTS_TCL = flow/ebr_partition/cts_repair.tcl
 export PARTITION_SDC = constraints/ebr_partition.sdc
 export HOLD_SLACK_MARGIN = 10
 
+# Electrical repair keeps a fifth of the slew and capacitance limits in hand,
+# since routed wires came out slower than the estimates (run 005: 69 slew
+# misses at SS after repair had met them all).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # routing
 export POST_GLOBAL_ROUTE_TCL = flow/ebr_partition/global_route.tcl
 export POST_FILLCELL_TCL = flow/ebr_partition/fill.tcl

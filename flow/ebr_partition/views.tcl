@@ -21,7 +21,11 @@ if { $stage eq "6_final" } {
 # the constraints are read without it
 set ::timing_views 1
 set ::clock_tree_built 1
-read_sdc $::env(PARTITION_SDC)
+if { [info exists ::env(VIEWS_SDC)] } {
+  read_sdc $::env(VIEWS_SDC)
+} else {
+  read_sdc $::env(PARTITION_SDC)
+}
 
 # the model takes source latency into its arcs
 set_clock_latency -source 0 [all_clocks]

@@ -7,6 +7,7 @@ export PARTITION_VIEWS ?= build/ebr_partition/results/asap7/ebr_partition/base
 export PARTITION_LEF = $(PARTITION_VIEWS)/ebr_partition.lef
 export PARTITION_SLOW_LIB = $(PARTITION_VIEWS)/ebr_partition_slow.lib
 export PARTITION_FAST_LIB = $(PARTITION_VIEWS)/ebr_partition_fast.lib
+export PARTITION_TYPICAL_LIB = $(PARTITION_VIEWS)/ebr_partition_typical.lib
 export MUON_RAM_LEF = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 export MUON_RAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 
@@ -44,6 +45,7 @@ export SDC_FILE = constraints/ebr_top.sdc
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_SLOW_LIB) $(MUON_RAM_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_FAST_LIB) $(MUON_RAM_LIB)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PARTITION_TYPICAL_LIB) $(MUON_RAM_LIB)
 
 # floorplan
 export DIE_AREA = 0 0 534.6 267.3
@@ -64,3 +66,34 @@ export PRE_RESIZE_TCL = flow/ebr_top/scan_enable.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = flow/ebr_top/fastroute.tcl
+
+# scan chains are stitched after global placement, through the partitions' own chains
+export PARTITION_SCAN_REPORT ?= build/ebr_partition/reports/asap7/ebr_partition/base/3_scan_chains.txt
+
+# clock tree; the partitions hang on the tree with the insertion that their views give, and the
+# muon memories join the register tree after it is built
+export LAYER_PARASITICS_FILE = flow/ebr_partition/wire_rc.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = flow/ebr_top/clock_tree.tcl
+
+# timing is repaired after the tree in the hook, with the constraints read again
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/ebr_top/cts_repair.tcl
+export TOP_SDC = constraints/ebr_top.sdc
+export HOLD_SLACK_MARGIN = 10
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
+# buffers from repair at global route and fill need their supplies
+export POST_GLOBAL_ROUTE_TCL = flow/ebr_top/global_route.tcl
+export POST_FILLCELL_TCL = flow/ebr_partition/fill.tcl
+
+# a change to a hook script reruns its stage and those after it
+stage_results = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)
+$(stage_results)/1_synth.odb: flow/ebr_top/synth.tcl flow/lib/scan.tcl
+$(stage_results)/2_1_floorplan.odb: flow/ebr_top/floorplan.tcl flow/ebr_top/pins.tcl flow/ebr_top/geometry.tcl
+$(stage_results)/3_3_place_gp.odb: flow/ebr_top/global_place.tcl flow/ebr_top/scan_chains.tcl \
+  flow/ebr_top/place.tcl flow/ebr_top/lane_registers.tcl flow/lib/scan_chains.tcl
+$(stage_results)/5_1_grt.odb: flow/ebr_top/global_route.tcl flow/ebr_top/fastroute.tcl
+$(stage_results)/4_1_cts.odb: flow/ebr_top/clock_tree.tcl flow/ebr_top/cts_repair.tcl \
+  flow/lib/clock_tree.tcl constraints/ebr_top.sdc

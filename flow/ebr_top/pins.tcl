@@ -93,10 +93,13 @@ foreach sector {3 4 5} {
   }
 }
 
-# left edge: muons and the register port in the strip below u_part2, core clock, core reset and
-# test pins in the channel between u_part2 and u_part0
+# left edge: muons, the register port and the scan pins in the strip below u_part2, core clock
+# and core reset in the channel between u_part2 and u_part0. The scan pins stood in the channel
+# at first, but its wires to the hub run between partitions with no rows for the repeaters that
+# repair gives them, and detailed placement failed there.
 set strip_start 3.0
-foreach name [concat [port_names mu_*] [port_names cfg_*] [port_names clk_cfg] [port_names rst_cfg_n]] {
+foreach name [concat [port_names mu_*] [port_names cfg_*] [port_names clk_cfg] [port_names rst_cfg_n] \
+  [port_names scan_*]] {
   lassign [claim_nearest_track left $horizontal_layers $strip_start] layer position
   place_edge_pin $name left $layer $position 0
 }
@@ -105,7 +108,7 @@ set lower_box [box_um [[dict get $partitions 2] getBBox]]
 set upper_box [box_um [[dict get $partitions 0] getBBox]]
 set channel_low [lindex $lower_box 3]
 set channel_high [lindex $upper_box 1]
-set channel_names [concat [port_names clk_core] [port_names rst_core_n] [port_names scan_*]]
+set channel_names [concat [port_names clk_core] [port_names rst_core_n]]
 set spacing [expr { ($channel_high - $channel_low) / ([llength $channel_names] + 1) }]
 set target [expr { $channel_low + $spacing }]
 foreach name $channel_names {
@@ -114,11 +117,11 @@ foreach name $channel_names {
   set target [expr { $target + $spacing }]
 }
 
-# lanes leave at the bottom. u_part2's and u_part3's go straight down from their partition pins.
-# The global router takes M7 over a partition as blocked, so u_part0's lanes cannot cross u_part2
-# and go down the channel between u_part0 and u_part1 instead, with their pins at its foot.
-set feed_x [expr { ([lindex [box_um [[dict get $partitions 0] getBBox]] 2] + \
-  [lindex [box_um [[dict get $partitions 1] getBBox]] 0]) / 2 }]
+# lanes leave at the bottom, straight below u_part2's and u_part3's own lane pins, and u_part0's
+# below u_part2 on M7 beside them. The global router treats M7 over a partition as blocked, so
+# u_part0's lanes come down the channel past u_part2 and back along the strip under it. With
+# their pins spread there the top routes without overflow; gathered at the channel's foot they
+# left 8,226.
 foreach index {2 3 1 0} {
   set inst [dict get $partitions $index]
   set lane_pins {}
@@ -132,14 +135,10 @@ foreach index {2 3 1 0} {
         [$bterm getName]]
     }
   }
+  set layer [expr { $index == 0 ? "M7" : "M5" }]
   foreach lane_pin [lsort -real -index 0 $lane_pins] {
     lassign $lane_pin x name
-    if { $index == 0 } {
-      lassign [claim_nearest_track bottom $vertical_layers $feed_x] layer position
-    } else {
-      set layer M5
-      set position [claim_track bottom $layer $x]
-    }
+    set position [claim_track bottom $layer $x]
     place_edge_pin $name bottom $layer $position 0
   }
 }

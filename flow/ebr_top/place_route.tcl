@@ -144,4 +144,3 @@ gui::show "source flow/ebr_top/images.tcl" false
 
 orfs_write_db $::env(RESULTS_DIR)/3_6_place_route.odb
 
-source flow/ebr_top/power_sources.tcl

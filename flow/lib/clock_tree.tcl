@@ -24,7 +24,12 @@ proc clock_net_ungated { net } {
 # parent net of the ungated leaf whose buffer stands nearest the pin, so that
 # the pin is clocked like the registers of that leaf. A bank pin takes as much
 # as 30 flops, so it is not hung on a leaf net directly.
-proc hang_bank_clocks { pins buffer_name } {
+# A bank's two clock pins lie 0.14 um apart near its top edge. Placed at the
+# pins' height, both buffers stood on the one VDD rail there, which in the
+# channels under the top edge dropped 7.1 mV (1.02%, run 005) while the rails
+# a row lower dropped under 1.4 mV. The buffers stand the given numbers of rows
+# below their pins instead, each on a rail of its own.
+proc hang_bank_clocks { pins buffer_name { rows_below {2 6} } } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_name]
   set leaves {}
@@ -69,7 +74,8 @@ proc hang_bank_clocks { pins buffer_name } {
     $clock_iterm connect $net
     set box [$inst getBBox]
     set left [expr { [$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin] - [$master getWidth] }]
-    $buffer setLocation $left [expr { int($y) }]
+    set below [lindex $rows_below [expr { $index % [llength $rows_below] }]]
+    $buffer setLocation $left [expr { int($y) - $below * [$master getHeight] }]
     $buffer setPlacementStatus PLACED
     utl::info FLW 771 "$name/$pin on bank_clock_buffer_$index from [$parent getName], beside [$leaf getName]"
     incr index

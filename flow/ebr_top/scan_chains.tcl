@@ -1,0 +1,390 @@
+source flow/lib/scan_chains.tcl
+
+# the clock port that a net reaches through buffers, inverters and clock gates
+proc top_scan_clock { net } {
+  for { set depth 0 } { $depth < 32 } { incr depth } {
+    set ports [$net getBTerms]
+    if { [llength $ports] > 0 } {
+      return [[lindex $ports 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [regexp {^(BUF|INV|HB)} $master] } {
+      set net [[$inst findITerm A] getNet]
+    } elseif { [regexp {^ICG} $master] } {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      return ""
+    }
+    if { $net eq "NULL" } {
+      return ""
+    }
+  }
+  return ""
+}
+
+# flops cut at the median of the longer side until every group has its size
+proc top_scan_groups { flops sizes } {
+  if { [llength $sizes] == 1 } {
+    return [list $flops]
+  }
+  set half [expr { [llength $sizes] / 2 }]
+  set low_sizes [lrange $sizes 0 [expr { $half - 1 }]]
+  set count [tcl::mathop::+ {*}$low_sizes]
+  set xs [lmap flop $flops { lindex $flop 1 }]
+  set ys [lmap flop $flops { lindex $flop 2 }]
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set flops [lsort -integer -index [expr { $width >= $height ? 1 : 2 }] $flops]
+  return [concat \
+    [top_scan_groups [lrange $flops 0 [expr { $count - 1 }]] $low_sizes] \
+    [top_scan_groups [lrange $flops $count end] [lrange $sizes $half end]]]
+}
+
+# An even number of strips, right and then left, so that the walk starts and ends on the left.
+# The strips are cut by height rather than by count, because the lane registers below u_part2
+# and beside u_part3 are far denser than the hub and would otherwise take many long strips.
+proc top_scan_serpentine { flops strip_um } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set flops [lsort -integer -index 2 $flops]
+  set bottom [lindex $flops 0 2]
+  set height [expr { double([lindex $flops end 2] - $bottom) / $dbu }]
+  set strips [expr { 2 * max(1, int(round($height / $strip_um / 2))) }]
+  set pitch [expr { max(1.0, $height * $dbu / $strips) }]
+  set bands [lrepeat $strips {}]
+  foreach flop $flops {
+    set strip [expr { min($strips - 1, int(([lindex $flop 2] - $bottom) / $pitch)) }]
+    lset bands $strip [linsert [lindex $bands $strip] end $flop]
+  }
+  set order {}
+  set strip 0
+  foreach cells $bands {
+    set cells [lsort -integer -index 1 $cells]
+    if { $strip % 2 } {
+      set cells [lreverse $cells]
+    }
+    lappend order {*}$cells
+    incr strip
+  }
+  return $order
+}
+
+proc top_scan_permutations { items } {
+  if { [llength $items] <= 1 } {
+    return [list $items]
+  }
+  set result {}
+  foreach item $items {
+    foreach rest [top_scan_permutations [lsearch -all -inline -exact -not $items $item]] {
+      lappend result [list $item {*}$rest]
+    }
+  }
+  return $result
+}
+
+# The channels and strips around the partitions have no rows, and the partition pins face
+# them, so a cell goes to the nearest row position rather than where detailed placement would
+# have to carry it.
+proc top_scan_place { inst x y } {
+  set width [[$inst getMaster] getWidth]
+  set nearest ""
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if { [$box dx] < $width } {
+      continue
+    }
+    set row_x [expr { max([$box xMin], min([$box xMax] - $width, $x)) }]
+    set distance [expr { abs($row_x - $x) + abs([$box yMin] - $y) }]
+    if { $nearest eq "" || $distance < [lindex $nearest 0] } {
+      set nearest [list $distance $row $row_x]
+    }
+  }
+  lassign $nearest distance row row_x
+  set origin [[$row getBBox] xMin]
+  set site_width [[$row getSite] getWidth]
+  $inst setOrient [$row getOrient]
+  $inst setLocation [expr { $origin + ($row_x - $origin) / $site_width * $site_width }] [[$row getBBox] yMin]
+  $inst setPlacementStatus PLACED
+}
+
+proc top_scan_distance { one two } {
+  return [expr { abs([lindex $one 0] - [lindex $two 0]) + abs([lindex $one 1] - [lindex $two 1]) }]
+}
+
+proc top_scan_center { box } {
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# Chains 0 to 7 run from their port through a share of the top's clk_core flops, chain i of
+# every partition and the rest of that share back to their port. Chain 8 holds the clk_cfg
+# flops. The share is chosen so that the chains come out equal with the partitions' chain
+# lengths, which the top cannot see in the partition's abstract and takes as an argument.
+proc stitch_top_scan_chains { partition_lengths strip_um report } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core_chains [llength $partition_lengths]
+  set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
+
+  # partitions and their clock pins
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] && [$inst findITerm "scan_in\[0\]"] ne "NULL" } {
+      set clock_pin [$inst findITerm clk_core]
+      if { $clock_pin eq "NULL" || [top_scan_clock [$clock_pin getNet]] ne "clk_core" } {
+        utl::error FLW 790 "stitch_top_scan_chains: [$inst getName] is not on clk_core"
+      }
+      lappend partitions $inst
+    }
+  }
+  if { [llength $partitions] == 0 } {
+    utl::error FLW 791 "stitch_top_scan_chains: no partition with scan pins"
+  }
+
+  # top flops by clock
+  set flops [dict create clk_core {} clk_cfg {}]
+  foreach inst [$block getInsts] {
+    if { ![string match SDFH* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set clock [top_scan_clock [[$inst findITerm CLK] getNet]]
+    if { ![dict exists $flops $clock] } {
+      utl::error FLW 792 "stitch_top_scan_chains: [$inst getName] is clocked from '$clock'"
+    }
+    dict lappend flops $clock [list $inst {*}[top_scan_center [$inst getBBox]]]
+  }
+  set core_flops [dict get $flops clk_core]
+
+  # shares of the top flops that even out the chains
+  set partition_flops [lmap length $partition_lengths { expr { [llength $partitions] * $length } }]
+  set total [expr { [llength $core_flops] + [tcl::mathop::+ {*}$partition_flops] }]
+  set shares [lmap inside $partition_flops { expr { $total / $core_chains - $inside } }]
+  set spare [expr { [llength $core_flops] - [tcl::mathop::+ {*}$shares] }]
+  for { set chain 0 } { $chain < $spare } { incr chain } {
+    lset shares $chain [expr { [lindex $shares $chain] + 1 }]
+  }
+  if { [tcl::mathfunc::min {*}$shares] < 2 } {
+    utl::error FLW 793 "stitch_top_scan_chains: too few clk_core flops for $core_chains chains"
+  }
+  set groups [top_scan_groups $core_flops $shares]
+
+  # Each core chain takes the partition order, walk direction and cut of its group that give
+  # the least wire, so that the chain starts and ends on top flops and every partition pin
+  # sees a clocked neighbour.
+  set sequences {}
+  for { set chain 0 } { $chain < $core_chains } { incr chain } {
+    set entry_port [top_scan_center [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]]
+    set exit_port [top_scan_center [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]]
+    set pins [dict create]
+    foreach inst $partitions {
+      dict set pins $inst [list \
+        [top_scan_center [[$inst findITerm "scan_in\[$chain\]"] getBBox]] \
+        [top_scan_center [[$inst findITerm "scan_out\[$chain\]"] getBBox]]]
+    }
+
+    set walk [top_scan_serpentine [lindex $groups $chain] $strip_um]
+    set best ""
+    foreach order [top_scan_permutations $partitions] {
+      set inner 0
+      foreach one [lrange $order 0 end-1] two [lrange $order 1 end] {
+        incr inner [top_scan_distance [lindex [dict get $pins $one] 1] [lindex [dict get $pins $two] 0]]
+      }
+      set first_pin [lindex [dict get $pins [lindex $order 0]] 0]
+      set last_pin [lindex [dict get $pins [lindex $order end]] 1]
+      foreach path [list $walk [lreverse $walk]] {
+        set points [lmap flop $path { lrange $flop 1 2 }]
+        set outer [expr { $inner + [top_scan_distance $entry_port [lindex $points 0]] +
+          [top_scan_distance [lindex $points end] $exit_port] }]
+        for { set cut 0 } { $cut < [llength $points] - 1 } { incr cut } {
+          set here [lindex $points $cut]
+          set next [lindex $points [expr { $cut + 1 }]]
+          set cost [expr { $outer + [top_scan_distance $here $first_pin] +
+            [top_scan_distance $last_pin $next] - [top_scan_distance $here $next] }]
+          if { $best eq "" || $cost < [lindex $best 0] } {
+            set best [list $cost $order $path $cut]
+          }
+        }
+      }
+    }
+    lassign $best cost order path cut
+    set head [lmap flop [lrange $path 0 $cut] { lindex $flop 0 }]
+    set tail [lmap flop [lrange $path [expr { $cut + 1 }] end] { lindex $flop 0 }]
+    lappend sequences [concat \
+      [lmap inst $head { list flop $inst }] \
+      [lmap inst $order { list partition $inst }] \
+      [lmap inst $tail { list flop $inst }]]
+  }
+
+  set cfg_flops [dict get $flops clk_cfg]
+  if { [llength $cfg_flops] == 0 } {
+    utl::error FLW 794 "stitch_top_scan_chains: no clk_cfg flops for chain $core_chains"
+  }
+  lappend sequences [lmap flop [top_scan_serpentine $cfg_flops $strip_um] { list flop [lindex $flop 0] }]
+
+  # A synchronizer's first stage can go metastable in capture and would then reach scan_out
+  # directly. The last synchronizer-free flop of a chain moves to its end instead.
+  set chain 0
+  foreach sequence $sequences {
+    if { [string match *_sync.* [[lindex $sequence end 1] getName]] } {
+      set index [llength $sequence]
+      while { [incr index -1] >= 0 } {
+        lassign [lindex $sequence $index] kind inst
+        if { $kind eq "flop" && ![string match *_sync.* [$inst getName]] } {
+          break
+        }
+      }
+      if { $index < 0 } {
+        utl::error FLW 795 "stitch_top_scan_chains: chain $chain has no flop to end on"
+      }
+      set sequence [concat [lreplace $sequence $index $index] [list [lindex $sequence $index]]]
+      lset sequences $chain $sequence
+    }
+    incr chain
+  }
+
+  # stitching
+  set ties [dict create]
+  set rows {}
+  set lengths {}
+  set latches 0
+  set chain 0
+  foreach sequence $sequences {
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    if { $scan_in eq "NULL" || $scan_out eq "NULL" } {
+      utl::error FLW 796 "stitch_top_scan_chains: no ports scan_in\[$chain\] and scan_out\[$chain\]"
+    }
+    if { [$scan_in getNet] eq "NULL" } {
+      $scan_in connect [odb::dbNet_create $block "scan_in\[$chain\]"]
+    }
+    set source [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    set buffer [scan_port_buffer $scan_in $source "scan_in_buffer_$chain"]
+    set point [top_scan_center [[lindex [$scan_in getBPins] 0] getBBox]]
+    top_scan_place $buffer {*}$point
+
+    set branch ""
+    set clock_net ""
+    set launch ""
+    set wire 0
+    set flop_count 0
+    set lockups 0
+    set top_flops 0
+    foreach element $sequence {
+      lassign $element kind inst
+      if { $kind eq "flop" } {
+        set here top
+        set input [$inst findITerm SI]
+      } else {
+        set here [$inst getName]
+        set input [$inst findITerm "scan_in\[$chain\]"]
+      }
+
+      # lockup latch beside the launching side, on its clock
+      if { $branch ne "" && $here ne $branch } {
+        set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$lockups"]
+        set held [odb::dbNet_create $block "scan_lockup_${chain}_$lockups"]
+        [$latch findITerm D] connect $source
+        [$latch findITerm CLK] connect $clock_net
+        [$latch findITerm Q] connect $held
+        top_scan_place $latch {*}$launch
+        set latch_point [top_scan_center [$latch getBBox]]
+        incr wire [top_scan_distance $point $latch_point]
+        set point $latch_point
+        set source $held
+        incr lockups
+      }
+
+      set old [$input getNet]
+      if { $old ne "NULL" } {
+        dict set ties [$old getName] $old
+        $input disconnect
+      }
+      $input connect $source
+      set input_point [top_scan_center [$input getBBox]]
+      incr wire [top_scan_distance $point $input_point]
+
+      if { $kind eq "flop" } {
+        set output [$inst findITerm QN]
+        set clock_net [[$inst findITerm CLK] getNet]
+        set box [$inst getBBox]
+        set launch [list [$box xMax] [$box yMin]]
+        set point $input_point
+        incr flop_count
+        incr top_flops
+      } else {
+        set output [$inst findITerm "scan_out\[$chain\]"]
+        set clock_net [[$inst findITerm clk_core] getNet]
+        set point [top_scan_center [$output getBBox]]
+        set launch $point
+        incr flop_count [lindex $partition_lengths $chain]
+      }
+      set source [$output getNet]
+      if { $source eq "NULL" } {
+        set source [odb::dbNet_create $block "[$inst getName]_scan_$chain"]
+        $output connect $source
+      }
+      set branch $here
+    }
+
+    # the tie that held scan_out low goes, and the last flop drives the port
+    set port_net [$scan_out getNet]
+    if { $port_net eq "NULL" } {
+      set port_net [odb::dbNet_create $block "scan_out\[$chain\]"]
+      $scan_out connect $port_net
+    }
+    foreach iterm [$port_net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+    }
+    set buffer [scan_port_buffer $scan_out $source "scan_out_buffer_$chain"]
+    set port_point [top_scan_center [[lindex [$scan_out getBPins] 0] getBBox]]
+    top_scan_place $buffer {*}$port_point
+    incr wire [top_scan_distance $point $port_point]
+
+    lappend lengths $flop_count
+    incr latches $lockups
+    set first [lindex $sequence 0 1]
+    set last [lindex $sequence end 1]
+    lappend rows [format "%d %s %d %d %d %.0f %s %s" $chain \
+      [expr { $chain < $core_chains ? "clk_core" : "clk_cfg" }] $flop_count $top_flops $lockups \
+      [expr { double($wire) / $dbu }] [$first getName] [$last getName]]
+    incr chain
+  }
+
+  # tie cells left without loads
+  set removed 0
+  dict for {name net} $ties {
+    set loads 0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        lappend drivers [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if { $loads > 0 || [llength [$net getBTerms]] > 0 } {
+      continue
+    }
+    foreach inst $drivers {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+    odb::dbNet_destroy $net
+  }
+
+  set file [open $report w]
+  puts $file "chain clock flops top_flops lockups wire_um first last"
+  foreach row $rows {
+    puts $file $row
+  }
+  close $file
+  utl::info FLW 797 "stitch_top_scan_chains: [llength $sequences] chains of\
+    [tcl::mathfunc::min {*}[lrange $lengths 0 end-1]] to [tcl::mathfunc::max {*}[lrange $lengths 0 end-1]]\
+    flops on clk_core and [lindex $lengths end] on clk_cfg, $latches lockup latches, $removed tie cells removed"
+  return $lengths
+}
