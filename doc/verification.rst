@@ -145,3 +145,32 @@ The partition RTL carries three SystemVerilog assertions, which Verilator checks
 * The reader never reads a bank entry at or beyond the fill count of its half.
 * The reader never reads the entry that is written in the same cycle.
 * No draining head waits while its bank writes an entry of the new event.
+
+Project checks
+--------------
+
+The sign-off command does not trace scan chains, run a four-state simulation, time the levels together or measure every target of the specification, so the project has checks of its own for these.
+``make own-checks`` runs each of them and, for each, a damaged input on which it must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - target
+     - what it checks
+     - damaged input
+   * - ``check-scan-partition``, ``check-scan-top``
+     - Traces every chain from its scan output back to its scan input through the netlist, and shifts a pattern through all chains in a zero-delay gate-level simulation (Icarus, cell models from the Liberty functions). Each chain must show the pattern after exactly its traced length. On the partition it also proves that each scan input reaches only the scan input of its chain's first flop and that every scan enable follows ``scan_en``, which is what the functional false path to the partitions' scan inputs rests on.
+     - one scan input left open, one scan enable tied low, one scan input that also drives functional logic
+   * - ``check-four-state``
+     - Simulates the RTL of the top with both partitions in Icarus after a conversion by Yosys, every register starting unknown. Both resets are held for their minimum length, and after 400 idle core cycles every output must be 0 or 1.
+     - the reset of the readout's ``slot_active`` removed
+   * - ``check-flat-timing``
+     - Links the top's final netlist with the partition's, reads the parasitics of the top and of each partition copy, and times setup and hold at SS and FF in both modes, one corner a session. It reports the worst paths that cross a partition boundary.
+     - a partition's parasitics with a net removed, a netlist with a broken connection
+   * - ``check-targets``
+     - Measures, on the final databases, the utilization of each level over its own core, the channel and strip widths and pin sides of the top, the SLVT share per level and in total, and the clock skew and insertion delay across both levels.
+     - a database with a moved partition and swapped threshold flavors
+
+Note that the scan simulation has no delays, so it shows connectivity and function but not shift timing, which the sign-off command's shift mode checks.
+The four-state run converts the RTL first, and a ``case`` on an unknown selector takes its default branch there, which is optimistic.
