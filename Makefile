@@ -12,10 +12,11 @@ PARTITION_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(PARTITION_DONT_USE)'
 
 PARTITION_REPORTS = build/ebr_partition/reports/asap7/ebr_partition/base
-PARTITION_FINAL = build/ebr_partition/results/asap7/ebr_partition/base/6_final.odb
+PARTITION_RESULTS = build/ebr_partition/results/asap7/ebr_partition/base
+PARTITION_FINAL = $(PARTITION_RESULTS)/6_final.odb
 
 .PHONY: partition-synth partition-floorplan partition-global-place partition-place partition-place-report \
-	partition-cts partition-grt partition-route partition-final partition-eco partition-views \
+	partition-cts partition-grt partition-route partition-final partition-views \
 	partition-placed-views
 
 partition-synth:
@@ -57,22 +58,6 @@ partition-final: partition-route
 $(PARTITION_FINAL):
 	$(MAKE) --no-print-directory partition-final
 
-# Slew and IR drop repair on the routed partition. The signed-off database and
-# its extraction are kept under their own names once, and every ECO run starts
-# from them. The ECO writes 6_1_fill.odb, from which the flow's final report
-# writes 6_final.odb, .def and .spef, and the GDS is merged again.
-PARTITION_RESULTS = build/ebr_partition/results/asap7/ebr_partition/base
-PARTITION_BEFORE_ECO = $(PARTITION_RESULTS)/6_final_before_eco.odb
-
-$(PARTITION_BEFORE_ECO): | $(PARTITION_FINAL)
-	cp $(PARTITION_RESULTS)/6_final.spef $(PARTITION_RESULTS)/6_final_before_eco.spef
-	cp $(PARTITION_FINAL) $@
-
-partition-eco: $(PARTITION_BEFORE_ECO)
-	$(PARTITION_FLOW) run RUN_SCRIPT=flow/ebr_partition/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route
-	$(PARTITION_FLOW) do-6_report do-gds
-	$(PARTITION_FLOW) run RUN_SCRIPT=flow/ebr_partition/report_final.tcl RUN_LOG_NAME_STEM=6_report_corners
-
 # Abstract and Liberty views of the routed partition for the top, one corner a
 # session. They follow the final database file, since the flow's finish step
 # streams the GDS again on every call.
@@ -89,5 +74,46 @@ partition-placed-views: partition-place
 	$(PARTITION_FLOW) run RUN_SCRIPT=flow/ebr_partition/views.tcl RUN_LOG_NAME_STEM=3_views_fast CORNERS=fast VIEWS_STAGE=3_place VIEWS_DIR=$(PLACED_VIEWS)
 	$(PARTITION_FLOW) run RUN_SCRIPT=flow/ebr_partition/views.tcl RUN_LOG_NAME_STEM=3_views_typical CORNERS=typical VIEWS_STAGE=3_place VIEWS_DIR=$(PLACED_VIEWS)
 
+# hand-off views of both levels: GDS, abstract, Liberty for each corner, netlist, parasitics
+# and constraints
+HANDOFF = build/handoff
+TOP_RESULTS_DIR = build/ebr_top/results/asap7/ebr_top/base
+
+.PHONY: handoff signoff signoff-partition signoff-top
+
+# routed layout pictures, M2 to M7
+partition-picture: $(PARTITION_FINAL)
+	$(PYTHON_EXE) flow/lib/layout_picture.py $(PARTITION_RESULTS)/6_final.gds $(PARTITION_REPORTS)/6_routed.png 1200
+
+top-picture:
+	$(PYTHON_EXE) flow/lib/layout_picture.py $(TOP_RESULTS_DIR)/6_final.gds build/ebr_top/reports/asap7/ebr_top/base/6_routed.png 2000
+
+handoff: partition-views top-final
+	mkdir -p $(HANDOFF)/ebr_partition $(HANDOFF)/ebr_top
+	cp $(PARTITION_RESULTS)/6_final.gds $(PARTITION_RESULTS)/6_final.v $(PARTITION_RESULTS)/6_final.spef \
+		$(PARTITION_RESULTS)/ebr_partition.lef $(PARTITION_RESULTS)/ebr_partition_slow.lib \
+		$(PARTITION_RESULTS)/ebr_partition_fast.lib $(PARTITION_RESULTS)/ebr_partition_typical.lib \
+		constraints/ebr_partition.sdc constraints/ebr_partition_shift.sdc $(HANDOFF)/ebr_partition/
+	cp $(TOP_RESULTS_DIR)/6_final.gds $(TOP_RESULTS_DIR)/6_final.v $(TOP_RESULTS_DIR)/6_final.spef \
+		constraints/ebr_top.sdc constraints/ebr_top_shift.sdc $(HANDOFF)/ebr_top/
+	for corner in slow fast typical; do \
+		$(TOP_FLOW) run RUN_SCRIPT=flow/ebr_partition/views.tcl RUN_LOG_NAME_STEM=6_views_$$corner \
+			CORNERS=$$corner VIEWS_SDC=constraints/ebr_top.sdc VIEWS_DIR=$(HANDOFF)/ebr_top || exit 1; \
+	done
+
+# Every level from its sources to GDS, then the sign-off command at each level and the
+# project's own checks. The command's verdict is read from its report, so the own checks still
+# run after a failing level.
+signoff: handoff
+	$(MAKE) --no-print-directory -k signoff-partition signoff-top own-checks
+
+signoff-partition:
+	signoff run signoff/ebr_partition.toml -j $(PARTITION_CORES) --record --out build/signoff_partition
+
+signoff-top:
+	signoff run signoff/ebr_top.toml -j $(PARTITION_CORES) --record --out build/signoff_top
+
 -include flow/ebr_top/rules.mk
 -include scripts/checks.mk
+-include scripts/sim_checks.mk
+-include scripts/target_checks.mk

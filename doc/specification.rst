@@ -383,6 +383,7 @@ Signal and supply routing end at M6 in a partition and at M7 at the top.
 The static drop limit of 3% per rail is shared as 1.0% inside a partition and 2.0% at the top, because the drops of the two levels add.
 Each 128x64 bank is taken at 1.5 mW (9.0 mW per partition) and each 64x64 store at 0.8 mW.
 The top is fed at a source on each M7 strap every 40 um along it, as a chip grid with M8 straps at a 40 um pitch would feed it.
+The feed points are written from the top's floorplan into its sign-off configuration (``make top-power-sources``), 250 on VDD and 222 on VSS, and VSS's are offset by half the pitch.
 
 Scan
 ----

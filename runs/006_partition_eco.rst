@@ -93,3 +93,5 @@ Results
 
 The partition's files are unchanged (``6_final.odb``, ``6_final.gds``), so sign-off and the views still stand as in run 005, and ``runs/signoff.csv`` has no row for the partition yet.
 Not checked: slew, drop, timing and the clock tree after the changes, and whether the router's violations are real.
+
+Run 007 took the same fixes into the clock-tree stage of the flow (a fanout limit, a slew margin in repair, and the bank clock buffers placed off the shared rail), and the partition then met slew and drop at sign-off without an ECO, so this ECO script was removed.

@@ -71,3 +71,12 @@ A record of each run that decided something stands beside this table.
      - about 1,200 router violations after 2 iterations (M1 and M2 spacing)
      - 4 buffers added and 2 moved in the attempt; files of run 005 unchanged
      - scan enable split, repeaters on two AOI22x1 nets, two bank clock buffers off the weak VDD rail
+   * - 007
+     - ebr_partition
+     - GDS, full sign-off (PASS)
+     - +5.2 ps / 0 routed (-12.2 ps / -930.4 ps at global route)
+     - +1.9 ps routed (+9.9 ps at global route)
+     - 0
+     - 0 (router), 0 beyond stock (sign-off)
+     - 6,443 of cells, 62.8% routed
+     - fanout limit and slew margin in repair, bank clock buffers off the shared rail; no ECO needed

@@ -8,7 +8,7 @@ OPENROAD_PYTHON = openroad -python -exit
 .PHONY: ci docs-check function-partition function-top early-partition early-top \
 	check-floorplan-partition check-floorplan-faults check-placed-partition check-floorplan-top
 
-ci: docs-check function-top function-partition partition-place check-placed-partition \
+ci: docs-check function-top function-partition check-four-state check-four-state-faults partition-place check-placed-partition \
 	check-floorplan-partition check-floorplan-faults early-partition partition-placed-views top-synth-placed-views early-top
 	@echo "CI PASS"
 
@@ -17,10 +17,10 @@ docs-check:
 	@echo "documents build without warnings"
 
 function-top:
-	signoff run signoff/ebr_top.toml --only lock,design,bench,mutants --out build/signoff_ci_top
+	signoff run signoff/ebr_top.toml --only lock,design,bench,mutants,coverage --out build/signoff_ci_top
 
 function-partition:
-	signoff run signoff/ebr_partition.toml --only lock,design,bench,mutants --out build/signoff_ci_partition
+	signoff run signoff/ebr_partition.toml --only lock,design,bench,mutants,coverage --out build/signoff_ci_partition
 
 early-partition:
 	signoff run signoff/ebr_partition.toml --early $(PARTITION_PLACED) --out build/signoff_early_partition
@@ -48,3 +48,9 @@ check-floorplan-faults:
 
 check-floorplan-top:
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py ebr_top $(TOP_RESULTS)/3_place.odb
+
+# the project's own sign-off checks, each with the damaged input that it must fail on
+.PHONY: own-checks
+own-checks: check-scan-partition check-scan-faults check-four-state check-four-state-faults \
+	check-flat-timing check-flat-timing-faults check-targets check-targets-faults
+	@echo "OWN CHECKS PASS"

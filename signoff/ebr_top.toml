@@ -1,4 +1,4 @@
-include = "signoff/ebr_top.limits.toml"
+include = ["signoff/ebr_top.limits.toml", "signoff/ebr_top.power.toml"]
 design = "designs/ebr_top.json"
 patience = 6
 

@@ -1,23 +1,27 @@
-# a clock net reaches the clock port through buffers and inverters alone
-proc clock_net_ungated { net } {
+# the clock port that a clock net reaches through buffers and inverters alone, or nothing
+proc clock_net_root { net } {
   for { set depth 0 } { $depth < 32 } { incr depth } {
     if { [llength [$net getBTerms]] > 0 } {
-      return 1
+      return [[lindex [$net getBTerms] 0] getName]
     }
     set driver [$net getFirstOutput]
     if { $driver eq "NULL" } {
-      return 0
+      return ""
     }
     set master [[$driver getInst] getMaster]
     if { ![regexp {^(BUF|INV|HB)} [$master getName]] } {
-      return 0
+      return ""
     }
     set net [[[$driver getInst] findITerm A] getNet]
     if { $net eq "NULL" } {
-      return 0
+      return ""
     }
   }
-  return 0
+  return ""
+}
+
+proc clock_net_ungated { net } {
+  return [expr { [clock_net_root $net] ne "" }]
 }
 
 # Each bank clock pin gets a buffer of its own beside it, driven from the
@@ -49,19 +53,27 @@ proc hang_bank_clocks { pins buffer_name { rows_below {2 6} } } {
     }
   }
 
+  # a pin takes a leaf of the clock that its own net came from
   set index 0
   foreach entry $pins {
-    lassign $entry name pin
+    lassign $entry name pin net_name
+    set root [clock_net_root [$block findNet $net_name]]
     set inst [$block findInst $name]
     set clock_iterm [$inst findITerm $pin]
     lassign [$clock_iterm getAvgXY] found x y
     set nearest ""
     foreach net $leaves {
+      if { [clock_net_root $net] ne $root } {
+        continue
+      }
       lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
       set distance [expr { abs($driver_x - $x) + abs($driver_y - $y) }]
       if { $nearest eq "" || $distance < [lindex $nearest 0] } {
         set nearest [list $distance $net]
       }
+    }
+    if { $nearest eq "" } {
+      utl::error FLW 772 "no leaf of $root for $name/$pin"
     }
     set leaf [lindex $nearest 1]
     set parent [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
