@@ -96,11 +96,12 @@ foreach sector {3 4 5} {
 # left edge: muons, the register port and the scan pins in the strip below u_part2, core clock
 # and core reset in the channel between u_part2 and u_part0. The scan pins stood in the channel
 # at first, but its wires to the hub run between partitions with no rows for the repeaters that
-# repair gives them, and detailed placement failed there.
+# repair gives them, and detailed placement failed there. No pin stands below 3 um, where the
+# detailed router found no way out past the grid's corner.
 set strip_start 3.0
 foreach name [concat [port_names mu_*] [port_names cfg_*] [port_names clk_cfg] [port_names rst_cfg_n] \
   [port_names scan_*]] {
-  lassign [claim_nearest_track left $horizontal_layers $strip_start] layer position
+  lassign [claim_nearest_track left $horizontal_layers $strip_start $strip_start] layer position
   place_edge_pin $name left $layer $position 0
 }
 

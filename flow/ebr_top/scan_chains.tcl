@@ -285,7 +285,7 @@ proc stitch_top_scan_chains { partition_lengths strip_um report } {
       # lockup latch beside the launching side, on its clock
       if { $branch ne "" && $here ne $branch } {
         set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$lockups"]
-        set held [odb::dbNet_create $block "scan_lockup_${chain}_$lockups"]
+        set held [odb::dbNet_create $block "scan_lockup_${chain}_${lockups}_q"]
         [$latch findITerm D] connect $source
         [$latch findITerm CLK] connect $clock_net
         [$latch findITerm Q] connect $held
