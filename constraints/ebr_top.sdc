@@ -65,10 +65,13 @@ set_input_delay {*}$cfg_outside -max 330 [get_ports {scan_in[8]}]
 set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$cfg_outside -max 470 [get_ports {scan_out[8]}]
 set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[8]}]
-# A partition's scan inputs reach only the scan input of its chains' first flops, which ignore
-# them while scan_en is low, as this mode holds it. The lockup latches in front of them give a
-# half cycle, and the shift mode times these paths.
-set_false_path -to [get_pins u_part*/scan_in*]
+# the partitions' scan inputs are tied low until the flow stitches the chains
+if { [llength [get_cells -quiet scan_lockup_*]] > 0 } {
+  # A partition's scan inputs reach only the scan input of its chains' first flops, which ignore
+  # them while scan_en is low, as this mode holds it. The lockup latches in front of them give a
+  # half cycle, and the shift mode times these paths.
+  set_false_path -to [get_pins u_part*/scan_in*]
+}
 
 # resets
 # rst_core_n is asynchronous at the pin and enters only through its synchronizer, so the path is
