@@ -44,12 +44,12 @@ The fixes are part of the Lyttelton-EBR Specification and the Lyttelton-EBR Inte
      - A partition of 112 x 108 um with 5,990 um2 of cells and macros is at 49.5%, not 52%. With partitions at 52% the planned L gave 51.6% at the top, and an L at 54% no longer held the planned partitions, strips and bands.
      - high
      - Partition about 110 x 104.6 um and L in 497 x 248.5 um with a new placement, derived by the stated rules and derived again from measured area at the first synthesis.
-     - ``scripts/check_floorplan.py``, first placement records in runs/
+     - ``scripts/check_floorplan.py`` in CI and ``make check-targets`` on the final databases. Placed, the partition is at 52.8% (run 002) and the L at 53.9% (run 004).
    * - R7
      - An 11 um band under the notch was the only path to ``u_part3`` for 439 nets, against about 400 M4 and M6 tracks before straps and sector wires. Nets pushed to M2 reached 350 to 400 ps of transition at SS, over the 320 ps limit, with no repeater site in reach.
      - high
      - Three partitions stand against the hub, ``u_part3`` beside it. ``u_part0`` and ``u_part1`` are fed through a 12 um channel and a 14.5 um strip, and long top nets stay on M4 to M7 with repeater sites in the hub and bands.
-     - ``scripts/check_floorplan.py``, first placement records in runs/
+     - The top's global route in run 008 has no overflow, with its congestion map in runs/images. ``make check-targets`` measures the channels (11.868 and 11.982 um) and the strips and band (17.964, 20.016 and 19.950 um).
    * - R8
      - In Revision B as first ordered, a FIFO at three-quarter full that is refilled every cycle wins every grant, and the next-grant flop below that rule never acts. The other sector of the pair starves and overflows its FIFO.
      - medium

@@ -186,6 +186,11 @@ The partitions are at 52% and the top at 54%.
 The plan's first sizes rested on cell estimates (24,000 cells of about 0.179 um2 per partition, 16,000 in the top).
 The outlines below are derived by the same rules from the cell area measured at the first synthesis at ``FIFO_DEPTH`` 10.
 
+The RTL is frozen at that synthesis, at commit ``a1526b3`` with ``FIFO_DEPTH`` 10.
+The partition synthesizes to 24,030 cells, and its core of 117.342 x 111.24 um (13,053.1 um2) is 52.0% used.
+The top's L lies in a bounding box of 534.6 x 267.3 um (142,898.6 um2) with the notch from (267.3, 133.65), and its core of 105,878.4 um2 is 53.9% used once placed.
+A later change to the RTL needs a reason from a report, a review or a failing test.
+
 Partition
 ~~~~~~~~~
 

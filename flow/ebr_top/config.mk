@@ -84,6 +84,9 @@ export HOLD_SLACK_MARGIN = 10
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
+# nets across u_part3 get a repeater in the band above it
+export PRE_GLOBAL_ROUTE_TCL = flow/ebr_top/band_repeaters.tcl
+
 # buffers from repair at global route and fill need their supplies
 export POST_GLOBAL_ROUTE_TCL = flow/ebr_top/global_route.tcl
 export POST_FILLCELL_TCL = flow/ebr_partition/fill.tcl
@@ -94,6 +97,6 @@ $(stage_results)/1_synth.odb: flow/ebr_top/synth.tcl flow/lib/scan.tcl
 $(stage_results)/2_1_floorplan.odb: flow/ebr_top/floorplan.tcl flow/ebr_top/pins.tcl flow/ebr_top/geometry.tcl
 $(stage_results)/3_3_place_gp.odb: flow/ebr_top/global_place.tcl flow/ebr_top/scan_chains.tcl \
   flow/ebr_top/place.tcl flow/ebr_top/lane_registers.tcl flow/lib/scan_chains.tcl
-$(stage_results)/5_1_grt.odb: flow/ebr_top/global_route.tcl flow/ebr_top/fastroute.tcl
+$(stage_results)/5_1_grt.odb: flow/ebr_top/global_route.tcl flow/ebr_top/fastroute.tcl flow/ebr_top/band_repeaters.tcl
 $(stage_results)/4_1_cts.odb: flow/ebr_top/clock_tree.tcl flow/ebr_top/cts_repair.tcl \
   flow/lib/clock_tree.tcl constraints/ebr_top.sdc

@@ -88,13 +88,13 @@ proc top_scan_permutations { items } {
 
 # The channels and strips around the partitions have no rows, and the partition pins face
 # them, so a cell goes to the nearest row position rather than where detailed placement would
-# have to carry it.
+# have to carry it. Rows a few cells wide are passed over, since repair may size the cell up.
 proc top_scan_place { inst x y } {
   set width [[$inst getMaster] getWidth]
   set nearest ""
   foreach row [[ord::get_db_block] getRows] {
     set box [$row getBBox]
-    if { [$box dx] < $width } {
+    if { [$box dx] < 8 * $width } {
       continue
     }
     set row_x [expr { max([$box xMin], min([$box xMax] - $width, $x)) }]
@@ -111,8 +111,31 @@ proc top_scan_place { inst x y } {
   $inst setPlacementStatus PLACED
 }
 
+# Manhattan distance, turned round any partition that both points face from opposite sides,
+# since the top has no horizontal layer over a partition and the global router takes none of
+# its layers there. A way round is open only where the partition stands 5 um or more from the
+# die's edge (u_part3 stands 1.9 um above the bottom edge).
 proc top_scan_distance { one two } {
-  return [expr { abs([lindex $one 0] - [lindex $two 0]) + abs([lindex $one 1] - [lindex $two 1]) }]
+  lassign $one x1 y1
+  lassign $two x2 y2
+  set distance [expr { abs($x1 - $x2) + abs($y1 - $y2) }]
+  set far 1e12
+  foreach box $::top_scan_blocks {
+    lassign $box left bottom right top below above leftward rightward
+    if { min($x1, $x2) < $left && max($x1, $x2) > $right &&
+         $y1 > $bottom && $y1 < $top && $y2 > $bottom && $y2 < $top } {
+      set over [expr { $above ? 2 * $top - $y1 - $y2 : $far }]
+      set under [expr { $below ? $y1 + $y2 - 2 * $bottom : $far }]
+      set distance [expr { abs($x1 - $x2) + min($over, $under) }]
+    }
+    if { min($y1, $y2) < $bottom && max($y1, $y2) > $top &&
+         $x1 > $left && $x1 < $right && $x2 > $left && $x2 < $right } {
+      set right_side [expr { $rightward ? 2 * $right - $x1 - $x2 : $far }]
+      set left_side [expr { $leftward ? $x1 + $x2 - 2 * $left : $far }]
+      set distance [expr { abs($y1 - $y2) + min($right_side, $left_side) }]
+    }
+  }
+  return $distance
 }
 
 proc top_scan_center { box } {
@@ -143,6 +166,16 @@ proc stitch_top_scan_chains { partition_lengths strip_um report } {
   if { [llength $partitions] == 0 } {
     utl::error FLW 791 "stitch_top_scan_chains: no partition with scan pins"
   }
+  set margin [expr { 1 * $dbu }]
+  set gap [expr { 5 * $dbu }]
+  set die [$block getDieArea]
+  set ::top_scan_blocks [lmap inst $partitions {
+    set box [$inst getBBox]
+    list [expr { [$box xMin] + $margin }] [expr { [$box yMin] + $margin }] \
+      [expr { [$box xMax] - $margin }] [expr { [$box yMax] - $margin }] \
+      [expr { [$box yMin] - [$die yMin] >= $gap }] [expr { [$die yMax] - [$box yMax] >= $gap }] \
+      [expr { [$box xMin] - [$die xMin] >= $gap }] [expr { [$die xMax] - [$box xMax] >= $gap }]
+  }]
 
   # top flops by clock
   set flops [dict create clk_core {} clk_cfg {}]
@@ -383,6 +416,7 @@ proc stitch_top_scan_chains { partition_lengths strip_um report } {
     puts $file $row
   }
   close $file
+
   utl::info FLW 797 "stitch_top_scan_chains: [llength $sequences] chains of\
     [tcl::mathfunc::min {*}[lrange $lengths 0 end-1]] to [tcl::mathfunc::max {*}[lrange $lengths 0 end-1]]\
     flops on clk_core and [lindex $lengths end] on clk_cfg, $latches lockup latches, $removed tie cells removed"
