@@ -167,10 +167,13 @@ The sign-off command does not trace scan chains, run a four-state simulation, ti
      - the reset of the readout's ``slot_active`` removed
    * - ``check-flat-timing``
      - Links the top's final netlist with the partition's, reads the parasitics of the top and of each partition copy, and times setup and hold at SS and FF in both modes, one corner a session. It reports the worst paths that cross a partition boundary.
-     - a partition's parasitics with a net removed, a netlist with a broken connection
+     - a partition's parasitics missing, with a net removed or cut short, a register's clock disconnected, an unknown cell
    * - ``check-targets``
      - Measures, on the final databases, the utilization of each level over its own core, the channel and strip widths and pin sides of the top, the SLVT share per level and in total, and the clock skew and insertion delay across both levels.
-     - a database with a moved partition and swapped threshold flavors
+     - a third of the partition's cells turned SLVT, ``u_part1`` moved by 3 um, a lane pin on the left edge, the core cut by a tenth, ``u_part0``'s clock arrivals shifted by 100 ps
+
+In run 008 the scan check passes every chain of both levels, the four-state check passes all 20 outputs, and the target check passes SLVT (0%), the channels, strips and pin sides.
+Flat timing fails by 29.2 ps of setup on three broadcast paths into ``u_part0`` and by 2.2 ps of hold on six scan hops inside ``u_part3``, and registers on the two sides of a partition boundary are up to 64.0 ps apart against 30 ps.
 
 Note that the scan simulation has no delays, so it shows connectivity and function but not shift timing, which the sign-off command's shift mode checks.
 The four-state run converts the RTL first, and a ``case`` on an unknown selector takes its default branch there, which is optimistic.

@@ -1,7 +1,8 @@
 Run 008: the top from placement to GDS
 ======================================
 
-The top was taken from synthesis through scan stitching, clock tree, global and detailed routing to GDS against the routed partition of run 007, on 4 threads up to the first detailed route and on 8 threads after it.
+The top was taken from synthesis through scan stitching, clock tree, global and detailed routing to GDS against the routed partition of run 007.
+The first attempts ran on 4 threads, and from the lockup-latch fix on every stage ran on 8.
 Each attempt below stopped on one fault, which was fixed before the next; the figures at the end are those of the last attempt.
 
 Lane pins of u_part0
@@ -58,3 +59,64 @@ Its congestion report named one net each time, 206 cells long at y 107.7 um over
 The router counted neither in its overflow, and only the incremental route after repair refused them.
 The chain stitching now measures wire round a partition where both ends face it from opposite sides, and no longer takes the 1.9 um below ``u_part3`` for a way round.
 Each net whose pins stand on both sides of ``u_part3`` within its height gets a repeater in the band above it before global routing (``flow/ebr_top/band_repeaters.tcl``), so that both halves route round the partition.
+
+Result
+------
+
+The last attempt routed with 0 global-route overflow, and detailed routing ended after 60 iterations (35 min 15 s on 8 threads) with 2 markers, which the router did not clear from its 29th iteration on.
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+       srcs: net:sec4_data[30] net:VSS
+       bbox = (272.8320, 133.3780) - (272.8640, 133.4290) on Layer M7
+
+Both are M7 pins of sector 4 on the notch's horizontal edge, one track from an M7 supply strap; pin placement does not yet keep M7 pins off the tracks beside the straps.
+The first GDS merge left the partitions empty (``LEF Cell 'ebr_partition' has no matching GDS/OAS cell``), and the partition's GDS is now named in the top's flow settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 004 (placed, global route)
+     - run 008 (sign-off)
+   * - setup WNS at SS
+     - +85.1 ps at global route
+     - +12.1 ps against the partition's views; flat -29.2 ps (3 endpoints)
+   * - hold WNS at FF
+     - not judged
+     - -5.3 ps at ``mu_data[54]``; flat -2.2 ps on scan hops inside ``u_part3``
+   * - global-route overflow
+     - 8,226
+     - 0
+   * - router markers
+     - not run
+     - 2 (M7 spacing)
+   * - static drop
+     - not run
+     - VDD 9.21%, VSS 5.76% against 2.0%
+   * - clock latency and skew at the top
+     - no tree
+     - 492.3 ps, 89.8 ps; up to 60.8 ps across a partition boundary
+   * - slew misses at SS
+     - not run
+     - 17 pins, worst 361.8 ps
+   * - top's own cells
+     - 24,066 at synthesis
+     - 22,222 at synthesis, 27,259 placed and routed
+   * - utilization of the L
+     - 53.9%
+     - 54.2%
+
+``signoff run`` passes lock, placement, size, design, grid, parasitics, equivalence, macros, bench, power, LVS, DRC (0 markers beyond stock blocks on the 292 windows drawn), coverage, mutants, constraints, exceptions and SDC.
+It fails on slew at 17 pins, on the lane ports, which have no buffer (the plan drives them from the partitions' lane registers over top wire alone), on hold at one input register, on a lockup latch that follows the first stage of the core reset synchronizer, on the gate simulation of the synthesized top (a partition assertion fires at 0 ns, before any reset), on clock slew at five ``clk_cfg`` pins, on the two M7 markers and on the static drop.
+The project's checks pass scan shift through all 9 chains (8 of 5,552 flops and 5 lockup latches, 1 of 74) and SLVT (0% at both levels), the channels, strips and pin sides; flat timing and the boundary skew fail as listed above.
+None of these was worked on in this run, and each stands in ``signoff/pending``.
+
+The routed top (M2 to M7, from ``make top-picture``) and its global-route congestion map:
+
+.. image:: images/008_top_routed.png
+   :width: 700
+
+.. image:: images/008_top_congestion.png
+   :width: 500

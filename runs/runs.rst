@@ -80,3 +80,12 @@ A record of each run that decided something stands beside this table.
      - 0 (router), 0 beyond stock (sign-off)
      - 6,443 of cells, 62.8% routed
      - fanout limit and slew margin in repair, bank clock buffers off the shared rail; no ECO needed
+   * - 008
+     - ebr_top
+     - GDS, full sign-off (FAIL, every miss in ``signoff/pending``)
+     - +12.1 ps / 0 at sign-off (+1.8 ps at global route); flat -29.2 ps / -72.2 ps
+     - -5.3 ps at one input (sign-off); flat -2.2 ps inside ``u_part3``
+     - 0
+     - 2 (router, M7 pins beside straps), 0 beyond stock (sign-off, 292 of 1,458 windows)
+     - 3,742 of the top's own cells, 54.2% of the L routed
+     - scan chains through the partitions, lane pins of ``u_part0`` below ``u_part2``, band repeaters round ``u_part3``; drop 9.21%

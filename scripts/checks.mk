@@ -51,6 +51,6 @@ check-floorplan-top:
 
 # the project's own sign-off checks, each with the damaged input that it must fail on
 .PHONY: own-checks
-own-checks: check-scan-partition check-scan-faults check-four-state check-four-state-faults \
+own-checks: check-scan-partition check-scan-top check-scan-faults check-four-state check-four-state-faults \
 	check-flat-timing check-flat-timing-faults check-targets check-targets-faults
 	@echo "OWN CHECKS PASS"

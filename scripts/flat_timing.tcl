@@ -185,6 +185,14 @@ judge parasitics [expr {[llength $missed] == 0}] [string cat "[llength $missed] 
 # synchronizers have no arrival in this session. Their set_max_delay bounds lie inside the top
 # and are judged by the top's own timing.
 set expected {u_reset_ctrl.u_core_sync.stage1*/D u_reset_ctrl.u_cfg_sync.stage1*/D}
+# In the functional mode the scan input of each partition chain's first flop is reached only
+# through the false path to the partition's scan inputs, so there may be one a chain.
+set first_scan_inputs 0
+set scan_inputs_seen 0
+if {$mode eq "func"} {
+  lappend expected u_part*/SI
+  set first_scan_inputs [llength [get_pins u_part*/scan_in*]]
+}
 check_setup -verbose -unconstrained_endpoints > $out/unconstrained.txt
 set unexpected {}
 set allowed 0
@@ -196,12 +204,16 @@ while {[gets $channel line] >= 0} {
     set endpoint [string map {\\ {}} $endpoint]
     set known 0
     foreach pattern $expected { if {[string match $pattern $endpoint]} { set known 1 } }
+    if {[string match u_part*/SI $endpoint]} { incr scan_inputs_seen }
     if {$known} { incr allowed } else { lappend unexpected $endpoint }
   } elseif {[string trim $line] ne "" && ![regexp {unconstrained endpoints} $line]} {
     judge unconstrained 0 "unread line in check_setup: $line"
   }
 }
 close $channel
+if {$scan_inputs_seen > $first_scan_inputs} {
+  judge unconstrained 0 "$scan_inputs_seen unconstrained scan inputs in the partitions, at most $first_scan_inputs expected"
+}
 fact unconstrained $listed $allowed [llength $unexpected]
 judge unconstrained [expr {[llength $unexpected] == 0}] [string cat \
   "[llength $unexpected] unconstrained endpoints beyond the $allowed expected" \

@@ -40,6 +40,19 @@ stage = "layout"
 reason = "scan chains are stitched after placement; functional mode holds scan_en low, and the partitions' chain inputs, tied low in the RTL, are fed from the top's chains"
 
 [[allow]]
+what = "constant_output"
+names = ["cfg_rdata[26]", "cfg_rdata[27]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]",
+  "lane0_region[1]", "lane0_region[2]", "lane1_region[1]", "lane1_region[2]",
+  "lane2_region[1]", "lane2_region[2]", "lane3_region[1]", "lane3_region[2]"]
+reason = "no register is wider than bits 25:0, so reads return 0 above; a lane group's global region carries its partition index in bits 2:1"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]",
+  "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the bound registers take their two 10-bit fields from bits 9:0 and 25:16, and no other register is wider"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "negative-level lockup latches where a scan chain enters or leaves a partition's clock branch"
@@ -50,12 +63,6 @@ scheme = "reset"
 from = ["rst_core_n", "rst_cfg_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each into the two-flop synchronizer of its own clock"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_cfg_n"]
-modes = ["shift"]
-reason = "both resets are held inactive while the chains shift"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -38,6 +38,7 @@ export CORNER = WC
 export ADDITIONAL_LEFS = $(PARTITION_LEF) $(MUON_RAM_LEF)
 export ADDITIONAL_LIBS = $(PARTITION_SLOW_LIB) $(MUON_RAM_LIB)
 export GDS_ALLOW_EMPTY = fake.*
+export ADDITIONAL_GDS = build/ebr_partition/results/asap7/ebr_partition/base/6_final.gds
 export POST_SYNTH_TCL = flow/ebr_top/synth.tcl
 export SDC_FILE = constraints/ebr_top.sdc
 
