@@ -58,13 +58,15 @@ partition-final: partition-route
 $(PARTITION_FINAL):
 	$(MAKE) --no-print-directory partition-final
 
-# Abstract and Liberty views of the routed partition for the top, one corner a
-# session. They follow the final database file, since the flow's finish step
-# streams the GDS again on every call.
-partition-views: $(PARTITION_FINAL)
-	$(PARTITION_FLOW) run RUN_SCRIPT=flow/ebr_partition/views.tcl RUN_LOG_NAME_STEM=6_views_slow CORNERS=slow
-	$(PARTITION_FLOW) run RUN_SCRIPT=flow/ebr_partition/views.tcl RUN_LOG_NAME_STEM=6_views_fast CORNERS=fast
-	$(PARTITION_FLOW) run RUN_SCRIPT=flow/ebr_partition/views.tcl RUN_LOG_NAME_STEM=6_views_typical CORNERS=typical
+# Abstract and Liberty views of the routed partition for the top, one corner a session. They
+# are files of their own, since the top's synthesis follows their dates and would start again
+# on every rewrite.
+PARTITION_VIEW_FILES = $(foreach corner,slow fast typical,$(PARTITION_RESULTS)/ebr_partition_$(corner).lib)
+
+partition-views: $(PARTITION_VIEW_FILES)
+
+$(PARTITION_RESULTS)/ebr_partition_%.lib: $(PARTITION_FINAL) flow/ebr_partition/views.tcl
+	$(PARTITION_FLOW) run RUN_SCRIPT=flow/ebr_partition/views.tcl RUN_LOG_NAME_STEM=6_views_$* CORNERS=$*
 
 # early views of the placed partition, for the top's synthesis and early sign-off in CI
 PLACED_VIEWS = build/ebr_partition/placed_views
@@ -88,7 +90,7 @@ partition-picture: $(PARTITION_FINAL)
 top-picture:
 	$(PYTHON_EXE) flow/lib/layout_picture.py $(TOP_RESULTS_DIR)/6_final.gds build/ebr_top/reports/asap7/ebr_top/base/6_routed.png 2000
 
-handoff: partition-views top-final
+handoff: $(PARTITION_VIEW_FILES) $(TOP_RESULTS_DIR)/6_final.odb
 	mkdir -p $(HANDOFF)/ebr_partition $(HANDOFF)/ebr_top
 	cp $(PARTITION_RESULTS)/6_final.gds $(PARTITION_RESULTS)/6_final.v $(PARTITION_RESULTS)/6_final.spef \
 		$(PARTITION_RESULTS)/ebr_partition.lef $(PARTITION_RESULTS)/ebr_partition_slow.lib \
@@ -102,10 +104,17 @@ handoff: partition-views top-final
 	done
 
 # Every level from its sources to GDS, then the sign-off command at each level and the
-# project's own checks. The command's verdict is read from its report, so the own checks still
-# run after a failing level.
-signoff: handoff
+# project's own checks, which still run after a failing level. The hand-off views take the
+# final files as they stand, so that rewriting them never starts a flow again.
+signoff:
+	$(MAKE) --no-print-directory partition-final
+	$(MAKE) --no-print-directory partition-views
+	$(MAKE) --no-print-directory top-final
+	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory -k signoff-partition signoff-top own-checks
+
+$(TOP_RESULTS_DIR)/6_final.odb:
+	$(MAKE) --no-print-directory top-final
 
 signoff-partition:
 	signoff run signoff/ebr_partition.toml -j $(PARTITION_CORES) --record --out build/signoff_partition

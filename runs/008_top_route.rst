@@ -113,6 +113,9 @@ It fails on slew at 17 pins, on the lane ports, which have no buffer (the plan d
 The project's checks pass scan shift through all 9 chains (8 of 5,552 flops and 5 lockup latches, 1 of 74) and SLVT (0% at both levels), the channels, strips and pin sides; flat timing and the boundary skew fail as listed above.
 None of these was worked on in this run, and each stands in ``signoff/pending``.
 
+``make handoff`` then wrote the hand-off views of both levels from the final files in about one minute, the top's abstract and its three Liberty views among them, one corner a session.
+Its first form called the flows again, and the rewritten partition views restarted the top's synthesis by their dates, so it now takes the final files as they stand.
+
 The routed top (M2 to M7, from ``make top-picture``) and its global-route congestion map:
 
 .. image:: images/008_top_routed.png
