@@ -72,7 +72,7 @@ The project's own checks (`make own-checks`) cover what the command does not: sc
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (about 17 minutes from a clean checkout): documents, sign-off of design, bench, mutants and coverage at both levels, the four-state check, the partition's flow through placement with its own checks, and `signoff run --early` at both levels |
+| `make ci` | the test command (about 16 minutes from a clean checkout): documents, sign-off of design, bench, mutants and coverage at both levels, the four-state check, the partition's flow through placement with its own checks, and `signoff run --early` at both levels |
 | `make partition-place` | the partition from RTL to a placed database under `build/ebr_partition` |
 | `make partition-final` | the partition on from placement through scan stitching, clock tree, routing and fill to GDS (about 75 minutes on 8 threads, most of it detailed routing) |
 | `make partition-views` | abstract LEF and Liberty views of the routed partition, one corner a session |
