@@ -5,6 +5,9 @@ create_clock -name clk_core -period 943 [get_ports clk_core]
 set_clock_uncertainty -setup 28.3 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
+# scan_en is low in functional operation; the shift mode times it as an input
+set_case_analysis 0 [get_ports scan_en]
+
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

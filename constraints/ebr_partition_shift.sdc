@@ -5,10 +5,6 @@ create_clock -name clk_core -period 10000 [get_ports clk_core]
 set_clock_uncertainty -setup 300 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
-# scan_en stays high for the whole shift, so every scan flop takes SI and
-# every clock gate passes the clock
-set_case_analysis 1 [get_ports scan_en]
-
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -41,8 +37,8 @@ set_output_delay {*}$outside -min 0 [get_ports reg_rdata*]
 set_output_delay {*}$outside -max 470 [get_ports lane_*]
 set_output_delay {*}$outside -min 0 [get_ports lane_*]
 
-# reset and scan chains
-set_input_delay {*}$outside -max 330 [get_ports {rst_n scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_in*}]
+# reset, scan enable and scan chains
+set_input_delay {*}$outside -max 330 [get_ports {rst_n scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en scan_in*}]
 set_output_delay {*}$outside -max 470 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

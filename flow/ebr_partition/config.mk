@@ -65,23 +65,28 @@ export MAX_ROUTING_LAYER = M6
 export PRE_GLOBAL_PLACE_TCL = flow/ebr_partition/pin_registers.tcl
 export POST_GLOBAL_PLACE_TCL = flow/ebr_partition/global_place.tcl
 export POST_DETAIL_PLACE_TCL = flow/ebr_partition/detail_place.tcl
+export PRE_RESIZE_TCL = flow/lib/scan_enable.tcl
 
 # scan chains, stitched by location after global placement
 export SCAN_CHAINS = 8
 
 # clock tree
 export LAYER_PARASITICS_FILE = flow/ebr_partition/wire_rc.tcl
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# The tree builder's dummy loads, about 1,000 inverters and 80 um2 (0.6% of the
+# core), balanced the tree by 3 ps at SS and nothing at FF; they are left out.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L \
+  -dont_use_dummy_load
 export PRE_CTS_TCL = flow/ebr_partition/clock_tree.tcl
 
 # Timing is repaired after the tree in the hook, with the constraints read
 # again so that the port budgets follow the tree. The flow unsets SDC_FILE
-# by then, so the hook takes the path under its own name. Hold keeps 10 ps
-# more, since flat timing reads hold inside a block a few ps worse.
+# by then, so the hook takes the path under its own name. Hold keeps 6 ps
+# more, since flat timing read scan hops inside a partition 4.1 ps worse than
+# the partition alone (run 008).
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/ebr_partition/cts_repair.tcl
 export PARTITION_SDC = constraints/ebr_partition.sdc
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 6
 
 # Electrical repair keeps a fifth of the slew and capacitance limits in hand,
 # since routed wires came out slower than the estimates (run 005: 69 slew
@@ -100,7 +105,8 @@ $(stage_results)/1_synth.odb: flow/ebr_partition/synth.tcl flow/lib/scan.tcl
 $(stage_results)/2_1_floorplan.odb: flow/lib/pins.tcl
 $(stage_results)/3_3_place_gp.odb: flow/ebr_partition/global_place.tcl \
   flow/ebr_partition/pin_registers.tcl flow/lib/pin_registers.tcl flow/lib/scan_chains.tcl
+$(stage_results)/3_4_place_resized.odb: flow/lib/scan_enable.tcl
 $(stage_results)/4_1_cts.odb: flow/ebr_partition/clock_tree.tcl flow/ebr_partition/cts_repair.tcl \
-  flow/ebr_partition/wire_rc.tcl flow/lib/clock_tree.tcl constraints/ebr_partition.sdc
+  flow/ebr_partition/wire_rc.tcl flow/lib/clock_tree.tcl flow/lib/scan_chains.tcl constraints/ebr_partition.sdc
 $(stage_results)/5_1_grt.odb: flow/ebr_partition/global_route.tcl
 $(stage_results)/5_3_fillcell.odb: flow/ebr_partition/fill.tcl

@@ -1,13 +1,20 @@
 source flow/lib/clock_tree.tcl
+source flow/lib/scan_chains.tcl
 
 # banks on the register tree, and supplies of the tree's buffers
 hang_bank_clocks $::bank_clock_pins BUFx12_ASAP7_75t_L
 global_connect
 
+# scan hops inside one clock leaf
+order_scan_chains_by_leaf
+
 # Port budgets count from the mean clock arrival at the registers, which is
-# known only once the tree stands, so the constraints are read again.
+# known only once the tree stands, so the constraints are read again. The
+# scan enable is free in the flow, so that its net gets slew and hold repair,
+# while the functional constraints hold it low.
 set ::clock_tree_built 1
 read_sdc $::env(PARTITION_SDC)
+unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_tree
@@ -24,10 +31,20 @@ repair_design_helper
 detailed_placement
 global_connect
 
-# Most scan hops read 0 to 10 ps of hold slack, so the hold margin alone asks
-# for a buffer on most of the 10,056 chain inputs, more than the default cap
-# of a fifth of the cells.
-repair_timing_helper -max_buffer_percent 40
+repair_timing_helper -setup
+detailed_placement
+global_connect
+
+# Hold repair may use the kit's hold buffers, which the flow's don't-use list
+# bars everywhere else. The bank inputs keep 4 ps of hold margin more than the
+# rest, since their paths lost 8 ps from these estimates to the routed
+# partition in run 007.
+set hold_buffers [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+set bank_clock_pins [get_pins -of_objects [get_cells * -filter "ref_name == fakeregfile_128x64"] -filter "name == wclk || name == rclk"]
+unset_dont_use $hold_buffers
+set_clock_uncertainty -hold 12 $bank_clock_pins
+repair_timing_helper -hold -max_buffer_percent 40
+set_dont_use $hold_buffers
 detailed_placement
 global_connect
 check_placement -verbose
@@ -35,3 +52,4 @@ check_placement -verbose
 estimate_parasitics -placement
 report_clock_tree
 report_timing_corners "after repair"
+report_scan_hops

@@ -27,6 +27,10 @@ if { [info exists ::env(VIEWS_SDC)] } {
   read_sdc $::env(PARTITION_SDC)
 }
 
+# the functional constraints hold scan_en low, and the views keep its arcs
+# for the shift mode of the level above
+unset_case_analysis [get_ports scan_en]
+
 # the model takes source latency into its arcs
 set_clock_latency -source 0 [all_clocks]
 

@@ -61,7 +61,7 @@ export POST_PDN_TCL = flow/ebr_top/pdn_trim.tcl
 export PLACE_DENSITY = 0.45
 export PRE_GLOBAL_PLACE_TCL = flow/ebr_top/place.tcl
 export POST_GLOBAL_PLACE_TCL = flow/ebr_top/global_place.tcl
-export PRE_RESIZE_TCL = flow/ebr_top/scan_enable.tcl
+export PRE_RESIZE_TCL = flow/lib/scan_enable.tcl
 
 # routing
 export MIN_ROUTING_LAYER = M2
@@ -97,7 +97,7 @@ stage_results = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_
 $(stage_results)/1_synth.odb: flow/ebr_top/synth.tcl flow/lib/scan.tcl
 $(stage_results)/2_1_floorplan.odb: flow/ebr_top/floorplan.tcl flow/ebr_top/pins.tcl flow/ebr_top/geometry.tcl
 $(stage_results)/3_3_place_gp.odb: flow/ebr_top/global_place.tcl flow/ebr_top/scan_chains.tcl \
-  flow/ebr_top/place.tcl flow/ebr_top/lane_registers.tcl flow/lib/scan_chains.tcl
+  flow/ebr_top/place.tcl flow/ebr_top/lane_registers.tcl flow/lib/scan_chains.tcl flow/lib/scan_enable.tcl
 $(stage_results)/5_1_grt.odb: flow/ebr_top/global_route.tcl flow/ebr_top/fastroute.tcl flow/ebr_top/band_repeaters.tcl
 $(stage_results)/4_1_cts.odb: flow/ebr_top/clock_tree.tcl flow/ebr_top/cts_repair.tcl \
   flow/lib/clock_tree.tcl constraints/ebr_top.sdc

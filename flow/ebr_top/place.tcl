@@ -1,5 +1,5 @@
 source flow/ebr_top/geometry.tcl
-source flow/ebr_top/scan_enable.tcl
+source flow/lib/scan_enable.tcl
 source flow/ebr_top/lane_registers.tcl
 
 # lanes from the partitions reach their pins over top wire alone, so those nets get no port
