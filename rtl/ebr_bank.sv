@@ -115,9 +115,20 @@ module ebr_bank
   // reader and writer ordering
   assign draining_head = head_draining != 2'b00;
 
+`ifndef SYNTHESIS
+  // The checks wait for a first reset, because the state before it is unknown
+  // and rst_n can be high from the start where it comes from a synchronizer.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // an entry below the slot that is still waiting in a fifo would never be sent
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(read_slot && !read_valid && draining_head))
         else $error("bank reader reached an entry at or beyond the fill count while its half was still filling");
       assert (!(read_valid && write_enable_q && read_address == write_address_q))
@@ -126,5 +137,6 @@ module ebr_bank
         else $error("draining head waits while its bank writes a new-event entry");
     end
   end
+`endif
 
 endmodule
