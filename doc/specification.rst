@@ -402,7 +402,8 @@ The RTL ties the scan outputs to 0, and the flow inserts the chains.
 
 The partition stitches its chains by location after global placement, 1,257 flops each.
 The top stitches its own after global placement too: each ``clk_core`` chain starts and ends on top flops and passes through one chain of every partition, with a ``DLLx1`` lockup latch (``scan_lockup_*``) at every entry into and exit from a partition, five a chain.
-The partition order of each chain is the one with the least wire, and a chain never ends on the first stage of a synchronizer.
+The partition order of each chain is the one with the least wire.
+A synchronizer's second stage follows its first stage directly in the chain, so that the first stage feeds nothing else in shift and no lockup latch or chain end ever follows it.
 The scan pins enter in the strip below ``u_part2``, where rows hold the repeaters of their wires to the hub.
 
 A negative-level lockup latch in front of a partition gives the path to the partition's first flop half a cycle, which the functional clock does not allow.

@@ -27,10 +27,56 @@ proc top_scan_clock { net } {
   return ""
 }
 
+# scan flops whose D input a net reaches through buffers and inverters
+proc top_scan_data_loads { net depth } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D" } {
+      lappend loads $inst
+    } elseif { $depth > 0 && [regexp {^(BUF|INV|HB)} $master] } {
+      set output [[$inst findITerm Y] getNet]
+      if { $output ne "NULL" } {
+        lappend loads {*}[top_scan_data_loads $output [expr { $depth - 1 }]]
+      }
+    }
+  }
+  return $loads
+}
+
+# The synchronizers of ebr_sync keep their first stage's register name (stage1). The second
+# stage takes the name of the module's output, so it is found as the one flop that the first
+# stage's output reaches, through the inverter that the scan flop's QN needs.
+proc top_scan_synchronizers { } {
+  set pairs [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![string match SDFH* [[$inst getMaster] getName]] || ![string match {*.stage1$*} [$inst getName]] } {
+      continue
+    }
+    set net [[$inst findITerm QN] getNet]
+    set seconds {}
+    if { $net ne "NULL" } {
+      set seconds [top_scan_data_loads $net 4]
+    }
+    if { [llength $seconds] != 1 } {
+      utl::error FLW 798 "stitch_top_scan_chains: synchronizer stage [$inst getName] reaches [llength $seconds] scan flops"
+    }
+    dict set pairs $inst [lindex $seconds 0]
+  }
+  return $pairs
+}
+
 # flops cut at the median of the longer side until every group has its size
 proc top_scan_groups { flops sizes } {
   if { [llength $sizes] == 1 } {
     return [list $flops]
+  }
+  if { [llength $flops] == 0 } {
+    return [lrepeat [llength $sizes] {}]
   }
   set half [expr { [llength $sizes] / 2 }]
   set low_sizes [lrange $sizes 0 [expr { $half - 1 }]]
@@ -49,6 +95,9 @@ proc top_scan_groups { flops sizes } {
 # The strips are cut by height rather than by count, because the lane registers below u_part2
 # and beside u_part3 are far denser than the hub and would otherwise take many long strips.
 proc top_scan_serpentine { flops strip_um } {
+  if { [llength $flops] == 0 } {
+    return {}
+  }
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set flops [lsort -integer -index 2 $flops]
   set bottom [lindex $flops 0 2]
@@ -71,6 +120,29 @@ proc top_scan_serpentine { flops strip_um } {
     incr strip
   }
   return $order
+}
+
+# walk units: a flop alone, or a synchronizer's stages in order, entered at the first stage
+# and left at the second
+proc top_scan_units { flops pairs } {
+  set seconds [dict values $pairs]
+  set units {}
+  foreach flop $flops {
+    lassign $flop inst x y
+    if { $inst in $seconds } {
+      continue
+    }
+    if { [dict exists $pairs $inst] } {
+      set second [dict get $pairs $inst]
+      lappend units [list [list $inst $second] $x $y {*}[top_scan_center [$second getBBox]]]
+    } else {
+      lappend units [list [list $inst] $x $y $x $y]
+    }
+  }
+  if { [llength [concat {*}[lmap unit $units { lindex $unit 0 }]]] != [llength $flops] } {
+    utl::error FLW 799 "stitch_top_scan_chains: a synchronizer's stages are in different groups"
+  }
+  return $units
 }
 
 proc top_scan_permutations { items } {
@@ -179,6 +251,7 @@ proc stitch_top_scan_chains { partition_lengths strip_um report } {
 
   # top flops by clock
   set flops [dict create clk_core {} clk_cfg {}]
+  set clock_of [dict create]
   foreach inst [$block getInsts] {
     if { ![string match SDFH* [[$inst getMaster] getName]] } {
       continue
@@ -188,6 +261,7 @@ proc stitch_top_scan_chains { partition_lengths strip_um report } {
       utl::error FLW 792 "stitch_top_scan_chains: [$inst getName] is clocked from '$clock'"
     }
     dict lappend flops $clock [list $inst {*}[top_scan_center [$inst getBBox]]]
+    dict set clock_of $inst $clock
   }
   set core_flops [dict get $flops clk_core]
 
@@ -204,6 +278,52 @@ proc stitch_top_scan_chains { partition_lengths strip_um report } {
   }
   set groups [top_scan_groups $core_flops $shares]
 
+  # A synchronizer's first stage must feed its second stage alone, in capture as in shift, so
+  # the second stage joins the first one's group and follows it in the chain. The group gives
+  # up its free flop nearest to the second stage in exchange.
+  set pairs [top_scan_synchronizers]
+  set synchronized [concat [dict keys $pairs] [dict values $pairs]]
+  dict for {first second} $pairs {
+    if { [dict get $clock_of $first] ne [dict get $clock_of $second] } {
+      utl::error FLW 799 "stitch_top_scan_chains: [$first getName] and [$second getName] are on different clocks"
+    }
+    set first_group -1
+    set second_group -1
+    set index 0
+    foreach group $groups {
+      if { [lsearch -exact -index 0 $group $first] >= 0 } {
+        set first_group $index
+      }
+      if { [lsearch -exact -index 0 $group $second] >= 0 } {
+        set second_group $index
+      }
+      incr index
+    }
+    if { $first_group == $second_group } {
+      continue
+    }
+    set point [top_scan_center [$second getBBox]]
+    set nearest ""
+    foreach flop [lindex $groups $first_group] {
+      if { [lindex $flop 0] in $synchronized } {
+        continue
+      }
+      set distance [top_scan_distance $point [lrange $flop 1 2]]
+      if { $nearest eq "" || $distance < [lindex $nearest 0] } {
+        set nearest [list $distance $flop]
+      }
+    }
+    if { $nearest eq "" } {
+      utl::error FLW 799 "stitch_top_scan_chains: no flop to exchange for [$second getName]"
+    }
+    set given [lindex $nearest 1]
+    set taken [lsearch -inline -exact -index 0 [lindex $groups $second_group] $second]
+    set from [lindex $groups $first_group]
+    set to [lindex $groups $second_group]
+    lset groups $first_group [linsert [lreplace $from [lsearch -exact $from $given] [lsearch -exact $from $given]] end $taken]
+    lset groups $second_group [linsert [lreplace $to [lsearch -exact $to $taken] [lsearch -exact $to $taken]] end $given]
+  }
+
   # Each core chain takes the partition order, walk direction and cut of its group that give
   # the least wire, so that the chain starts and ends on top flops and every partition pin
   # sees a clocked neighbour.
@@ -211,31 +331,33 @@ proc stitch_top_scan_chains { partition_lengths strip_um report } {
   for { set chain 0 } { $chain < $core_chains } { incr chain } {
     set entry_port [top_scan_center [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]]
     set exit_port [top_scan_center [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]]
-    set pins [dict create]
-    foreach inst $partitions {
-      dict set pins $inst [list \
-        [top_scan_center [[$inst findITerm "scan_in\[$chain\]"] getBBox]] \
-        [top_scan_center [[$inst findITerm "scan_out\[$chain\]"] getBBox]]]
+    set orders {}
+    foreach order [top_scan_permutations $partitions] {
+      set pins [lmap inst $order {
+        list [top_scan_center [[$inst findITerm "scan_in\[$chain\]"] getBBox]] \
+          [top_scan_center [[$inst findITerm "scan_out\[$chain\]"] getBBox]]
+      }]
+      set inner 0
+      foreach one [lrange $pins 0 end-1] two [lrange $pins 1 end] {
+        incr inner [top_scan_distance [lindex $one 1] [lindex $two 0]]
+      }
+      lappend orders [list $order $inner [lindex $pins 0 0] [lindex $pins end 1]]
     }
 
-    set walk [top_scan_serpentine [lindex $groups $chain] $strip_um]
+    set walk [top_scan_serpentine [top_scan_units [lindex $groups $chain] $pairs] $strip_um]
     set best ""
-    foreach order [top_scan_permutations $partitions] {
-      set inner 0
-      foreach one [lrange $order 0 end-1] two [lrange $order 1 end] {
-        incr inner [top_scan_distance [lindex [dict get $pins $one] 1] [lindex [dict get $pins $two] 0]]
-      }
-      set first_pin [lindex [dict get $pins [lindex $order 0]] 0]
-      set last_pin [lindex [dict get $pins [lindex $order end]] 1]
-      foreach path [list $walk [lreverse $walk]] {
-        set points [lmap flop $path { lrange $flop 1 2 }]
-        set outer [expr { $inner + [top_scan_distance $entry_port [lindex $points 0]] +
-          [top_scan_distance [lindex $points end] $exit_port] }]
-        for { set cut 0 } { $cut < [llength $points] - 1 } { incr cut } {
-          set here [lindex $points $cut]
-          set next [lindex $points [expr { $cut + 1 }]]
-          set cost [expr { $outer + [top_scan_distance $here $first_pin] +
-            [top_scan_distance $last_pin $next] - [top_scan_distance $here $next] }]
+    foreach path [list $walk [lreverse $walk]] {
+      set entries [lmap unit $path { lrange $unit 1 2 }]
+      set exits [lmap unit $path { lrange $unit 3 4 }]
+      set links [lmap here [lrange $exits 0 end-1] next [lrange $entries 1 end] { top_scan_distance $here $next }]
+      set outer [expr { [tcl::mathop::+ 0 {*}$links] + [top_scan_distance $entry_port [lindex $entries 0]] +
+        [top_scan_distance [lindex $exits end] $exit_port] }]
+      foreach candidate $orders {
+        lassign $candidate order inner first_pin last_pin
+        for { set cut 0 } { $cut < [llength $path] - 1 } { incr cut } {
+          set cost [expr { $outer + $inner - [lindex $links $cut] +
+            [top_scan_distance [lindex $exits $cut] $first_pin] +
+            [top_scan_distance $last_pin [lindex $entries [expr { $cut + 1 }]]] }]
           if { $best eq "" || $cost < [lindex $best 0] } {
             set best [list $cost $order $path $cut]
           }
@@ -243,8 +365,8 @@ proc stitch_top_scan_chains { partition_lengths strip_um report } {
       }
     }
     lassign $best cost order path cut
-    set head [lmap flop [lrange $path 0 $cut] { lindex $flop 0 }]
-    set tail [lmap flop [lrange $path [expr { $cut + 1 }] end] { lindex $flop 0 }]
+    set head [concat {*}[lmap unit [lrange $path 0 $cut] { lindex $unit 0 }]]
+    set tail [concat {*}[lmap unit [lrange $path [expr { $cut + 1 }] end] { lindex $unit 0 }]]
     lappend sequences [concat \
       [lmap inst $head { list flop $inst }] \
       [lmap inst $order { list partition $inst }] \
@@ -255,28 +377,8 @@ proc stitch_top_scan_chains { partition_lengths strip_um report } {
   if { [llength $cfg_flops] == 0 } {
     utl::error FLW 794 "stitch_top_scan_chains: no clk_cfg flops for chain $core_chains"
   }
-  lappend sequences [lmap flop [top_scan_serpentine $cfg_flops $strip_um] { list flop [lindex $flop 0] }]
-
-  # A synchronizer's first stage can go metastable in capture and would then reach scan_out
-  # directly. The last synchronizer-free flop of a chain moves to its end instead.
-  set chain 0
-  foreach sequence $sequences {
-    if { [string match *_sync.* [[lindex $sequence end 1] getName]] } {
-      set index [llength $sequence]
-      while { [incr index -1] >= 0 } {
-        lassign [lindex $sequence $index] kind inst
-        if { $kind eq "flop" && ![string match *_sync.* [$inst getName]] } {
-          break
-        }
-      }
-      if { $index < 0 } {
-        utl::error FLW 795 "stitch_top_scan_chains: chain $chain has no flop to end on"
-      }
-      set sequence [concat [lreplace $sequence $index $index] [list [lindex $sequence $index]]]
-      lset sequences $chain $sequence
-    }
-    incr chain
-  }
+  set walk [top_scan_serpentine [top_scan_units $cfg_flops $pairs] $strip_um]
+  lappend sequences [lmap inst [concat {*}[lmap unit $walk { lindex $unit 0 }]] { list flop $inst }]
 
   # stitching
   set ties [dict create]
@@ -419,6 +521,7 @@ proc stitch_top_scan_chains { partition_lengths strip_um report } {
 
   utl::info FLW 797 "stitch_top_scan_chains: [llength $sequences] chains of\
     [tcl::mathfunc::min {*}[lrange $lengths 0 end-1]] to [tcl::mathfunc::max {*}[lrange $lengths 0 end-1]]\
-    flops on clk_core and [lindex $lengths end] on clk_cfg, $latches lockup latches, $removed tie cells removed"
+    flops on clk_core and [lindex $lengths end] on clk_cfg, $latches lockup latches,\
+    [dict size $pairs] synchronizers kept whole, $removed tie cells removed"
   return $lengths
 }
