@@ -401,7 +401,8 @@ A lockup latch is placed wherever a chain passes between clock branches.
 The RTL ties the scan outputs to 0, and the flow inserts the chains.
 
 The partition stitches its chains by location after global placement, 1,257 flops each.
-The top stitches its own after global placement too: each ``clk_core`` chain starts and ends on top flops and passes through one chain of every partition, with a ``DLLx1`` lockup latch (``scan_lockup_*``) at every entry into and exit from a partition, five a chain.
+The top stitches its own after global placement too: each ``clk_core`` chain passes through one chain of every partition, with a ``DLLx1`` lockup latch (``scan_lockup_*``) at every entry into and exit from a partition, five a chain.
+Every top chain starts and ends on the free top flops nearest its own scan pins, because the scan ports carry the functional port budgets.
 The partition order of each chain is the one with the least wire.
 A synchronizer's second stage follows its first stage directly in the chain, so that the first stage feeds nothing else in shift and no lockup latch or chain end ever follows it.
 The scan pins enter in the strip below ``u_part2``, where rows hold the repeaters of their wires to the hub.

@@ -145,6 +145,29 @@ proc top_scan_units { flops pairs } {
   return $units
 }
 
+# the flop nearest to a point, taken out of a list of {inst x y}
+proc top_scan_take_nearest { flops_name point excluded } {
+  upvar $flops_name flops
+  set nearest ""
+  set index 0
+  foreach flop $flops {
+    if { [lindex $flop 0] ni $excluded } {
+      set distance [top_scan_distance $point [lrange $flop 1 2]]
+      if { $nearest eq "" || $distance < [lindex $nearest 0] } {
+        set nearest [list $distance $index]
+      }
+    }
+    incr index
+  }
+  if { $nearest eq "" } {
+    utl::error FLW 795 "stitch_top_scan_chains: no free flop left for a chain end"
+  }
+  set index [lindex $nearest 1]
+  set flop [lindex $flops $index]
+  set flops [lreplace $flops $index $index]
+  return $flop
+}
+
 proc top_scan_permutations { items } {
   if { [llength $items] <= 1 } {
     return [list $items]
@@ -264,16 +287,34 @@ proc stitch_top_scan_chains { partition_lengths strip_um report } {
     dict set clock_of $inst $clock
   }
   set core_flops [dict get $flops clk_core]
+  set cfg_flops [dict get $flops clk_cfg]
+  if { [llength $cfg_flops] == 0 } {
+    utl::error FLW 794 "stitch_top_scan_chains: no clk_cfg flops for chain $core_chains"
+  }
+  set pairs [top_scan_synchronizers]
+  set synchronized [concat [dict keys $pairs] [dict values $pairs]]
+
+  # Every chain starts and ends on the free flops nearest its own scan ports, since the port
+  # paths carry the functional port budgets. A synchronizer stage never takes a chain end.
+  set ends {}
+  for { set chain 0 } { $chain <= $core_chains } { incr chain } {
+    set list_name [expr { $chain < $core_chains ? "core_flops" : "cfg_flops" }]
+    set scan_in [top_scan_center [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]]
+    set scan_out [top_scan_center [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]]
+    set entry [top_scan_take_nearest $list_name $scan_in $synchronized]
+    set exit [top_scan_take_nearest $list_name $scan_out $synchronized]
+    lappend ends [list $entry $exit]
+  }
 
   # shares of the top flops that even out the chains
-  set partition_flops [lmap length $partition_lengths { expr { [llength $partitions] * $length } }]
+  set partition_flops [lmap length $partition_lengths { expr { [llength $partitions] * $length + 2 } }]
   set total [expr { [llength $core_flops] + [tcl::mathop::+ {*}$partition_flops] }]
   set shares [lmap inside $partition_flops { expr { $total / $core_chains - $inside } }]
   set spare [expr { [llength $core_flops] - [tcl::mathop::+ {*}$shares] }]
   for { set chain 0 } { $chain < $spare } { incr chain } {
     lset shares $chain [expr { [lindex $shares $chain] + 1 }]
   }
-  if { [tcl::mathfunc::min {*}$shares] < 2 } {
+  if { [tcl::mathfunc::min {*}$shares] < 0 } {
     utl::error FLW 793 "stitch_top_scan_chains: too few clk_core flops for $core_chains chains"
   }
   set groups [top_scan_groups $core_flops $shares]
@@ -281,8 +322,6 @@ proc stitch_top_scan_chains { partition_lengths strip_um report } {
   # A synchronizer's first stage must feed its second stage alone, in capture as in shift, so
   # the second stage joins the first one's group and follows it in the chain. The group gives
   # up its free flop nearest to the second stage in exchange.
-  set pairs [top_scan_synchronizers]
-  set synchronized [concat [dict keys $pairs] [dict values $pairs]]
   dict for {first second} $pairs {
     if { [dict get $clock_of $first] ne [dict get $clock_of $second] } {
       utl::error FLW 799 "stitch_top_scan_chains: [$first getName] and [$second getName] are on different clocks"
@@ -325,12 +364,13 @@ proc stitch_top_scan_chains { partition_lengths strip_um report } {
   }
 
   # Each core chain takes the partition order, walk direction and cut of its group that give
-  # the least wire, so that the chain starts and ends on top flops and every partition pin
-  # sees a clocked neighbour.
+  # the least wire. The head or the tail of the walk may be empty, as the chain ends are already
+  # on top flops, and every partition pin still sees a clocked neighbour.
   set sequences {}
   for { set chain 0 } { $chain < $core_chains } { incr chain } {
-    set entry_port [top_scan_center [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]]
-    set exit_port [top_scan_center [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]]
+    lassign [lindex $ends $chain] entry exit
+    set entry_point [lrange $entry 1 2]
+    set exit_point [lrange $exit 1 2]
     set orders {}
     foreach order [top_scan_permutations $partitions] {
       set pins [lmap inst $order {
@@ -345,19 +385,34 @@ proc stitch_top_scan_chains { partition_lengths strip_um report } {
     }
 
     set walk [top_scan_serpentine [top_scan_units [lindex $groups $chain] $pairs] $strip_um]
+    set count [llength $walk]
     set best ""
     foreach path [list $walk [lreverse $walk]] {
       set entries [lmap unit $path { lrange $unit 1 2 }]
       set exits [lmap unit $path { lrange $unit 3 4 }]
       set links [lmap here [lrange $exits 0 end-1] next [lrange $entries 1 end] { top_scan_distance $here $next }]
-      set outer [expr { [tcl::mathop::+ 0 {*}$links] + [top_scan_distance $entry_port [lindex $entries 0]] +
-        [top_scan_distance [lindex $exits end] $exit_port] }]
+      set length [tcl::mathop::+ 0 {*}$links]
+      if { $count > 0 } {
+        set to_walk [top_scan_distance $entry_point [lindex $entries 0]]
+        set from_walk [top_scan_distance [lindex $exits end] $exit_point]
+      }
       foreach candidate $orders {
         lassign $candidate order inner first_pin last_pin
-        for { set cut 0 } { $cut < [llength $path] - 1 } { incr cut } {
-          set cost [expr { $outer + $inner - [lindex $links $cut] +
-            [top_scan_distance [lindex $exits $cut] $first_pin] +
-            [top_scan_distance $last_pin [lindex $entries [expr { $cut + 1 }]]] }]
+        for { set cut 0 } { $cut <= $count } { incr cut } {
+          set cost [expr { $length + $inner }]
+          if { $cut == 0 } {
+            incr cost [top_scan_distance $entry_point $first_pin]
+          } else {
+            incr cost [expr { $to_walk + [top_scan_distance [lindex $exits $cut-1] $first_pin] }]
+          }
+          if { $cut == $count } {
+            incr cost [top_scan_distance $last_pin $exit_point]
+          } else {
+            incr cost [expr { [top_scan_distance $last_pin [lindex $entries $cut]] + $from_walk }]
+          }
+          if { $cut > 0 && $cut < $count } {
+            incr cost -[lindex $links $cut-1]
+          }
           if { $best eq "" || $cost < [lindex $best 0] } {
             set best [list $cost $order $path $cut]
           }
@@ -365,20 +420,34 @@ proc stitch_top_scan_chains { partition_lengths strip_um report } {
       }
     }
     lassign $best cost order path cut
-    set head [concat {*}[lmap unit [lrange $path 0 $cut] { lindex $unit 0 }]]
-    set tail [concat {*}[lmap unit [lrange $path [expr { $cut + 1 }] end] { lindex $unit 0 }]]
+    set head [concat [lindex $entry 0] {*}[lmap unit [lrange $path 0 $cut-1] { lindex $unit 0 }]]
+    set tail [concat {*}[lmap unit [lrange $path $cut end] { lindex $unit 0 }] [lindex $exit 0]]
     lappend sequences [concat \
       [lmap inst $head { list flop $inst }] \
       [lmap inst $order { list partition $inst }] \
       [lmap inst $tail { list flop $inst }]]
   }
 
-  set cfg_flops [dict get $flops clk_cfg]
-  if { [llength $cfg_flops] == 0 } {
-    utl::error FLW 794 "stitch_top_scan_chains: no clk_cfg flops for chain $core_chains"
-  }
+  # chain 8 walks its flops in the direction that meets its ends with the least wire
+  lassign [lindex $ends $core_chains] entry exit
   set walk [top_scan_serpentine [top_scan_units $cfg_flops $pairs] $strip_um]
-  lappend sequences [lmap inst [concat {*}[lmap unit $walk { lindex $unit 0 }]] { list flop $inst }]
+  set best ""
+  foreach path [list $walk [lreverse $walk]] {
+    set points [list [lrange $entry 1 2]]
+    foreach unit $path {
+      lappend points [lrange $unit 1 2] [lrange $unit 3 4]
+    }
+    lappend points [lrange $exit 1 2]
+    set cost 0
+    foreach here [lrange $points 0 end-1] next [lrange $points 1 end] {
+      incr cost [top_scan_distance $here $next]
+    }
+    if { $best eq "" || $cost < [lindex $best 0] } {
+      set best [list $cost $path]
+    }
+  }
+  set order [concat [lindex $entry 0] {*}[lmap unit [lindex $best 1] { lindex $unit 0 }] [lindex $exit 0]]
+  lappend sequences [lmap inst $order { list flop $inst }]
 
   # stitching
   set ties [dict create]
