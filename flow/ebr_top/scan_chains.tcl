@@ -306,16 +306,14 @@ proc stitch_top_scan_chains { partition_lengths strip_um report } {
     lappend ends [list $entry $exit]
   }
 
-  # shares of the top flops that even out the chains
-  set partition_flops [lmap length $partition_lengths { expr { [llength $partitions] * $length + 2 } }]
-  set total [expr { [llength $core_flops] + [tcl::mathop::+ {*}$partition_flops] }]
-  set shares [lmap inside $partition_flops { expr { $total / $core_chains - $inside } }]
-  set spare [expr { [llength $core_flops] - [tcl::mathop::+ {*}$shares] }]
-  for { set chain 0 } { $chain < $spare } { incr chain } {
-    lset shares $chain [expr { [lindex $shares $chain] + 1 }]
-  }
-  if { [tcl::mathfunc::min {*}$shares] < 0 } {
-    utl::error FLW 793 "stitch_top_scan_chains: too few clk_core flops for $core_chains chains"
+  # Each free flop goes to the chain that is shortest so far, so that the full chains differ by
+  # one flop at most, or by as little as the partitions' own chain lengths allow.
+  set full [lmap length $partition_lengths { expr { [llength $partitions] * $length + 2 } }]
+  set shares [lrepeat $core_chains 0]
+  foreach flop $core_flops {
+    set shortest [lsearch -exact $full [tcl::mathfunc::min {*}$full]]
+    lset full $shortest [expr { [lindex $full $shortest] + 1 }]
+    lset shares $shortest [expr { [lindex $shares $shortest] + 1 }]
   }
   set groups [top_scan_groups $core_flops $shares]
 
@@ -553,9 +551,16 @@ proc stitch_top_scan_chains { partition_lengths strip_um report } {
     incr latches $lockups
     set first [lindex $sequence 0 1]
     set last [lindex $sequence end 1]
-    lappend rows [format "%d %s %d %d %d %.0f %s %s" $chain \
+    set first_point [top_scan_center [$first getBBox]]
+    set last_point [top_scan_center [$last getBBox]]
+    set in_wire [top_scan_distance [top_scan_center [[lindex [$scan_in getBPins] 0] getBBox]] \
+      [top_scan_center [[$first findITerm SI] getBBox]]]
+    set out_wire [top_scan_distance [top_scan_center [[$last findITerm QN] getBBox]] $port_point]
+    lappend rows [format "%d %s %d %d %d %.0f %.1f %.1f %.1f %.1f %.1f %.1f %s %s" $chain \
       [expr { $chain < $core_chains ? "clk_core" : "clk_cfg" }] $flop_count $top_flops $lockups \
-      [expr { double($wire) / $dbu }] [$first getName] [$last getName]]
+      [expr { double($wire) / $dbu }] \
+      {*}[lmap value [concat $first_point $in_wire $last_point $out_wire] { expr { double($value) / $dbu } }] \
+      [$first getName] [$last getName]]
     incr chain
   }
 
@@ -582,7 +587,7 @@ proc stitch_top_scan_chains { partition_lengths strip_um report } {
   }
 
   set file [open $report w]
-  puts $file "chain clock flops top_flops lockups wire_um first last"
+  puts $file "chain clock flops top_flops latches wire_um first_x first_y scan_in_um last_x last_y scan_out_um first last"
   foreach row $rows {
     puts $file $row
   }
