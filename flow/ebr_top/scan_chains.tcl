@@ -298,11 +298,14 @@ proc stitch_top_scan_chains { partition_lengths strip_um report } {
   # paths carry the functional port budgets. A synchronizer stage never takes a chain end.
   set ends {}
   for { set chain 0 } { $chain <= $core_chains } { incr chain } {
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    if { $scan_in eq "NULL" || $scan_out eq "NULL" } {
+      utl::error FLW 796 "stitch_top_scan_chains: no ports scan_in\[$chain\] and scan_out\[$chain\]"
+    }
     set list_name [expr { $chain < $core_chains ? "core_flops" : "cfg_flops" }]
-    set scan_in [top_scan_center [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]]
-    set scan_out [top_scan_center [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]]
-    set entry [top_scan_take_nearest $list_name $scan_in $synchronized]
-    set exit [top_scan_take_nearest $list_name $scan_out $synchronized]
+    set entry [top_scan_take_nearest $list_name [top_scan_center [[lindex [$scan_in getBPins] 0] getBBox]] $synchronized]
+    set exit [top_scan_take_nearest $list_name [top_scan_center [[lindex [$scan_out getBPins] 0] getBBox]] $synchronized]
     lappend ends [list $entry $exit]
   }
 
