@@ -65,7 +65,6 @@ export MAX_ROUTING_LAYER = M6
 export PRE_GLOBAL_PLACE_TCL = flow/ebr_partition/pin_registers.tcl
 export POST_GLOBAL_PLACE_TCL = flow/ebr_partition/global_place.tcl
 export POST_DETAIL_PLACE_TCL = flow/ebr_partition/detail_place.tcl
-export PRE_RESIZE_TCL = flow/lib/scan_enable.tcl
 
 # scan chains, stitched by location after global placement
 export SCAN_CHAINS = 8
@@ -105,7 +104,6 @@ $(stage_results)/1_synth.odb: flow/ebr_partition/synth.tcl flow/lib/scan.tcl
 $(stage_results)/2_1_floorplan.odb: flow/lib/pins.tcl
 $(stage_results)/3_3_place_gp.odb: flow/ebr_partition/global_place.tcl \
   flow/ebr_partition/pin_registers.tcl flow/lib/pin_registers.tcl flow/lib/scan_chains.tcl
-$(stage_results)/3_4_place_resized.odb: flow/lib/scan_enable.tcl
 $(stage_results)/4_1_cts.odb: flow/ebr_partition/clock_tree.tcl flow/ebr_partition/cts_repair.tcl \
   flow/ebr_partition/wire_rc.tcl flow/lib/clock_tree.tcl flow/lib/scan_chains.tcl constraints/ebr_partition.sdc
 $(stage_results)/5_1_grt.odb: flow/ebr_partition/global_route.tcl

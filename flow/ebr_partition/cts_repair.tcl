@@ -10,8 +10,9 @@ order_scan_chains_by_leaf
 
 # Port budgets count from the mean clock arrival at the registers, which is
 # known only once the tree stands, so the constraints are read again. The
-# scan enable is free in the flow, so that its net gets slew and hold repair,
-# while the functional constraints hold it low.
+# scan enable is free from here on, so that its net gets a fanout tree and
+# hold repair, while the functional constraints hold it low. Freed at
+# placement, its 10,056 loads got a chain of 36 slew buffers in series.
 set ::clock_tree_built 1
 read_sdc $::env(PARTITION_SDC)
 unset_case_analysis [get_ports scan_en]
