@@ -5,11 +5,17 @@ PYTHON_EXE ?= python3
 # the platform sets its own DONT_USE_CELLS, so the full list goes on the command line
 PARTITION_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
+# ORFS compares the dates of some of the files that the stamps cover (RTL, constraints, grid
+# and floorplan scripts, the partition's views), so every file in a level's stamps is handed
+# to it as old and only the stamps decide (flow/lib/stamps.mk)
+stamped_files = $(addprefix --assume-old=,$(sort $(shell cat /dev/null $(wildcard $(1)/stamps/*/*.sha) | sed -n 's/^file [0-9a-f]* //p')))
+
 PARTITION_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/ebr_partition/config.mk \
 	WORK_HOME=build/ebr_partition \
 	NUM_CORES=$(PARTITION_CORES) \
-	DONT_USE_CELLS='$(PARTITION_DONT_USE)'
+	DONT_USE_CELLS='$(PARTITION_DONT_USE)' \
+	$(call stamped_files,build/ebr_partition)
 
 PARTITION_REPORTS = build/ebr_partition/reports/asap7/ebr_partition/base
 PARTITION_RESULTS = build/ebr_partition/results/asap7/ebr_partition/base
@@ -65,8 +71,14 @@ PARTITION_VIEW_FILES = $(foreach corner,slow fast typical,$(PARTITION_RESULTS)/e
 
 partition-views: $(PARTITION_VIEW_FILES)
 
-$(PARTITION_RESULTS)/ebr_partition_%.lib: $(PARTITION_FINAL) flow/ebr_partition/views.tcl
+$(PARTITION_RESULTS)/ebr_partition_%.lib: $(PARTITION_FINAL) build/ebr_partition/stamps/base/views.sha
 	$(PARTITION_FLOW) run RUN_SCRIPT=flow/ebr_partition/views.tcl RUN_LOG_NAME_STEM=6_views_$* CORNERS=$*
+
+build/ebr_partition/stamps/base/views.sha: stamp-check
+	+@$(PYTHON_EXE) flow/lib/stamp.py $@ flow/ebr_partition/views.tcl constraints/ebr_partition.sdc
+
+.PHONY: stamp-check
+stamp-check:
 
 # early views of the placed partition, for the top's synthesis and early sign-off in CI
 PLACED_VIEWS = build/ebr_partition/placed_views

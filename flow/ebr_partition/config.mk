@@ -97,14 +97,15 @@ export CAP_MARGIN = 20
 export POST_GLOBAL_ROUTE_TCL = flow/ebr_partition/global_route.tcl
 export POST_FILLCELL_TCL = flow/ebr_partition/fill.tcl
 
-# a change to a hook script reruns its stage and those after it
-stage_results = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)
-$(stage_results)/1_1_yosys_canonicalize.rtlil: flow/ebr_partition/synth_keep.tcl
-$(stage_results)/1_synth.odb: flow/ebr_partition/synth.tcl flow/lib/scan.tcl
-$(stage_results)/2_1_floorplan.odb: flow/lib/pins.tcl
-$(stage_results)/3_3_place_gp.odb: flow/ebr_partition/global_place.tcl \
-  flow/ebr_partition/pin_registers.tcl flow/lib/pin_registers.tcl flow/lib/scan_chains.tcl
-$(stage_results)/4_1_cts.odb: flow/ebr_partition/clock_tree.tcl flow/ebr_partition/cts_repair.tcl \
-  flow/ebr_partition/wire_rc.tcl flow/lib/clock_tree.tcl flow/lib/scan_chains.tcl constraints/ebr_partition.sdc
-$(stage_results)/5_1_grt.odb: flow/ebr_partition/global_route.tcl
-$(stage_results)/5_3_fillcell.odb: flow/ebr_partition/fill.tcl
+# project files by the step that reads them first
+stamp_files.1_1_yosys_canonicalize = $(VERILOG_FILES) $(SDC_FILE) flow/ebr_partition/synth_keep.tcl
+stamp_files.1_synth = flow/ebr_partition/synth.tcl flow/lib/scan.tcl flow/ebr_partition/wire_rc.tcl
+stamp_files.2_1_floorplan = flow/ebr_partition/pins.tcl flow/lib/pins.tcl flow/ebr_partition/floorplan.tcl \
+  flow/ebr_partition/pdn.tcl
+stamp_files.3_3_place_gp = flow/ebr_partition/pin_registers.tcl flow/lib/pin_registers.tcl \
+  flow/ebr_partition/global_place.tcl flow/lib/scan_chains.tcl
+stamp_files.3_5_place_dp = flow/ebr_partition/detail_place.tcl
+stamp_files.4_1_cts = flow/ebr_partition/clock_tree.tcl flow/ebr_partition/cts_repair.tcl flow/lib/clock_tree.tcl
+stamp_files.5_1_grt = flow/ebr_partition/global_route.tcl
+stamp_files.5_3_fillcell = flow/ebr_partition/fill.tcl
+include flow/lib/stamps.mk

@@ -92,12 +92,17 @@ export PRE_GLOBAL_ROUTE_TCL = flow/ebr_top/band_repeaters.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/ebr_top/global_route.tcl
 export POST_FILLCELL_TCL = flow/ebr_partition/fill.tcl
 
-# a change to a hook script reruns its stage and those after it
-stage_results = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)
-$(stage_results)/1_synth.odb: flow/ebr_top/synth.tcl flow/lib/scan.tcl
-$(stage_results)/2_1_floorplan.odb: flow/ebr_top/floorplan.tcl flow/ebr_top/pins.tcl flow/ebr_top/geometry.tcl
-$(stage_results)/3_3_place_gp.odb: flow/ebr_top/global_place.tcl flow/ebr_top/scan_chains.tcl \
-  flow/ebr_top/place.tcl flow/ebr_top/lane_registers.tcl flow/lib/scan_chains.tcl flow/lib/scan_enable.tcl
-$(stage_results)/5_1_grt.odb: flow/ebr_top/global_route.tcl flow/ebr_top/fastroute.tcl flow/ebr_top/band_repeaters.tcl
-$(stage_results)/4_1_cts.odb: flow/ebr_top/clock_tree.tcl flow/ebr_top/cts_repair.tcl \
-  flow/lib/clock_tree.tcl constraints/ebr_top.sdc
+# project files by the step that reads them first; the partition's views, scan chains and
+# layout count by their content like the rest
+stamp_files.1_1_yosys_canonicalize = $(VERILOG_FILES) $(SDC_FILE) $(PARTITION_LEF) $(PARTITION_SLOW_LIB) \
+  $(PARTITION_FAST_LIB) $(PARTITION_TYPICAL_LIB)
+stamp_files.1_synth = flow/ebr_top/synth.tcl flow/lib/scan.tcl flow/ebr_partition/wire_rc.tcl
+stamp_files.2_1_floorplan = flow/ebr_top/floorplan.tcl flow/ebr_top/pins.tcl flow/ebr_top/geometry.tcl \
+  flow/ebr_top/fastroute.tcl flow/ebr_top/pdn.tcl flow/ebr_top/pdn_trim.tcl
+stamp_files.3_3_place_gp = flow/ebr_top/place.tcl flow/lib/scan_enable.tcl flow/ebr_top/lane_registers.tcl \
+  flow/ebr_top/global_place.tcl flow/ebr_top/scan_chains.tcl flow/lib/scan_chains.tcl $(PARTITION_SCAN_REPORT)
+stamp_files.4_1_cts = flow/ebr_top/clock_tree.tcl flow/ebr_top/cts_repair.tcl flow/lib/clock_tree.tcl
+stamp_files.5_1_grt = flow/ebr_top/band_repeaters.tcl flow/ebr_top/global_route.tcl
+stamp_files.5_3_fillcell = flow/ebr_partition/fill.tcl
+stamp_files.6_1_merged = $(ADDITIONAL_GDS)
+include flow/lib/stamps.mk

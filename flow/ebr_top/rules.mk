@@ -8,7 +8,8 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/ebr_top/config.mk \
 	WORK_HOME=build/ebr_top \
 	NUM_CORES=$(TOP_NUM_CORES) \
-	DONT_USE_CELLS='$(TOP_DONT_USE)'
+	DONT_USE_CELLS='$(TOP_DONT_USE)' \
+	$(call stamped_files,build/ebr_top)
 
 .PHONY: top-synth top-floorplan top-place top-place-route
 
