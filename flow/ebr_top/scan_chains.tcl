@@ -457,16 +457,7 @@ proc stitch_top_scan_chains { partition_lengths strip_um report } {
   set latches 0
   set chain 0
   foreach sequence $sequences {
-    set scan_in [$block findBTerm "scan_in\[$chain\]"]
-    set scan_out [$block findBTerm "scan_out\[$chain\]"]
-    if { $scan_in eq "NULL" || $scan_out eq "NULL" } {
-      utl::error FLW 796 "stitch_top_scan_chains: no ports scan_in\[$chain\] and scan_out\[$chain\]"
-    }
-    if { [$scan_in getNet] eq "NULL" } {
-      $scan_in connect [odb::dbNet_create $block "scan_in\[$chain\]"]
-    }
-    set source [odb::dbNet_create $block "scan_in_buffered_$chain"]
-    set buffer [scan_port_buffer $scan_in $source "scan_in_buffer_$chain"]
+    lassign [open_scan_chain $chain] scan_in scan_out source buffer
     set point [top_scan_center [[lindex [$scan_in getBPins] 0] getBBox]]
     top_scan_place $buffer {*}$point
 
@@ -534,18 +525,7 @@ proc stitch_top_scan_chains { partition_lengths strip_um report } {
       set branch $here
     }
 
-    # the tie that held scan_out low goes, and the last flop drives the port
-    set port_net [$scan_out getNet]
-    if { $port_net eq "NULL" } {
-      set port_net [odb::dbNet_create $block "scan_out\[$chain\]"]
-      $scan_out connect $port_net
-    }
-    foreach iterm [$port_net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        odb::dbInst_destroy [$iterm getInst]
-      }
-    }
-    set buffer [scan_port_buffer $scan_out $source "scan_out_buffer_$chain"]
+    set buffer [close_scan_chain $scan_out $chain $source]
     set port_point [top_scan_center [[lindex [$scan_out getBPins] 0] getBBox]]
     top_scan_place $buffer {*}$port_point
     incr wire [top_scan_distance $point $port_point]
@@ -567,27 +547,7 @@ proc stitch_top_scan_chains { partition_lengths strip_um report } {
     incr chain
   }
 
-  # tie cells left without loads
-  set removed 0
-  dict for {name net} $ties {
-    set loads 0
-    set drivers {}
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        lappend drivers [$iterm getInst]
-      } else {
-        incr loads
-      }
-    }
-    if { $loads > 0 || [llength [$net getBTerms]] > 0 } {
-      continue
-    }
-    foreach inst $drivers {
-      odb::dbInst_destroy $inst
-      incr removed
-    }
-    odb::dbNet_destroy $net
-  }
+  set removed [remove_unloaded_ties [dict values $ties]]
 
   set file [open $report w]
   puts $file "chain clock flops top_flops latches wire_um first_x first_y scan_in_um last_x last_y scan_out_um first last"

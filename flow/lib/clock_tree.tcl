@@ -24,6 +24,25 @@ proc clock_net_ungated { net } {
   return [expr { [clock_net_root $net] ne "" }]
 }
 
+# The tree builder would give the macros a tree of their own and clock them
+# well before the registers around them. Their clock pins leave the clock nets
+# here, and hang_bank_clocks joins them to the register tree once it is built.
+proc take_macro_clock_pins { master_name } {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] ne $master_name } {
+      continue
+    }
+    foreach pin {wclk rclk} {
+      set iterm [$inst findITerm $pin]
+      lappend pins [list [$inst getName] $pin [[$iterm getNet] getName]]
+      $iterm disconnect
+    }
+  }
+  utl::info FLW 770 "[llength $pins] $master_name clock pins taken off the clock net"
+  return $pins
+}
+
 # Each bank clock pin gets a buffer of its own beside it, driven from the
 # parent net of the ungated leaf whose buffer stands nearest the pin, so that
 # the pin is clocked like the registers of that leaf. A bank pin takes as much

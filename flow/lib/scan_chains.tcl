@@ -20,6 +20,63 @@ proc scan_port_buffer { bterm inner name } {
   return $buffer
 }
 
+# the chain's ports, and a buffer from scan_in onto the chain's first net
+proc open_scan_chain { chain } {
+  set block [ord::get_db_block]
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  if { $scan_in eq "NULL" || $scan_out eq "NULL" } {
+    utl::error FLW 761 "no ports scan_in\[$chain\] and scan_out\[$chain\]"
+  }
+  if { [$scan_in getNet] eq "NULL" } {
+    $scan_in connect [odb::dbNet_create $block "scan_in\[$chain\]"]
+  }
+  set source [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  set buffer [scan_port_buffer $scan_in $source "scan_in_buffer_$chain"]
+  return [list $scan_in $scan_out $source $buffer]
+}
+
+# the tie that held scan_out low goes, and the chain's last net drives the port
+proc close_scan_chain { scan_out chain source } {
+  set port_net [$scan_out getNet]
+  if { $port_net eq "NULL" } {
+    set port_net [odb::dbNet_create [ord::get_db_block] "scan_out\[$chain\]"]
+    $scan_out connect $port_net
+  }
+  foreach iterm [$port_net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+  }
+  return [scan_port_buffer $scan_out $source "scan_out_buffer_$chain"]
+}
+
+# Tie cells whose nets lost every load to the chains go with their nets. A net
+# that reaches a port keeps its tie, since the port would be left undriven.
+proc remove_unloaded_ties { nets } {
+  set removed 0
+  foreach net $nets {
+    set loads 0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        lappend drivers [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if { $loads > 0 || [llength [$net getBTerms]] > 0 } {
+      continue
+    }
+    foreach inst $drivers {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+    odb::dbNet_destroy $net
+  }
+  return $removed
+}
+
 # Scan flops are stitched into chains by location once global placement has
 # placed them. The flops are cut by height into one band for each chain, and
 # each band is walked in an even number of strips that run right and then left,
@@ -73,17 +130,7 @@ proc stitch_scan_chains { count strip_um report } {
   set lengths {}
   set chain 0
   foreach order $chains {
-    set scan_in [$block findBTerm "scan_in\[$chain\]"]
-    set scan_out [$block findBTerm "scan_out\[$chain\]"]
-    if { $scan_in eq "NULL" || $scan_out eq "NULL" } {
-      utl::error FLW 761 "stitch_scan_chains: no ports scan_in\[$chain\] and scan_out\[$chain\]"
-    }
-
-    if { [$scan_in getNet] eq "NULL" } {
-      $scan_in connect [odb::dbNet_create $block "scan_in\[$chain\]"]
-    }
-    set source [odb::dbNet_create $block "scan_in_buffered_$chain"]
-    scan_port_buffer $scan_in $source "scan_in_buffer_$chain"
+    lassign [open_scan_chain $chain] scan_in scan_out source
     set wire 0
     set previous ""
     foreach flop $order {
@@ -109,18 +156,7 @@ proc stitch_scan_chains { count strip_um report } {
       set previous $flop
     }
 
-    # the tie that held scan_out low goes, and the last flop drives the port
-    set port_net [$scan_out getNet]
-    if { $port_net eq "NULL" } {
-      set port_net [odb::dbNet_create $block "scan_out\[$chain\]"]
-      $scan_out connect $port_net
-    }
-    foreach iterm [$port_net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        odb::dbInst_destroy [$iterm getInst]
-      }
-    }
-    scan_port_buffer $scan_out $source "scan_out_buffer_$chain"
+    close_scan_chain $scan_out $chain $source
 
     lappend lengths [llength $order]
     set head [lindex $order 0]
@@ -130,27 +166,7 @@ proc stitch_scan_chains { count strip_um report } {
     incr chain
   }
 
-  # shared tie cells left without loads
-  set removed 0
-  dict for {name net} $ties {
-    set loads 0
-    set drivers {}
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        lappend drivers [$iterm getInst]
-      } else {
-        incr loads
-      }
-    }
-    if { $loads > 0 } {
-      continue
-    }
-    foreach inst $drivers {
-      odb::dbInst_destroy $inst
-      incr removed
-    }
-    odb::dbNet_destroy $net
-  }
+  set removed [remove_unloaded_ties [dict values $ties]]
 
   set file [open $report w]
   puts $file "chain flops wire_um first last"
