@@ -84,3 +84,8 @@ The project's own checks (`make own-checks`) cover what the command does not: sc
 | `make signoff` | every level from its sources to GDS, `signoff run` at each level, and the own checks |
 | `make partition-picture`, `make top-picture` | pictures of the routed layouts (M2 to M7) |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
+
+A stage is built again when the content of what it reads has changed: its hook scripts, the RTL and constraints, the settings of the level's config that ORFS shows that stage, and for the top the partition's views, scan chain report and GDS.
+Each step keeps a stamp of that content under `build/<level>/stamps/`, so a `touch` or a fresh clone over an existing `build/` starts nothing, while an edit to a script, even to a comment, reruns the first step that reads it and every step after it.
+A comment in a config file reruns nothing, since settings count by their values, and a build folder without stamps is judged once by file dates, as before.
+To run a stage again by hand, remove its results.
