@@ -34,7 +34,7 @@ The fixes are part of the Lyttelton-EBR Specification and the Lyttelton-EBR Inte
      - An entry is written one cycle after its grant, so with readout 2 cycles after the swap the reader had one cycle of margin. The next-grant flop as first worded could grant a new head while draining heads waited, so the reader could read an entry in its write cycle or skip one not yet counted.
      - high
      - Readout starts 3 cycles after the swap (first slot word 11 cycles after the marker, limit 20). Draining heads always win, and the Revision B rules apply only between heads of the same kind.
-     - ``test=r4_drain``, with the RTL assertions (frozen revision; Revision B is not built yet)
+     - ``test=r4_drain``, with the RTL assertions, in both revisions
    * - R5
      - Counters cleared by a write lose every drop between the read and the clear, about 25 per counter under a sustained conflict, and counters read one by one never agree.
      - medium
@@ -54,7 +54,7 @@ The fixes are part of the Lyttelton-EBR Specification and the Lyttelton-EBR Inte
      - In Revision B as first ordered, a FIFO at three-quarter full that is refilled every cycle wins every grant, and the next-grant flop below that rule never acts. The other sector of the pair starves and overflows its FIFO.
      - medium
      - Order drain, owed grant, three-quarter full, round-robin. The owed flop clears at the next grant not decided by the drain rule, also when the owed sector has no entry.
-     - the unit tests of the Revision B reference model, and its own cases, which are not yet run on RTL because Revision B is not built
+     - ``test=r8_owed_grant`` in Revision B, which fails on the frozen RTL, and the unit tests of the reference model
    * - R9
      - A bound written after a COMMIT but before its boundary is loaded with the committed set, so an event uses a set that mixes two programmings.
      - high

@@ -110,13 +110,88 @@ For 6 cycles after ``rst_core_n`` falls the lanes may still carry part of a slot
 Revision B
 ----------
 
-The RTL under test is the frozen revision, and tests/cases/ holds cases for it only.
-The Revision B arbiter is checked by exact comparison with the model in Revision B.
-The case generator writes those cases with ``--revision B`` into a separate directory, which the testbench reads with ``cases=DIR``.
-No testbench run checks a Revision B grant rule on its own.
-The unit tests of the model (``python3 -m unittest discover -s model``) check the rules on the model alone.
-A FIFO held at three quarters and refilled in every cycle takes every second grant against a waiting head of the same kind, and the frozen revision grants the same traffic in the other order.
-They also check that ``owed`` clears at a grant to a single head of either FIFO, and that a drain-rule grant to either FIFO leaves ``owed`` and ``rr_next`` unchanged while ``owed`` is set.
+Revision B changes the bank arbiter alone (Lyttelton-EBR Interface, section Bank arbitration).
+Its testbench and model changes are a patch on the frozen ones, so tb/, model/ and tests/cases/ stay those of the frozen revision.
+``make revision-b-sources`` applies the RTL and testbench patches to a copy under build/revision_b/, writes every run into the copy's tests/cases/ with the model in Revision B, and writes design files that name the copy.
+The runs on Revision B are then made with ``signoff run signoff/ebr_partition_b.toml --only design,bench --out DIR``.
+
+The model takes the revision as a switch, and the case generator takes it as ``--revision B``.
+The generator needs ``--out`` with ``--revision B``, so that tests/cases/ never receives Revision B files, and each file that it writes in Revision B names the option in its first line.
+Written again with the switch off, the frozen cases equal tests/cases/ byte for byte.
+
+Runs on Revision B
+~~~~~~~~~~~~~~~~~~
+
+Every run of the frozen revision is written again in Revision B, and ``r8_owed_grant`` exists in Revision B only.
+Only ``full_fifo`` and ``r4_drain`` expect other lanes in Revision B, and the other runs expect the same words as in the frozen revision.
+The sign-off command takes at most twelve runs, so the Revision B design files leave out ``saturation``, which moves only counters.
+It is run by hand from the same build with ``+test=saturation +cases=build/revision_b/tests/cases``.
+``workload`` never takes a FIFO to three quarters, so on Revision B it shows that the figures hold, not that the new rules do.
+
+``r8_owed_grant`` has one part in each partition, each in events of its own, so that the partition of a failure names the part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 38 38
+
+   * - partition
+     - banks (k, l)
+     - traffic
+     - what it checks
+   * - 0
+     - (0, 0), (1, 1)
+     - One sector of the pair sends in every cycle for 50 cycles, and its partner in every other cycle. This is the failing case of review row R8.
+     - The FIFO that reaches 8 entries wins, its partner takes the next grant as owed, and the two alternate from then on. The partner never drops (its FIFO full counter reads 0), and the busy FIFO drops 15 objects.
+   * - 1
+     - (2, 0), (0, 1)
+     - Both sectors fill the pair before a marker, and one of them stops 2 cycles early. After the marker that sector sends in every cycle and its partner in every other cycle.
+     - The busy FIFO wins at three quarters and then runs out of entries of the closed event first. The partner's draining heads are granted by the drain rule while ``owed`` stays set, and the partner then takes the owed grant against a FIFO that holds 8 or more.
+   * - 2
+     - (1, 0), (2, 1)
+     - As in partition 1, but the partner sends again only 20 cycles after the marker.
+     - The partner empties through drain grants, and the next grant, to the single head of the busy FIFO, clears ``owed``. When the partner sends again, the busy FIFO wins again at three quarters.
+   * - 3
+     - all six
+     - From 20 cycles before to 20 cycles after each of four markers, one sector of each pair sends an object of both regions in every cycle and its partner in 40% of cycles.
+     - Sustained three-quarter load through boundaries, without a bank overflow.
+
+The run reads the FIFO full counters of partition 0 and of the partners in partition 3, and all 24 bank overflow counters.
+The case generator checks on the model that every bank of partitions 0 to 2 shows its grant sequence, and that the lanes of every partition differ from those of the frozen revision, so the run cannot pass on the frozen RTL.
+When a run fails, the testbench prints the number of mismatched lane cycles of each partition.
+
+A drain-rule grant to the FIFO that is not owed cannot be reached from the ports, because the owed FIFO keeps a head at least as old as its partner's until it is granted.
+Only the unit tests check that case.
+The unit tests of the model (``python3 -m pytest model``, in the copy for Revision B) check the rules on the model alone:
+
+* A FIFO held at three quarters and refilled in every cycle takes every second grant against a waiting head of the same kind, and the frozen revision grants the same traffic in the other order.
+* The threshold is 8 entries, a three-quarter grant sets ``owed`` also when ``rr_next`` names the same FIFO, and the frozen revision ignores occupancy.
+* ``owed`` clears at a grant to a single head of either FIFO, and a drain-rule grant to either FIFO leaves ``owed`` and ``rr_next`` unchanged while ``owed`` is set. Without a debt the drain rule moves ``rr_next`` as in the frozen revision.
+* After a boundary, the owed FIFO keeps its debt through drain grants to its own old heads, and loses it when it drains empty and its partner takes a single-head grant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - run
+     - frozen RTL
+     - Revision B RTL
+   * - the ten runs whose expected results do not depend on the revision
+     - pass
+     - pass (``saturation`` by hand)
+   * - ``full_fifo`` in Revision B
+     - fail, 9 lane cycles in partition 1 and one FIFO full counter
+     - pass
+   * - ``r4_drain`` in Revision B
+     - fail, 2 lane cycles in partition 3
+     - pass
+   * - ``r8_owed_grant``
+     - fail in every part, 90, 30, 48 and 380 lane cycles in partitions 0 to 3
+     - pass
+   * - figures of ``workload``
+     - 6.0 objects per cycle, 11 cycles to the first slot
+     - 6.0 objects per cycle, 11 cycles to the first slot
+
+The three RTL assertions hold in every run on Revision B.
 
 Figures
 -------
