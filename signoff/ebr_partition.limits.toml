@@ -23,3 +23,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+[[goal]]
+figure = "die_area_um2"
+max = 13153

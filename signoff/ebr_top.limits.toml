@@ -74,3 +74,7 @@ min = 6.0
 [[goal]]
 figure = "bench_first_slot_cycles"
 max = 20
+
+[[goal]]
+figure = "die_area_um2"
+max = 142900
