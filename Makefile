@@ -126,3 +126,4 @@ signoff-top:
 -include scripts/checks.mk
 -include scripts/sim_checks.mk
 -include scripts/target_checks.mk
+-include eco/eco.mk

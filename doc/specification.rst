@@ -457,3 +457,16 @@ Macros and the clock tree stay frozen, and at most 300 cells per partition are a
 The new flops join the arbiters' clock leaf and scan chain and are placed in the free rows of the bank channels.
 The frozen revision stays buildable as it is.
 Revision B is an RTL patch applied to a copy and an ECO script on the routed partition, proved equivalent to the patched RTL and signed off again with the same limits.
+
+The RTL patch (``eco/revision_b_rtl.patch``) changes the rules inside ``ebr_bank_arbiter`` and brings each FIFO's ``occupancy`` register to it as a new output of ``ebr_sector_fifo``, through ``ebr_bank`` and ``ebr_partition``.
+The owed and three-quarter rules act only through the favoured FIFO, which is formed from flops alone, so the grant, pop and fill count still close in one cycle.
+A netlist change can keep the frozen grant gates and feed them the favoured FIFO in place of ``rr_next``, which leaves the path from the heads to the grant as it is.
+That matters because the partition's worst setup path (5.2 ps of slack in run 007) runs from a head through the grant to the write data register.
+A fresh synthesis of the patched RTL with the partition's flow does not keep those gates, and its worst path through an arbiter is 66 ps longer at zero wire load (481.7 against 415.4 ps).
+It grows the six arbiters from 66 to 168 cells, of which 6 are the new flops, and by 10.5 um2.
+
+``make revision-b-sources`` rebuilds ``build/revision_b`` from the frozen sources on every call.
+It copies the RTL, testbench, model, cases and design files, applies the RTL patch and then the testbench patch, generates the cases with ``--revision B`` and rewrites the design files to name the copy, and it stops at the first patch that does not apply.
+Because the testbench takes at most twelve runs, runs that only Revision B writes replace the last frozen runs in its list.
+The RTL checks of Revision B run from ``signoff/ebr_partition_b.toml`` and ``signoff/ebr_top_b.toml``, which keep the frozen limits and name no layout files yet.
+``make revision-b-arbiter-check`` proves that the revised arbiter grants exactly as the frozen one while neither FIFO of a pair is at three quarters alone, and that the proof fails once one of them is.
