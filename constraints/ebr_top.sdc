@@ -18,8 +18,7 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_64x64]
 
-# scan_en is held low in functional operation and high in shift, so its own paths are timed in
-# the shift mode at 10 ns; the net is still buffered for slew and capacitance by repair_design
+# scan_en is low in functional operation; the shift mode times it as an input
 set_case_analysis 0 [get_ports scan_en]
 
 # port environment; the hand-off timing views leave the driving cell out, because

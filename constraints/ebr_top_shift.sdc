@@ -18,9 +18,6 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_64x64]
 
-# scan_en is held high in this mode, as the tester drives it during shift
-set_case_analysis 1 [get_ports scan_en]
-
 # port environment
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
@@ -30,8 +27,8 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk_core]
 set cfg_outside [at_mean_arrival clk_cfg]
 
-# sector streams, muons, lanes and chains 0 to 7 on clk_core
-set core_inputs [get_ports {sec* mu_* scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+# sector streams, muons, lanes, scan enable and chains 0 to 7 on clk_core
+set core_inputs [get_ports {sec* mu_* scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_outputs [get_ports {lane* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core_outside -max 4000 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs

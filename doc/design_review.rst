@@ -3,6 +3,7 @@ Design Review
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan, and who reported only faults that they could show with a worked case.
 Rows R1 to R7 come from that review, and rows R8 to R11 from a second reading of the plan with Revision B.
+Rows R12 to R15 come from a reading of the lane port buffers and the raised ``u_part3`` by a reviewer who had no part in that change, with the trial placement of the changed top.
 Every fault was fixed in the plan, and no requirement was eased.
 The fixes are part of the Lyttelton-EBR Specification and the Lyttelton-EBR Interface.
 
@@ -70,6 +71,27 @@ The fixes are part of the Lyttelton-EBR Specification and the Lyttelton-EBR Inte
      - high
      - M3 is allowed for that feed (770 tracks in all), and supply straps stay out of the channel. A top-level global route confirms it.
      - ``scripts/check_floorplan.py``, top global route record in runs/
+
+   * - R12
+     - The gap of 4.08 um under the raised ``u_part3`` counted as a feed channel, whose rows are cut, so its 197 lane port buffers found no row and were legalized 26 to 65 um away. 242 wires then crossed a strip of about 157 usable tracks, and global routing overflowed (12,942), 94 nets straight over ``u_part3``.
+     - high
+     - The strip between a partition and the die's bottom edge is no feed channel, and its rows stay.
+     - The top's global route in run 009
+   * - R13
+     - With a buffer at the pin, ``u_part0``'s lanes missed their 445 ps budget by up to 40.1 ps after the tree (35 of 197 ports): the placed repeaters on their 200 to 300 um route were weak (a BUFx2 driving 25 fF with a 204 ps edge).
+     - high
+     - The partitions' clock pins take branches of their own from the tree's root, which clock ``u_part0`` 24 ps earlier, and timing repair at the tree and at global route sizes the repeaters.
+     - The top's sign-off in run 009
+   * - R14
+     - The floorplan targets still placed ``u_part3`` at (269.328, 1.92), so the floorplan check in CI fails on the raised partition.
+     - medium
+     - The targets place it at (269.328, 4.08).
+     - ``scripts/check_floorplan.py`` in CI
+   * - R15
+     - The figures for the raised ``u_part3`` did not match the database (origin 4.05 against 4.08), and the band limit left 0.02 um of margin.
+     - low
+     - The specification gives 4.08 um and a band of 17.79 um, and the band is held to 17.74 to 17.84 um.
+     - ``make check-targets``
 
 These cases were worked through and held: an object in the overlap of two regions of one partition, the last object one cycle before a marker, markers exactly 150 cycles apart, the slot alignment of the four lane groups, a bank whose sector pair sends every cycle, the port, SRAM, arbiter and broadcast timing budgets, the pin counts per edge, and the first-slot latency.
 The split of the IR-drop limit could not be judged from the plan, which did not give the top's feed spacing.

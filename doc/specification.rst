@@ -161,7 +161,7 @@ Clocks, modes and resets
      - the ``clk_cfg`` side of the register port
 
 The clocks are asynchronous, and only the register port and the resets cross between them, each bit through ``ebr_sync``.
-Mode ``func`` holds ``scan_en`` at 0, and mode ``shift`` holds it at 1 and runs both clocks at 10 ns.
+Mode ``func`` holds ``scan_en`` at 0 at both levels. Mode ``shift`` runs both clocks at 10 ns and times ``scan_en`` as a ``clk_core`` input with that mode's budget, so its tree and the clock gates' test enables are checked there. The flow leaves ``scan_en`` free, so that its net gets slew and hold repair.
 
 Every flop is a scan flop without an asynchronous reset.
 ``rst_core_n`` passes an ``ebr_sync`` on ``clk_core`` and then, in parallel, the register ``core_reset_n_q`` for the top logic and one ``rst_n`` register for each partition, which the partition registers once more at its pin.
@@ -282,9 +282,9 @@ Three partitions stand against the hub, so every partition's feed is short and c
      - hub, to its right
      - direct
    * - ``u_part3``
-     - 269.328, 1.92
+     - 269.328, 4.08
      - N
-     - x 269.3 to 387.0, y 1.9 to 113.7
+     - x 269.3 to 387.0, y 4.1 to 115.9
      - hub, to its left
      - direct
    * - ``u_part1``
@@ -359,8 +359,10 @@ The top-level global route confirms the feeds, with no congested cell in either.
      - 1,056
 
 Both sector groups reach the hub within about 20 um.
-The 19.95 um band above ``u_part3`` carries sectors 3 to 5 into the hub, and the muon lane registers of group 3 stand right of ``u_part3`` beside their pins.
+The 17.79 um band above ``u_part3`` carries sectors 3 to 5 into the hub, and the muon lane registers of group 3 stand right of ``u_part3`` beside their pins.
+``u_part3`` stands three rows above the halo that rows keep from it, so that the port buffers of its lanes have rows between it and its lane pins, and the strip under it is no feed channel.
 ``u_part2`` and ``u_part3`` drive their lane pins directly below them, and ``u_part1`` runs its lanes down through the hub.
+Every lane pin that a partition drives has a port buffer beside it, placed with the pins and held there through global placement.
 The pins of ``u_part0``'s lanes are on M7 below ``u_part2``, each beside the pin of the same lane of ``u_part2``.
 The plan ran these lanes straight over ``u_part2`` on M7, but the global router treats every layer over a partition as blocked, M7 included.
 They therefore come down the channel between ``u_part0`` and ``u_part1``, past ``u_part2``, and back along the strip below it, which routes without overflow.
@@ -401,6 +403,7 @@ A lockup latch is placed wherever a chain passes between clock branches.
 The RTL ties the scan outputs to 0, and the flow inserts the chains.
 
 The partition stitches its chains by location after global placement, 1,257 flops each.
+Once its clock tree is built, each chain is reordered so that the flops of one clock leaf follow each other, which keeps four of five hops inside a leaf, where they need no hold buffer.
 The top stitches its own after global placement too: each ``clk_core`` chain passes through one chain of every partition, with a ``DLLx1`` lockup latch (``scan_lockup_*``) at every entry into and exit from a partition, five a chain.
 Every top chain starts and ends on the free top flops nearest its own scan pins, because the scan ports carry the functional port budgets.
 The partition order of each chain is the one with the least wire.
@@ -428,7 +431,7 @@ Timing budgets
    * - muon pin to input register
      - 943 - 425 - 28 = 490 ps
    * - lane register to lane pin
-     - 943 - 470 - 28 = 445 ps, over top wire alone (at most about 160 um on M7)
+     - 943 - 470 - 28 = 445 ps, through a port buffer beside each lane pin
    * - register port
      - 40% of 10 ns outside on each side, so 6 ns less uncertainty inside
    * - SRAM read
@@ -438,7 +441,7 @@ Timing budgets
    * - broadcast
      - launch register to partition input register, up to about 250 um, in one cycle
    * - partition hold
-     - 10 ps of extra margin, since flat timing reads hold inside a block a few ps worse
+     - 6 ps of extra margin, since flat timing read scan hops inside a partition 4.1 ps worse than the partition alone; 10 ps at the bank inputs
    * - transition
      - 320 ps at SS
 

@@ -68,3 +68,16 @@ if { $index > 0 } {
   detailed_placement
   check_placement
 }
+
+# Repair at global route may put a repeater on a net that runs up a feed strip, which has no
+# rows, over 27 um from any row. Detailed placement stopped on two such repeaters (DPL-0036)
+# within its default reach of 500 sites and 100 rows, so its reach is widened for this stage.
+if { [info commands ::stock_detailed_placement] eq "" } {
+  rename ::detailed_placement ::stock_detailed_placement
+  proc ::detailed_placement { args } {
+    if { [lsearch $args -max_displacement] < 0 } {
+      lappend args -max_displacement {150 150}
+    }
+    ::stock_detailed_placement {*}$args
+  }
+}

@@ -74,7 +74,10 @@ export PARTITION_SCAN_REPORT ?= build/ebr_partition/reports/asap7/ebr_partition/
 # clock tree; the partitions hang on the tree with the insertion that their views give, and the
 # muon memories join the register tree after it is built
 export LAYER_PARASITICS_FILE = flow/ebr_partition/wire_rc.tcl
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# Each partition clock pin gets a leaf buffer of its own, placed near it: in clusters of two,
+# one buffer drove two partitions 100 um away, with a 288 ps edge at u_part0's pin at SS.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L \
+  -macro_clustering_max_diameter 10 -macro_clustering_size 1
 export PRE_CTS_TCL = flow/ebr_top/clock_tree.tcl
 
 # timing is repaired after the tree in the hook, with the constraints read again
@@ -90,6 +93,9 @@ export PRE_GLOBAL_ROUTE_TCL = flow/ebr_top/band_repeaters.tcl
 
 # buffers from repair at global route and fill need their supplies
 export POST_GLOBAL_ROUTE_TCL = flow/ebr_top/global_route.tcl
+
+# repair on the extracted wires, and a second detailed route of the nets it touches
+export POST_DETAIL_ROUTE_TCL = flow/ebr_top/route_eco.tcl
 export POST_FILLCELL_TCL = flow/ebr_partition/fill.tcl
 
 # project files by the step that reads them first; the partition's views, scan chains and
@@ -103,6 +109,7 @@ stamp_files.3_3_place_gp = flow/ebr_top/place.tcl flow/lib/scan_enable.tcl flow/
   flow/ebr_top/global_place.tcl flow/ebr_top/scan_chains.tcl flow/lib/scan_chains.tcl $(PARTITION_SCAN_REPORT)
 stamp_files.4_1_cts = flow/ebr_top/clock_tree.tcl flow/ebr_top/cts_repair.tcl flow/lib/clock_tree.tcl
 stamp_files.5_1_grt = flow/ebr_top/band_repeaters.tcl flow/ebr_top/global_route.tcl
+stamp_files.5_2_route = flow/ebr_top/route_eco.tcl
 stamp_files.5_3_fillcell = flow/ebr_partition/fill.tcl
 stamp_files.6_1_merged = $(ADDITIONAL_GDS)
 include flow/lib/stamps.mk

@@ -66,7 +66,8 @@ set partition_width [um [$partition_master getWidth]]
 set partition_height [um [$partition_master getHeight]]
 
 # u_part2 and u_part0 stack on the left edge, u_part1 beside u_part0, u_part3 under the notch;
-# every partition faces the hub or a feed channel with its broadcast edge
+# every partition faces the hub or a feed channel with its broadcast edge. u_part3 stands 3 rows
+# above the halo that the rows keep from it, and its lane port buffers stand in those rows.
 set edge_margin 2.0
 set lane_strip 20.0
 set channel 12.0
@@ -75,11 +76,12 @@ set lower_y $lane_strip
 set upper_y [expr { $lower_y + $partition_height + $channel }]
 set middle_x [expr { $left_x + $partition_width + $channel }]
 set right_x [expr { $notch_x + $edge_margin }]
+set buffer_rows_y [expr { $core_y + ceil(3 + $::env(MACRO_ROWS_HALO_Y) / $row_height) * $row_height }]
 set origins [dict create \
   2 [list $left_x $lower_y MY] \
   0 [list $left_x $upper_y MY] \
   1 [list $middle_x $upper_y MY] \
-  3 [list $right_x $edge_margin R0]]
+  3 [list $right_x $buffer_rows_y R0]]
 
 dict for {index origin} $origins {
   lassign $origin x y orient
@@ -126,12 +128,14 @@ dict for {index origin} $memory_origins {
   $inst setPlacementStatus FIRM
 }
 
+# the strip under u_part3 is no feed: its rows hold the lane port buffers
 foreach channel_box [feed_channels] {
+  if { [lindex $channel_box 1] == 0 } {
+    continue
+  }
   utl::info FLW 722 "feed channel [format {%.2f %.2f %.2f %.2f} {*}$channel_box]"
   cut_rows_in {*}$channel_box
 }
-
-source flow/ebr_top/pins.tcl
 
 # Right of u_part3 only group 3's muon lane registers stand, in a column beside their pins. The
 # rest of that area has no rows, because the global router finds no layer over u_part3, so

@@ -66,3 +66,6 @@ proc trim_supply { x1 y1 x2 y2 } {
 foreach feed [vertical_feeds] {
   trim_supply {*}$feed
 }
+
+# pins, on tracks clear of the grid
+source flow/ebr_top/pins.tcl

@@ -1,10 +1,44 @@
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-set pin_length 0.2
+set ::pin_length 0.2
 set ::used_tracks [dict create]
+set ::supply_spans [dict create]
 
-# nearest free track of a layer to a target coordinate along an edge, two tracks from any other pin,
-# and no lower than low
+# Supply shapes of a layer that reach an edge, as spans along it. Pins are placed once the grid
+# stands, because an M7 pin one track from an M7 strap broke the spacing rule (run 008).
+proc supply_spans { edge layer_name } {
+  set block [ord::get_db_block]
+  lassign [notch_box] notch_x notch_y
+  switch $edge {
+    left { set line [list x 0] }
+    notch_vertical { set line [list x [dbu $notch_x]] }
+    bottom { set line [list y 0] }
+    notch_horizontal { set line [list y [dbu $notch_y]] }
+  }
+  lassign $line axis coordinate
+  set reach [dbu 1.0]
+  set spans {}
+  foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if { [$box isVia] || [[$box getTechLayer] getName] != $layer_name } {
+          continue
+        }
+        if { $axis == "x" } {
+          if { [$box xMin] <= $coordinate + $reach && [$box xMax] >= $coordinate - $reach } {
+            lappend spans [list [$box yMin] [$box yMax]]
+          }
+        } elseif { [$box yMin] <= $coordinate + $reach && [$box yMax] >= $coordinate - $reach } {
+          lappend spans [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+  }
+  return $spans
+}
+
+# nearest free track of a layer to a target coordinate along an edge, two tracks from any other pin
+# and from any supply shape, and no lower than low
 proc claim_track { edge layer_name target { low "" } } {
   set block [ord::get_db_block]
   set layer [[ord::get_db_tech] findLayer $layer_name]
@@ -15,6 +49,10 @@ proc claim_track { edge layer_name target { low "" } } {
     lassign [$grid getGridPatternX 0] origin count step
   }
   set key "$edge $layer_name"
+  if { ![dict exists $::supply_spans $key] } {
+    dict set ::supply_spans $key [supply_spans $edge $layer_name]
+  }
+  set keep_out [expr { 1.5 * $step }]
   set nearest [expr { int(round(([dbu $target] - $origin) / double($step))) }]
   for { set distance 0 } { $distance < $count } { incr distance } {
     foreach index [list [expr { $nearest + $distance }] [expr { $nearest - $distance }]] {
@@ -27,6 +65,17 @@ proc claim_track { edge layer_name target { low "" } } {
       if { [dict exists $::used_tracks $key [expr { $index - 1 }]] ||
            [dict exists $::used_tracks $key $index] ||
            [dict exists $::used_tracks $key [expr { $index + 1 }]] } {
+        continue
+      }
+      set track [expr { $origin + $index * $step }]
+      set blocked 0
+      foreach span [dict get $::supply_spans $key] {
+        if { $track > [lindex $span 0] - $keep_out && $track < [lindex $span 1] + $keep_out } {
+          set blocked 1
+          break
+        }
+      }
+      if { $blocked } {
         continue
       }
       dict set ::used_tracks $key $index 1
@@ -54,15 +103,14 @@ proc claim_nearest_track { edge layer_names target { low "" } } {
 
 # a pin on an edge of the L, its shape inside the L and touching the edge
 proc place_edge_pin { name edge layer_name position edge_coordinate } {
-  global pin_length
   set layer [[ord::get_db_tech] findLayer $layer_name]
   set width [um [$layer getWidth]]
-  set half [expr { $pin_length / 2 }]
+  set half [expr { $::pin_length / 2 }]
   switch $edge {
-    left { set location [list [expr { $edge_coordinate + $half }] $position]; set size [list $pin_length $width] }
-    notch_vertical { set location [list [expr { $edge_coordinate - $half }] $position]; set size [list $pin_length $width] }
-    bottom { set location [list $position [expr { $edge_coordinate + $half }]]; set size [list $width $pin_length] }
-    notch_horizontal { set location [list $position [expr { $edge_coordinate - $half }]]; set size [list $width $pin_length] }
+    left { set location [list [expr { $edge_coordinate + $half }] $position]; set size [list $::pin_length $width] }
+    notch_vertical { set location [list [expr { $edge_coordinate - $half }] $position]; set size [list $::pin_length $width] }
+    bottom { set location [list $position [expr { $edge_coordinate + $half }]]; set size [list $width $::pin_length] }
+    notch_horizontal { set location [list $position [expr { $edge_coordinate - $half }]]; set size [list $width $::pin_length] }
   }
   place_pin -pin_name $name -layer $layer_name -location $location -pin_size $size
 }

@@ -2,20 +2,40 @@ source flow/ebr_top/geometry.tcl
 source flow/lib/scan_enable.tcl
 source flow/ebr_top/lane_registers.tcl
 
-# lanes from the partitions reach their pins over top wire alone, so those nets get no port
-# buffers or repeaters; the strip under u_part3 has no rows for them anyway
+# A buffer beside each lane port that a partition drives, in the rows between the port and the
+# partition or the strip under u_part2, locked through global placement like the muon lane
+# registers. The port side of each buffer is held from the flow's own port buffering.
 set block [ord::get_db_block]
-set held 0
+set core [$block getCoreArea]
+set site [[lindex [$block getRows] 0] getSite]
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set lane_buffers 0
 foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if { $net == "NULL" || ![regexp {^lane[0-3]_} [$bterm getName]] } {
+  set port_net [$bterm getNet]
+  if { $port_net == "NULL" || ![regexp {^lane[0-3]_} [$bterm getName]] } {
     continue
   }
-  foreach iterm [$net getITerms] {
-    if { [[$iterm getInst] getMaster] != "NULL" && [[[$iterm getInst] getMaster] getName] == "ebr_partition" } {
-      $net setDoNotTouch 1
-      incr held
+  set source ""
+  foreach iterm [$port_net getITerms] {
+    if { [$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] == "ebr_partition" } {
+      set source $iterm
     }
   }
+  if { $source == "" } {
+    continue
+  }
+  set lane_net [odb::dbNet_create $block "[$bterm getName]_partition"]
+  $source disconnect
+  $source connect $lane_net
+  set buffer [odb::dbInst_create $block $buffer_master "[$bterm getName]_port_buffer"]
+  [$buffer findITerm A] connect $lane_net
+  [$buffer findITerm Y] connect $port_net
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr { [$core xMin] + (([$box xMin] - [$core xMin]) / [$site getWidth]) * [$site getWidth] }]
+  $buffer setLocation $x [$core yMin]
+  $buffer setPlacementStatus LOCKED
+  $port_net setDoNotTouch 1
+  lappend ::lane_register_cells $buffer
+  incr lane_buffers
 }
-utl::info FLW 750 "$held lane nets held as top wire"
+utl::info FLW 750 "$lane_buffers lane port buffers beside their pins"
