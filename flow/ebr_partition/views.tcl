@@ -18,14 +18,15 @@ if { $stage eq "6_final" } {
 }
 
 # write_timing_model counts the clock port's driving cell into every arc, so
-# the constraints are read without it
+# the constraints are read without it. The port budgets stay on the clock
+# edge here, since the arcs below are measured with delays of their own.
 set ::timing_views 1
-set ::clock_tree_built 1
 if { [info exists ::env(VIEWS_SDC)] } {
   read_sdc $::env(VIEWS_SDC)
 } else {
   read_sdc $::env(PARTITION_SDC)
 }
+set_propagated_clock [all_clocks]
 
 # the functional constraints hold scan_en low, and the views keep its arcs
 # for the shift mode of the level above
@@ -34,8 +35,113 @@ unset_case_analysis [get_ports scan_en]
 # the model takes source latency into its arcs
 set_clock_latency -source 0 [all_clocks]
 
+# boundary slews
+# Every arc of the model is a scalar taken at one slew, so the data inputs are
+# taken at the slew limit that the view gives them (the kit's 320 ps), and the
+# clock pin at both ends of a window of 10 to 80 ps, which the top's tree keeps
+# with a buffer beside each partition's clock pin: setup arcs see the earliest
+# internal clock and hold arcs the latest. At 0 ps, as before, the broadcast
+# into u_part0 read 149 ps better than flat timing of run 008, whose pins saw
+# up to 1,011 ps.
+set clock_ports [get_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]]
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if { [get_full_name $port] ni {VDD VSS} } {
+    lappend data_inputs $port
+  }
+}
+set data_slew 320
+set clock_slew_min 10
+set clock_slew_max 80
+set_input_transition -max $data_slew $data_inputs
+set_input_transition -min 0 $data_inputs
+set_input_transition -min $clock_slew_min $clock_ports
+set_input_transition -max $clock_slew_max $clock_ports
+
 set corner $::env(CORNERS)
-write_timing_model $views/$::env(DESIGN_NAME)_$corner.lib
+set model $views/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model $model
+
+# derated setup and hold arcs
+# write_timing_model leaves set_timing_derate out of its setup and hold arcs,
+# and the level above derates no check arc, so the partition's own 5% would be
+# lost. Each arc is measured again on the derated paths, from the port with no
+# input delay to the worst register of its edge, and written over the model's.
+proc check_margins { ports period } {
+  set margins {}
+  foreach port $ports {
+    set name [get_full_name $port]
+    foreach edge {rise fall} {
+      foreach {check side} {setup max hold min} {
+        set path [lindex [find_timing_paths -path_delay $side -${edge}_from $port \
+          -group_path_count 1 -endpoint_path_count 1] 0]
+        if { $path eq "" } {
+          continue
+        }
+        set slack [get_property $path slack]
+        dict set margins $name $check $edge [expr { $check eq "setup" ? $period - $slack : -$slack }]
+      }
+    }
+  }
+  return $margins
+}
+
+proc write_margins { model margins } {
+  set channel [open $model]
+  set lines [split [read $channel] \n]
+  close $channel
+  set pin ""
+  set check ""
+  set edge ""
+  set written 0
+  set result {}
+  foreach line $lines {
+    if { [regexp {^\s*pin\("(.*)"\)} $line -> pin] } {
+      set check ""
+    } elseif { [regexp {timing_type : (setup|hold)_rising;} $line -> check] } {
+    } elseif { [regexp {^\s*(rise|fall)_constraint\(scalar\)} $line -> edge] } {
+    } elseif { $check ne "" && $edge ne "" && [regexp {^(\s*)values\("} $line -> indent] } {
+      if { [dict exists $margins $pin $check $edge] } {
+        set line [format {%svalues("%.5f");} $indent [dict get $margins $pin $check $edge]]
+        incr written
+      }
+      set edge ""
+    }
+    lappend result $line
+  }
+  set channel [open $model w]
+  puts -nonewline $channel [join $result \n]
+  close $channel
+  return $written
+}
+
+set clocks [all_clocks]
+if { [llength $clocks] == 1 } {
+  set_clock_uncertainty 0 $clocks
+  set_input_delay 0 -clock $clocks $data_inputs
+  set margins [check_margins $data_inputs [get_property $clocks period]]
+  utl::info FLW 790 "[write_margins $model $margins] setup and hold values of $model taken with derates"
+} else {
+  utl::warn FLW 791 "[llength $clocks] clocks: the setup and hold arcs of $model carry no derate"
+}
+
+# slew limits
+# A pin with no limit is never repaired above, and the arcs hold only up to
+# the slews they were taken at.
+set channel [open $model]
+set text [read $channel]
+close $channel
+foreach port $data_inputs {
+  set name [string map {[ \\[ ] \\]} [get_full_name $port]]
+  regsub "(pin\\(\"$name\"\\) .\\n\\s*direction : input;\\n)" $text "\\1      max_transition : $data_slew;\n" text
+}
+foreach port $clock_ports {
+  regsub "(pin\\(\"[get_full_name $port]\"\\) .\\n\\s*direction : input;\\n)" $text "\\1      max_transition : $clock_slew_max;\n" text
+}
+set channel [open $model w]
+puts -nonewline $channel $text
+close $channel
+
 if { $corner eq "slow" } {
   write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
 }
