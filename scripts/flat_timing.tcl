@@ -136,6 +136,10 @@ source [dict get $inputs sdc]
 if {$mode eq "func"} {
   set_false_path -through [get_pins u_part*/scan_in*]
 }
+# the banks have a typical view only, and the partition's constraints give them 10%, which the
+# top's constraints do not carry
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 
