@@ -90,6 +90,15 @@ partition-picture: $(PARTITION_FINAL)
 top-picture:
 	$(PYTHON_EXE) flow/lib/layout_picture.py $(TOP_RESULTS_DIR)/6_final.gds build/ebr_top/reports/asap7/ebr_top/base/6_routed.png 2000
 
+# static drop of the last top sign-off over the routed outline, one picture a supply net
+top-drop-pictures:
+	for net in VDD VSS; do \
+		$(PYTHON_EXE) flow/lib/drop_picture.py build/signoff_top/ir/$$net.voltage.csv $(TOP_RESULTS_DIR)/6_final.def \
+			build/ebr_top/reports/asap7/ebr_top/base/6_drop_$$net.png --title "$$net" \
+			--lef $(PARTITION_RESULTS)/ebr_partition.lef --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef \
+			|| exit 1; \
+	done
+
 handoff: $(PARTITION_VIEW_FILES) $(TOP_RESULTS_DIR)/6_final.odb
 	mkdir -p $(HANDOFF)/ebr_partition $(HANDOFF)/ebr_top
 	cp $(PARTITION_RESULTS)/6_final.gds $(PARTITION_RESULTS)/6_final.v $(PARTITION_RESULTS)/6_final.spef \

@@ -83,4 +83,5 @@ The project's own checks (`make own-checks`) cover what the command does not: sc
 | `make own-checks` | the project's own checks, each with the damaged input that it must fail on |
 | `make signoff` | every level from its sources to GDS, `signoff run` at each level, and the own checks |
 | `make partition-picture`, `make top-picture` | pictures of the routed layouts (M2 to M7) |
+| `make top-drop-pictures` | maps of the top's static drop on VDD and VSS from its last sign-off, with partitions and memories outlined |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
