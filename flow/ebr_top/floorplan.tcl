@@ -47,7 +47,9 @@ set site [[lindex [$block getRows] 0] getSite]
 set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
 
-# notch for the link deserializers, the top-right quarter of the outline
+# Notch for the link deserializers, the top-right quarter of the outline. The row under it goes
+# too, since its upper rail would lie on the notch's edge, where the grid draws no rail and no
+# via (run 008 fed that row over its cells' own pins from the notch's corner, 64.5 mV down).
 set notch [notch_box]
 lassign $notch notch_x notch_y die_width die_height
 odb::dbBlockage_create $block {*}[lmap v $notch { dbu $v }]
@@ -56,7 +58,7 @@ foreach layer [$tech getLayers] {
     odb::dbObstruction_create $block $layer {*}[lmap v $notch { dbu $v }]
   }
 }
-cut_rows_in {*}$notch
+cut_rows_in $notch_x [expr { $notch_y - $row_height }] $die_width $die_height
 
 # partitions
 set partitions [partition_instances]
