@@ -8,13 +8,15 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# rails and straps over the L; the notch stays obstructed on every layer
+# Rails and straps over the L; the notch stays obstructed on every layer. M6 and M7 are laid at
+# their dense pitch everywhere, and pdn_trim.tcl thins them outside the dense zones to every
+# second M6 and every eighth M7 strap, which are the straps of the sparse grid.
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.131 -pitch 1.35 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -25,7 +27,11 @@ define_pdn_grid -name partition -macro -cells ebr_partition -voltage_domains COR
   -grid_over_pg_pins
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# muon memories: M4 supply pins under the M5 straps
+# Muon memories: a pair of wide M5 straps over the M4 supply pins, near the middle where the
+# drop analysis draws each pin's current, and right of it so that the lane pins under the
+# memory of list 3 keep their M5 tracks. The core's M6 crosses them.
 define_pdn_grid -name memory -macro -cells fakeregfile_64x64 -voltage_domains CORE \
-  -halo {2.0 2.0 2.0 2.0}
+  -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid memory -layer M5 -width 0.312 -spacing 0.12 -pitch 20.0 -offset 4.464
 add_pdn_connect -grid memory -layers {M4 M5}
+add_pdn_connect -grid memory -layers {M5 M6}
