@@ -381,14 +381,55 @@ Power grid
 ----------
 
 The partition grid has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6.
-The top has the same rails and straps in its own rows and adds M7 straps over the whole L, which join the partitions' M6 pins.
-The feed channel and strip get no straps.
+The top has the same rails in its own rows, with an M2 to M5 via stack wherever a rail crosses an M5 strap, and adds M7, which joins the partitions' M6 pins.
+Its M6 and M7 straps are dense where the current is high and M7 carries no signal wire, and sparse where the hub's long nets need M7.
 Signal and supply routing end at M6 in a partition and at M7 at the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 14 64
+
+   * - layer
+     - width
+     - pitch per net
+     - where
+   * - M5
+     - 0.12 um
+     - 5.4 um
+     - the whole L, except over the muon stores
+   * - M5
+     - 0.312 um
+     - one pair
+     - over each muon store, VSS then VDD from 4.31 to 5.05 um right of its left edge
+   * - M6
+     - 0.288 um
+     - 2.7 um
+     - the hub's foot, between ``u_part2`` and ``u_part3`` from 3 to 45 um above the lower die edge
+   * - M6
+     - 0.288 um
+     - 5.4 um
+     - the rest of the L
+   * - M7
+     - 0.544 um
+     - 1.35 um
+     - the partitions, the channels between them and along the die's upper and left edges, the band above ``u_part3`` and the hub's foot
+   * - M7
+     - 0.544 um
+     - 10.8 um
+     - the hub above its foot, the strip below ``u_part2`` and the area right of ``u_part3``
+
+The feed channel and strip get no straps above M4.
+The row under the notch is cut at the notch's corner, because its upper rail would lie on the notch's edge, where the grid can place neither rail nor via.
+M7 ends 1 um below the notch's horizontal edge, clear of the sector pins there.
+The dense M7 of the hub's foot starts 3 um above the lower die edge, and the channel under ``u_part3`` keeps the sparse M7, so that the lane pins on M7 there are reached as before.
 
 The static drop limit of 3% per rail is shared as 1.0% inside a partition and 2.0% at the top, because the drops of the two levels add.
 Each 128x64 bank is taken at 1.5 mW (9.0 mW per partition) and each 64x64 store at 0.8 mW.
+Sign-off adds the store's own Liberty power to that figure, so each store draws 6.6 mW, and the four stores make the lowest 35 um of the hub the densest load of the top at 5.3 W/mm2, against 0.7 W/mm2 in the rest of the hub and 4.3 W/mm2 in a partition.
 The top is fed at a source on each M7 strap every 40 um along it, as a chip grid with M8 straps at a 40 um pitch would feed it.
-The feed points are written from the top's floorplan into its sign-off configuration (``make top-power-sources``), 250 on VDD and 222 on VSS, and VSS's are offset by half the pitch.
+The feed points are written from the top's floorplan into its sign-off configuration (``make top-power-sources``), 1,325 on VDD and 1,231 on VSS, and VSS's are offset by half the pitch.
+VSS is therefore fed no lower than 40 um above the die's lower edge, and the dense M6 and M7 of the hub's foot carry the stores' ground current up to that row.
+On the placed top of run 008, the drop analysis with this grid reads 10.8 mV on VDD and 11.1 mV on VSS (1.55% and 1.59%), at ``u_part1`` and at the store of list 2.
 
 Scan
 ----
