@@ -83,10 +83,13 @@ stamp-check:
 # early views of the placed partition, for the top's synthesis and early sign-off in CI
 PLACED_VIEWS = build/ebr_partition/placed_views
 
+# The three corners run side by side, about 3 minutes each, mostly in measuring the arcs again
+# with derates.
 partition-placed-views: partition-place
-	$(PARTITION_FLOW) run RUN_SCRIPT=flow/ebr_partition/views.tcl RUN_LOG_NAME_STEM=3_views_slow CORNERS=slow VIEWS_STAGE=3_place VIEWS_DIR=$(PLACED_VIEWS)
-	$(PARTITION_FLOW) run RUN_SCRIPT=flow/ebr_partition/views.tcl RUN_LOG_NAME_STEM=3_views_fast CORNERS=fast VIEWS_STAGE=3_place VIEWS_DIR=$(PLACED_VIEWS)
-	$(PARTITION_FLOW) run RUN_SCRIPT=flow/ebr_partition/views.tcl RUN_LOG_NAME_STEM=3_views_typical CORNERS=typical VIEWS_STAGE=3_place VIEWS_DIR=$(PLACED_VIEWS)
+	pids=""; for corner in slow fast typical; do \
+		$(PARTITION_FLOW) run RUN_SCRIPT=flow/ebr_partition/views.tcl RUN_LOG_NAME_STEM=3_views_$$corner \
+			CORNERS=$$corner VIEWS_STAGE=3_place VIEWS_DIR=$(PLACED_VIEWS) NUM_CORES=1 & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid || exit 1; done
 
 # hand-off views of both levels: GDS, abstract, Liberty for each corner, netlist, parasitics
 # and constraints

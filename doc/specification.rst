@@ -375,8 +375,14 @@ Clock tree
 ``clk_core`` enters on the left edge of the top.
 Each partition builds its own tree from its clock pin, to its flops, its FIFO entry clock gates and the read and write clocks of its banks, and its insertion delay is part of its timing view.
 The top tree drives the top registers, the clock pins of the muon stores (hung on the register tree, not on a macro tree) and the four partition clock pins.
-It is balanced to the partitions' insertion delay, so that registers on both sides of a partition boundary are within about 30 ps in flat timing.
-``clk_cfg`` has its own small tree near the left edge.
+Each partition clock pin has a branch of its own from the root of the tree's macro side, two BUFx12 about 50 um apart with the last one beside the pin, so that the pin sees a short wire and an edge well inside the window of its view.
+The tree builder balances that side against the register tree with the insertion that the partition's view gives (``max_clock_tree_path``), so that registers on both sides of a partition boundary are within about 30 ps in flat timing.
+``clk_cfg`` has its own small tree near the left edge, whose registers stand partly at the register port and partly in the hub.
+Each of its sinks is moved to the nearest leaf buffer after the tree is built, and a leaf with more than 12 sinks is split, since the tree builder's leaves spanned up to 106 um and broke the 60 ps limit on clock edges.
+
+The partition's timing views are scalar Liberty tables, one corner a session.
+Their data inputs are taken at the kit's 320 ps slew limit, which each view also sets on its pins so that the top repairs every partition input to it, and the clock pin at a window of 10 to 80 ps.
+Their setup and hold values are measured again on the derated paths, because the tool that writes them leaves the 5% derate out of its checks.
 Clock gates are ``ebr_clock_gate`` instances, with the test enable on ``scan_en``.
 
 Power grid

@@ -3,6 +3,7 @@ source flow/lib/clock_tree.tcl
 # Repair on the routed top with extracted wires. In run 008 the routed wires took 17 pins over
 # the slew limit and one input register 5.3 ps under its hold limit, although repair on the
 # global routes had met both.
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_before_eco.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 report_timing_corners "routed, before the ECO"
