@@ -398,9 +398,9 @@ Signal and supply routing end at M6 in a partition and at M7 at the top.
      - 5.4 um
      - the whole L, except over the muon stores
    * - M5
-     - 0.312 um
-     - one pair
-     - over each muon store, VSS then VDD from 4.31 to 5.05 um right of its left edge
+     - 0.12 um
+     - 0.384 um
+     - over the right half of each muon store, from 4.40 um right of its left edge
    * - M6
      - 0.288 um
      - 2.7 um
@@ -429,7 +429,7 @@ Sign-off adds the store's own Liberty power to that figure, so each store draws 
 The top is fed at a source on each M7 strap every 40 um along it, as a chip grid with M8 straps at a 40 um pitch would feed it.
 The feed points are written from the top's floorplan into its sign-off configuration (``make top-power-sources``), 1,325 on VDD and 1,231 on VSS, and VSS's are offset by half the pitch.
 VSS is therefore fed no lower than 40 um above the die's lower edge, and the dense M6 and M7 of the hub's foot carry the stores' ground current up to that row.
-On the placed top of run 008, the drop analysis with this grid reads 10.8 mV on VDD and 11.1 mV on VSS (1.55% and 1.59%), at ``u_part1`` and at the store of list 2.
+On the placed top of run 008, the drop analysis with this grid reads 10.8 mV on VDD and 10.4 mV on VSS (1.55% and 1.49%), both at a partition's supply pins.
 
 Scan
 ----

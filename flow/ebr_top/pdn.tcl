@@ -27,11 +27,13 @@ define_pdn_grid -name partition -macro -cells ebr_partition -voltage_domains COR
   -grid_over_pg_pins
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# Muon memories: a pair of wide M5 straps over the M4 supply pins, near the middle where the
-# drop analysis draws each pin's current, and right of it so that the lane pins under the
-# memory of list 3 keep their M5 tracks. The core's M6 crosses them.
+# Muon memories: M5 straps over the right half of the M4 supply pins, from just right of the
+# middle, where the drop analysis draws each pin's current, so that the lane pins under the
+# memory of list 3 keep their M5 tracks. Wider straps get vias whose M4 is as tall as the pin,
+# 96 nm, which breaks M4.W.3, so they stay at 0.12 um. The last VSS strap lies on the pins' ends
+# and gets no via there (PDN-0110). The core's M6 crosses them.
 define_pdn_grid -name memory -macro -cells fakeregfile_64x64 -voltage_domains CORE \
   -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe -grid memory -layer M5 -width 0.312 -spacing 0.12 -pitch 20.0 -offset 4.464
+add_pdn_stripe -grid memory -layer M5 -width 0.12 -spacing 0.072 -pitch 0.384 -offset 4.464
 add_pdn_connect -grid memory -layers {M4 M5}
 add_pdn_connect -grid memory -layers {M5 M6}
