@@ -396,7 +396,7 @@ Signal and supply routing end at M6 in a partition and at M7 at the top.
    * - M5
      - 0.12 um
      - 5.4 um
-     - the whole L, except over the muon stores
+     - the L outside the partitions, the feed channel and strip, and the muon stores
    * - M5
      - 0.12 um
      - 0.384 um
