@@ -2,10 +2,26 @@ source flow/lib/clock_tree.tcl
 
 # Repair on the routed top with extracted wires. In run 008 the routed wires took 17 pins over
 # the slew limit and one input register 5.3 ps under its hold limit, although repair on the
-# global routes had met both.
+# global routes had met both. Setup repair is left out, since on the routed top it stopped on a
+# pin without global route (GRT-0703).
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_before_eco.odb
+
+# The extraction is written out and read back for each corner, since the timer does not take
+# extract_parasitics alone (its wires read 1 to 3 fF between tree buffers 50 um apart). Nets
+# that repair adds or changes get placement estimates.
+proc read_extracted_wires { } {
+  set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+global_route -start_incremental
+read_extracted_wires
 report_timing_corners "routed, before the ECO"
 report_check_types -max_slew -max_capacitance -violators
 
@@ -17,7 +33,6 @@ foreach inst [$block getInsts] {
 
 # Extracted wires need less margin than estimated ones, and 5% and 5 ps are kept for the
 # difference between this extraction and sign-off's. Hold repair may use the kit's hold buffers.
-global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
 set hold_buffers [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 unset_dont_use $hold_buffers
@@ -64,6 +79,6 @@ utl::info FLW 790 "route ECO: $changed cells added or changed, [dict size $touch
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+read_extracted_wires
 report_timing_corners "routed, after the ECO"
 report_check_types -max_slew -max_capacitance -violators
