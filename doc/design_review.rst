@@ -80,8 +80,8 @@ The fixes are part of the Lyttelton-EBR Specification and the Lyttelton-EBR Inte
    * - R13
      - With a buffer at the pin, ``u_part0``'s lanes missed their 445 ps budget by up to 40.1 ps after the tree (35 of 197 ports): the placed repeaters on their 200 to 300 um route were weak (a BUFx2 driving 25 fF with a 204 ps edge).
      - high
-     - The partitions' clock pins take branches of their own from the tree's root, which clock ``u_part0`` 24 ps earlier, and timing repair at the tree and at global route sizes the repeaters.
-     - The top's sign-off in run 009
+     - None yet. The partitions' clock pins take branches of their own, which clocked ``u_part0`` 24 ps earlier and met the lanes at global route (+51 ps), but the routed lanes of ``u_part0`` read up to 120 ps slower than their global routes, over about 120 um of the channel under ``u_part0`` with no rows. The planned fix is a lane load in the partition's constraints, so that the partition sizes its lane drivers for the top's wire, and repeaters placed by the flow at the channel's foot.
+     - ``signoff/pending`` with the figures of run 010
    * - R14
      - The floorplan targets still placed ``u_part3`` at (269.328, 1.92), so the floorplan check in CI fails on the raised partition.
      - medium

@@ -184,6 +184,36 @@ Utilization of a level is the area of its placed standard cells and macros over 
 At the top the partitions count as placed blocks at their outline, and the core is the L without the notch.
 The partitions are at 52% and the top at 54%.
 The plan's first sizes rested on cell estimates (24,000 cells of about 0.179 um2 per partition, 16,000 in the top).
+The partition synthesizes close to its estimate, and the top's own logic to 22,222 cells (19,505 logic cells and 4,265 flops), so the top's planned size is corrected to 22,000 cells.
+Region assignment holds most of the difference: the six sectors' objects are matched against the bounds of eight regions, with the duplication for overlap bands, which takes about half of the top's logic, and the muon store's entry masks and lists about a quarter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - top unit, synthesized alone
+     - generic gates
+     - flops
+   * - ``ebr_region_assign``
+     - 10,906
+     - 967
+   * - ``ebr_muon_store`` (memories excluded)
+     - 5,176
+     - 1,086
+   * - ``ebr_reg_block``
+     - 1,311
+     - 44
+   * - ``ebr_top_counters``
+     - 1,124
+     - 544
+   * - ``ebr_bounds``
+     - 1,094
+     - 640
+   * - ``ebr_sector_input``, ``ebr_broadcast``, ``ebr_cfg_port``, ``ebr_event_ctrl``, ``ebr_reset_ctrl``
+     - 1,141
+     - 990
+
+The gate counts come from Yosys's generic synthesis of each unit alone with two-input gates and multiplexers, so they show the units' shares rather than the flow's cell count.
 The outlines below are derived by the same rules from the cell area measured at the first synthesis at ``FIFO_DEPTH`` 10.
 
 The RTL is frozen at that synthesis, at commit ``a1526b3`` with ``FIFO_DEPTH`` 10.

@@ -89,3 +89,21 @@ A record of each run that decided something stands beside this table.
      - 2 (router, M7 pins beside straps), 0 beyond stock (sign-off, 292 of 1,458 windows)
      - 3,742 of the top's own cells, 54.2% of the L routed
      - scan chains through the partitions, lane pins of ``u_part0`` below ``u_part2``, band repeaters round ``u_part3``; drop 9.21%
+   * - 009
+     - ebr_partition
+     - GDS, full sign-off (PASS)
+     - +15.4 ps / 0 routed (-2.0 ps / -6.7 ps at global route)
+     - +0.2 ps routed (+6.0 ps at global route)
+     - 0
+     - 0 (router), 0 beyond stock (sign-off)
+     - 5,833 of cells, 58.1% routed
+     - scan chains reordered by clock leaf, kit hold buffers and 6 ps margin: 1,845 hold buffers in place of 11,385
+   * - 010
+     - ebr_top
+     - GDS, full sign-off (FAIL, every miss in ``signoff/pending``)
+     - -46.6 ps / -1.03 ns on 60 lane ports at sign-off (-5.2 ps at global route); flat -109.1 ps
+     - -0.8 ps at one memory pin (sign-off); -34.7 ps on ``scan_en`` in the shift mode
+     - 0
+     - 33 (router, M2 and M3), LVS pass
+     - 54.5% of the L routed
+     - views at the slew limit with derates, lane port buffers, partition clock branches, denser grid; the repair on extracted wires left out after its detailed route broke the routing check

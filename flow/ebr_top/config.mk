@@ -94,8 +94,6 @@ export PRE_GLOBAL_ROUTE_TCL = flow/ebr_top/band_repeaters.tcl
 # buffers from repair at global route and fill need their supplies
 export POST_GLOBAL_ROUTE_TCL = flow/ebr_top/global_route.tcl
 
-# repair on the extracted wires, and a second detailed route of the nets it touches
-export POST_DETAIL_ROUTE_TCL = flow/ebr_top/route_eco.tcl
 export POST_FILLCELL_TCL = flow/ebr_partition/fill.tcl
 
 # project files by the step that reads them first; the partition's views, scan chains and
@@ -109,7 +107,6 @@ stamp_files.3_3_place_gp = flow/ebr_top/place.tcl flow/lib/scan_enable.tcl flow/
   flow/ebr_top/global_place.tcl flow/ebr_top/scan_chains.tcl flow/lib/scan_chains.tcl $(PARTITION_SCAN_REPORT)
 stamp_files.4_1_cts = flow/ebr_top/clock_tree.tcl flow/ebr_top/cts_repair.tcl flow/lib/clock_tree.tcl
 stamp_files.5_1_grt = flow/ebr_top/band_repeaters.tcl flow/ebr_top/global_route.tcl
-stamp_files.5_2_route = flow/ebr_top/route_eco.tcl
 stamp_files.5_3_fillcell = flow/ebr_partition/fill.tcl
 stamp_files.6_1_merged = $(ADDITIONAL_GDS)
 include flow/lib/stamps.mk

@@ -24,10 +24,12 @@ foreach bterm [$block getBTerms] {
   if { $source == "" } {
     continue
   }
-  set lane_net [odb::dbNet_create $block "[$bterm getName]_partition"]
+  # names without brackets, which readers of the parasitics take for a bus bit
+  set stem [string map {[ _ ] {}} [$bterm getName]]
+  set lane_net [odb::dbNet_create $block "${stem}_partition"]
   $source disconnect
   $source connect $lane_net
-  set buffer [odb::dbInst_create $block $buffer_master "[$bterm getName]_port_buffer"]
+  set buffer [odb::dbInst_create $block $buffer_master "${stem}_port_buffer"]
   [$buffer findITerm A] connect $lane_net
   [$buffer findITerm Y] connect $port_net
   set box [[lindex [$bterm getBPins] 0] getBBox]

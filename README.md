@@ -4,11 +4,11 @@ Lyttelton-EBR is the event-buffer router of a collider Level-1 correlator chip, 
 It takes six sector streams of 64-bit objects and one muon stream, assigns every object to the eta-phi regions whose programmed bounds it falls in, buffers each region's objects for one event in double-buffered two-port SRAM banks, and sends each region's event on four lanes in a fixed 64-cycle slot.
 The top level `ebr_top` is L-shaped and holds four instances of one hardened partition, `ebr_partition`, each of which owns two of the eight regions.
 
-<img src="runs/images/008_top_routed.png" width="640" alt="routed top level, M2 to M7: four partitions, the hub with the muon memories, and the notch at the top right">
+<img src="runs/images/010_top_routed.png" width="640" alt="routed top level, M2 to M7: four partitions, the hub with the muon memories, and the notch at the top right">
 
-The design is **not signed off**. The partition is routed to GDS and passes every check of `signoff run` (SIGNOFF PASS, run 007). The top level is routed to GDS with the partitions inside it and has had one full `signoff run` (run 008), which fails on slew, the lane ports' buffers, a 5.3 ps hold miss at one input, the reset synchronizer's place in a scan chain, the gate simulation, clock slew at five `clk_cfg` pins, two M7 spacing markers, and a static drop of 9.2% against 2.0%. The project's own flat timing and boundary skew checks fail too. Each miss stands in `signoff/pending` with its figure and cause.
+The design is **not signed off**. The partition is routed to GDS and passes every check of `signoff run` (SIGNOFF PASS, run 009). The top level is routed to GDS with the partitions inside it and fails `signoff run` (run 010) on setup at SS on the lanes of `u_part0` (-46.6 ps) and its broadcast (-43.1 ps), slew at 24 of `u_part0`'s broadcast pins, a 0.8 ps hold miss at FF, `scan_en` hold in the shift mode, port skew of the muon lane registers of group 3, one clock pin at 60.9 ps against 60 ps, partial parasitics on the lane port buffers' nets and 33 router markers. The project's own flat timing, boundary skew at SS and partition utilization fail too. Each miss stands in `signoff/pending` with its figure and cause.
 
-`make signoff` has not yet been run from a clean checkout in one piece. The levels of runs 007 and 008 were built stage by stage with the committed flow: the partition from placement to GDS in about 75 minutes on 8 threads, the top from synthesis to GDS in about 55 minutes on 8 threads (the sum of its stages, 35 minutes of them detailed routing), and `signoff run` took 8 minutes for the partition and 34 minutes for the top on 8 threads.
+`make signoff` has not yet been run from a clean checkout in one piece. Runs 009 and 010 were built stage by stage with the committed flow on 8 threads: the partition from synthesis to GDS in about 75 minutes, the top in about 45 minutes, and `signoff run` took 11 minutes for the partition and about 30 minutes for the top.
 
 ## Targets and measured results
 
@@ -16,27 +16,29 @@ Figures come from the run named in `runs/` at the commit that recorded it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core at SS, 0.63 V, 100 C, 5% OCV | 943 ps, setup slack >= 0 | partition +5.2 ps at sign-off; top +12.1 ps at sign-off against the partition's views; flat -29.2 ps on 3 broadcast paths into `u_part0` | 007, 008 |
-| hold at FF, 8 ps uncertainty | >= 0 | partition +1.9 ps at sign-off; top -5.3 ps at one input register (`mu_data[54]`); flat -2.2 ps on 6 scan hops inside `u_part3` | 007, 008 |
+| clk_core at SS, 0.63 V, 100 C, 5% OCV | 943 ps, setup slack >= 0 | partition +15.4 ps at sign-off; top -46.6 ps on `u_part0`'s lanes and -43.1 ps on its broadcast against the partition's views; flat -109.1 ps | 009, 010 |
+| hold at FF, 8 ps uncertainty | >= 0 | partition +0.2 ps at sign-off; top -0.8 ps at one muon memory address pin, and -34.7 ps on `scan_en` in the shift mode | 009, 010 |
 | throughput | >= 6 objects per cycle | 6.0 (`FIGURE objects_per_cycle`, workload run) | bench |
 | first slot after a marker | <= 20 cycles | 11 (`FIGURE first_slot_cycles`) | bench |
-| SLVT share | <= 25% of cells | 0% at each level and in total (`make check-targets`) | 007, 008 |
-| partition utilization | 52% | 52.0% at synthesis, 52.8% placed, 62.8% routed (11,385 hold buffers on scan hops) | 002, 007 |
-| top utilization (L without the notch) | 54% | 53.9% placed, 54.2% routed | 004, 008 |
-| channels between partitions | <= 12 um | 11.868 and 11.982 um | 008 |
-| pin sides | as the specification's floorplan | pass at both levels | 007, 008 |
-| routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6, top on M2 to M7 | 007, 008 |
-| static IR drop | 1.0% partition, 2.0% top | partition VDD 0.920%; top VDD 9.21%, VSS 5.76% | 007, 008 |
-| global-route overflow | 0 | partition 0, top 0 | 007, 008 |
-| clock skew, latency | registers on a boundary within 30 ps | partition 40.0 ps skew, 276.9 ps latency; across a partition boundary up to 60.8 ps at SS and 64.0 ps at FF | 007, 008 |
-| testbench | all runs pass | 12 of 12 on RTL and partition netlist; top gate simulation fails at 0 ns on a partition assertion | bench, 008 |
-| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 at each level | 007, 008 |
-| coverage | 90% of lines and branches | partition 100% lines and branches; top 100% lines, 99.5% branches | 007, 008 |
-| DRC, LVS, routing | clean | partition clean; top LVS pass, DRC 0 markers beyond stock on 292 of 1,458 windows, 2 router markers on M7 | 007, 008 |
-| scan | every chain shifts | partition 8 x 1,257 flops, top 9 chains (8 x 5,552 and 74), `make check-scan-*` | 007, 008 |
-| sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS; top FAIL, every miss listed | 007, 008 |
+| SLVT share | <= 25% of cells | 0% at each level and in total (`make check-targets`) | 009, 010 |
+| partition utilization | 52%, 50 to 55% after routing | 52.0% at synthesis, 55% at the tree, 58.1% routed (1,845 hold buffers, from 11,385 in run 007) | 009 |
+| top utilization (L without the notch) | 54% | 54.5% routed | 010 |
+| cells | partition about 24,000, top about 16,000 of its own (corrected to 22,000) | partition 24,030 at synthesis, 28,973 placed; top 22,222 of its own at synthesis (run 008) | 009, 010 |
+| channels between partitions | <= 12 um | 11.868 and 11.982 um | 010 |
+| pin sides | as the specification's floorplan | pass at both levels | 009, 010 |
+| routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6, top on M2 to M7 | 009, 010 |
+| static IR drop | 1.0% partition, 2.0% top | partition VDD 0.920%; top TOP_IR | 009, 010 |
+| global-route overflow | 0 | partition 0, top 0 | 009, 010 |
+| clock skew, latency | registers on a boundary within 30 ps | partition 43.7 ps skew, 273.5 ps latency; across a partition boundary 50.3 ps at SS and 20.6 ps at FF | 009, 010 |
+| testbench | all runs pass | 12 of 12 on RTL and netlists at both levels | 009, 010 |
+| mutants | 26 of 30 and 14 of 20 | pass at each level | 009, 010 |
+| coverage | 90% of lines and branches | partition 100% lines and branches; top passes | 009, 010 |
+| DRC, LVS, routing | clean | partition clean; top LVS pass, TOP_DRC, 33 router markers on M2 and M3 | 009, 010 |
+| scan | every chain shifts | partition 8 x 1,257 flops, top 9 chains (8 x 5,552 and 74), `make check-scan-*` | 009, 010 |
+| sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS; top FAIL, every miss listed | 009, 010 |
 
 Open items stand with their figures in `signoff/pending`.
+Revision B (the late arbitration change) exists as an RTL patch with its bench cases and passes the design and bench checks on its own configuration; its ECO on the routed partition is not built yet.
 
 ## RTL freeze
 
@@ -72,12 +74,13 @@ The project's own checks (`make own-checks`) cover what the command does not: sc
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (about 16 minutes from a clean checkout): documents, sign-off of design, bench, mutants and coverage at both levels, the four-state check, the partition's flow through placement with its own checks, and `signoff run --early` at both levels |
+| `make ci` | the test command (about 13 minutes from a clean checkout): documents, sign-off of design, bench, mutants and coverage at both levels, the four-state check, the partition's flow through placement with its own checks, and `signoff run --early` at both levels |
 | `make partition-place` | the partition from RTL to a placed database under `build/ebr_partition` |
 | `make partition-final` | the partition on from placement through scan stitching, clock tree, routing and fill to GDS (about 75 minutes on 8 threads, most of it detailed routing) |
 | `make partition-views` | abstract LEF and Liberty views of the routed partition, one corner a session |
 | `make top-place`, `make top-grt` | the top from RTL to a placed database and on to global route with its congestion map, against the partition's views |
 | `make top-final` | the top through clock tree, routing and fill to GDS |
+| `make revision-b-sources` | a copy of the RTL, bench and model with Revision B's patches applied, under `build/revision_b` |
 | `make top-power-sources` | the top's supply feed points, written into `signoff/ebr_top.power.toml` |
 | `make handoff` | the hand-off views of both levels under `build/handoff`: GDS, netlist, SPEF, SDC, and abstract and Liberty for each corner |
 | `make own-checks` | the project's own checks, each with the damaged input that it must fail on |
