@@ -104,6 +104,6 @@ A record of each run that decided something stands beside this table.
      - -46.6 ps / -1.03 ns on 60 lane ports at sign-off (-5.2 ps at global route); flat -109.1 ps
      - -0.8 ps at one memory pin (sign-off); -34.7 ps on ``scan_en`` in the shift mode
      - 0
-     - 33 (router, M2 and M3), LVS pass
+     - 0 (router), 0 beyond stock (sign-off), LVS pass
      - 54.5% of the L routed
      - views at the slew limit with derates, lane port buffers, partition clock branches, denser grid; the repair on extracted wires left out after its detailed route broke the routing check

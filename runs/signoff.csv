@@ -23,7 +23,8 @@ ebr_top,exceptions,30
 ebr_top,hold_slack_ns,-0.037161
 ebr_top,max_delays_ns,1.556
 ebr_top,period_ns,0.943
-ebr_top,setup_slack_ns,-0.046578
+ebr_top,power_mw,274.615
+ebr_top,setup_slack_ns,-0.059123
 ebr_top,synth_cells,22222
 ebr_top,timed_endpoints,27475
 ebr_top,wire_length_um,537303

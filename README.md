@@ -6,7 +6,7 @@ The top level `ebr_top` is L-shaped and holds four instances of one hardened par
 
 <img src="runs/images/010_top_routed.png" width="640" alt="routed top level, M2 to M7: four partitions, the hub with the muon memories, and the notch at the top right">
 
-The design is **not signed off**. The partition is routed to GDS and passes every check of `signoff run` (SIGNOFF PASS, run 009). The top level is routed to GDS with the partitions inside it and fails `signoff run` (run 010) on setup at SS on the lanes of `u_part0` (-46.6 ps) and its broadcast (-43.1 ps), slew at 24 of `u_part0`'s broadcast pins, a 0.8 ps hold miss at FF, `scan_en` hold in the shift mode, port skew of the muon lane registers of group 3, one clock pin at 60.9 ps against 60 ps, partial parasitics on the lane port buffers' nets and 33 router markers. The project's own flat timing, boundary skew at SS and partition utilization fail too. Each miss stands in `signoff/pending` with its figure and cause.
+The design is **not signed off**. The partition is routed to GDS and passes every check of `signoff run` (SIGNOFF PASS, run 009). The top level is routed to GDS with the partitions inside it, and its `signoff run` (run 010) passes 25 checks, among them DRC, LVS, routing, drop, crossings and the gate simulation, and misses setup at SS on the lanes of `u_part0` (-46.6 ps) and its broadcast (-43.1 ps), slew at 24 of `u_part0`'s broadcast pins, a 0.8 ps hold miss at FF, `scan_en` hold in the shift mode, port skew of the muon lane registers of group 3 and one clock pin at 60.9 ps against 60 ps. The project's own flat timing, boundary skew at SS and partition utilization fail too. Each miss stands in `signoff/pending` with its figure and cause.
 
 `make signoff` has not yet been run from a clean checkout in one piece. Runs 009 and 010 were built stage by stage with the committed flow on 8 threads: the partition from synthesis to GDS in about 75 minutes, the top in about 45 minutes, and `signoff run` took 11 minutes for the partition and about 30 minutes for the top.
 
@@ -27,13 +27,13 @@ Figures come from the run named in `runs/` at the commit that recorded it.
 | channels between partitions | <= 12 um | 11.868 and 11.982 um | 010 |
 | pin sides | as the specification's floorplan | pass at both levels | 009, 010 |
 | routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6, top on M2 to M7 | 009, 010 |
-| static IR drop | 1.0% partition, 2.0% top | partition VDD 0.920%; top TOP_IR | 009, 010 |
+| static IR drop | 1.0% partition, 2.0% top | partition VDD 0.920%; top VDD 1.53%, VSS 1.75% | 009, 010 |
 | global-route overflow | 0 | partition 0, top 0 | 009, 010 |
 | clock skew, latency | registers on a boundary within 30 ps | partition 43.7 ps skew, 273.5 ps latency; across a partition boundary 50.3 ps at SS and 20.6 ps at FF | 009, 010 |
 | testbench | all runs pass | 12 of 12 on RTL and netlists at both levels | 009, 010 |
 | mutants | 26 of 30 and 14 of 20 | pass at each level | 009, 010 |
 | coverage | 90% of lines and branches | partition 100% lines and branches; top passes | 009, 010 |
-| DRC, LVS, routing | clean | partition clean; top LVS pass, TOP_DRC, 33 router markers on M2 and M3 | 009, 010 |
+| DRC, LVS, routing | clean | clean at both levels (DRC: no marker beyond a stock block's) | 009, 010 |
 | scan | every chain shifts | partition 8 x 1,257 flops, top 9 chains (8 x 5,552 and 74), `make check-scan-*` | 009, 010 |
 | sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS; top FAIL, every miss listed | 009, 010 |
 
