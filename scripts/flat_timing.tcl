@@ -55,7 +55,8 @@ lappend liberty $library/fakeregfile_128x64.lib $library/fakeregfile_64x64.lib
 
 # inputs
 set inputs [dict create top_netlist $::env(TOP_NETLIST) partition_netlist $::env(PARTITION_NETLIST) \
-  partition_spef $::env(PARTITION_SPEF) sdc [dict get {func constraints/ebr_top.sdc shift constraints/ebr_top_shift.sdc} $mode]]
+  partition_spef $::env(PARTITION_SPEF) sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) :
+    [dict get {func constraints/ebr_top.sdc shift constraints/ebr_top_shift.sdc} $mode]}]]
 if {!$placed_top} { dict set inputs top_spef $::env(TOP_SPEF) }
 foreach file $liberty { dict set inputs liberty/[file tail $file] $file }
 set missing 0
@@ -129,8 +130,23 @@ foreach spef $spefs {
 # constraints
 # With the tree flag set, the port budgets of the SDC count from the propagated clock arrival.
 # The SDC sets its loads before it asks for an arrival, so the parasitics read above stay valid.
+# Sign-off sees each partition as a macro, so its port budgets count from the mean of the top's
+# own registers. The copy of the SDC read here leaves the partitions' registers out of that mean
+# too, where the flat netlist would count all 44,489 registers.
 set ::clock_tree_built 1
-source [dict get $inputs sdc]
+set channel [open [dict get $inputs sdc]]
+set text [read $channel]
+close $channel
+set edits [regsub -line {^source /opt/signoff/sdc\.tcl$} $text \
+  "&\nsource [file normalize scripts/flat/top_registers.tcl]" text]
+if {$edits != 1} {
+  judge constraints 0 "[dict get $inputs sdc] does not source the sign-off clock arrival helper once"
+  finish
+}
+set channel [open $out/[file tail [dict get $inputs sdc]] w]
+puts -nonewline $channel $text
+close $channel
+source $out/[file tail [dict get $inputs sdc]]
 # The functional constraints name the partitions' scan inputs as macro pins. Linked flat they are
 # hierarchical pins and no endpoint, so that false path is given again through them.
 if {$mode eq "func"} {

@@ -38,7 +38,7 @@ SESSION_PARTITION_SPEF = $(FLAT_PARTITION_SPEF)
 
 # One sta session for each folder named MODE_CORNER, with one thread. Missing inputs are left
 # out of the prerequisites, so that the session itself reports them.
-build/check_flat%/facts.tsv: scripts/flat_timing.tcl constraints/ebr_top.sdc constraints/ebr_top_shift.sdc \
+build/check_flat%/facts.tsv: scripts/flat_timing.tcl scripts/flat/top_registers.tcl constraints/ebr_top.sdc constraints/ebr_top_shift.sdc \
 		$(wildcard $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_PARTITION_NETLIST) $(FLAT_PARTITION_SPEF))
 	@mkdir -p $(@D)
 	@rm -f $@
@@ -46,6 +46,7 @@ build/check_flat%/facts.tsv: scripts/flat_timing.tcl constraints/ebr_top.sdc con
 		FLAT_OUT=$(@D) FLOW_HOME=$(FLOW_HOME) FLAT_PLACED_TOP=$(if $(filter 1,$(PLACED_TOP)),1,0) \
 		TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
 		PARTITION_NETLIST=$(SESSION_PARTITION_NETLIST) PARTITION_SPEF=$(SESSION_PARTITION_SPEF) \
+		$(if $(SESSION_SDC),FLAT_SDC=$(SESSION_SDC)) \
 		timeout $(FLAT_SESSION_SECONDS) sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl \
 		> $(@D)/session.log 2>&1
 	@test -s $@ || { echo "FAIL $(@D): the session ended without its facts, see $(@D)/session.log"; exit 1; }
@@ -68,7 +69,7 @@ check-flat-timing:
 
 # damaged inputs, each timed at SS in the functional mode
 FLAT_FAULTS = build/check_flat_faults
-FLAT_FAULT_FACTS = $(foreach fault,missing spef_removed spef_truncated clock_open unknown_cell,$(FLAT_FAULTS)/$(fault)/func_slow/facts.tsv)
+FLAT_FAULT_FACTS = $(foreach fault,missing spef_removed spef_truncated clock_open unknown_cell no_arrival_helper,$(FLAT_FAULTS)/$(fault)/func_slow/facts.tsv)
 
 $(FLAT_FAULTS)/missing/func_slow/facts.tsv: SESSION_PARTITION_SPEF = $(FLAT_FAULTS)/missing.spef
 $(FLAT_FAULTS)/spef_removed/func_slow/facts.tsv: SESSION_PARTITION_SPEF = $(FLAT_FAULTS)/removed.spef
@@ -79,6 +80,15 @@ $(FLAT_FAULTS)/clock_open/func_slow/facts.tsv: SESSION_PARTITION_NETLIST = $(FLA
 $(FLAT_FAULTS)/clock_open/func_slow/facts.tsv: $(FLAT_FAULTS)/clock_open.v
 $(FLAT_FAULTS)/unknown_cell/func_slow/facts.tsv: SESSION_PARTITION_NETLIST = $(FLAT_FAULTS)/unknown_cell.v
 $(FLAT_FAULTS)/unknown_cell/func_slow/facts.tsv: $(FLAT_FAULTS)/unknown_cell.v
+$(FLAT_FAULTS)/no_arrival_helper/func_slow/facts.tsv: SESSION_SDC = $(FLAT_FAULTS)/no_arrival_helper.sdc
+$(FLAT_FAULTS)/no_arrival_helper/func_slow/facts.tsv: $(FLAT_FAULTS)/no_arrival_helper.sdc
+
+# constraints that no longer source the sign-off's arrival helper, so the top's own registers
+# cannot be set apart from the partitions'
+$(FLAT_FAULTS)/no_arrival_helper.sdc: constraints/ebr_top.sdc
+	@mkdir -p $(@D)
+	sed 's|^source /opt/signoff/sdc.tcl$$|source /opt/signoff/sdc.tcl ;|' $< > $@
+	! cmp -s $< $@
 
 $(FLAT_FAULTS)/removed.spef: $(FLAT_PARTITION_SPEF) tests/faults/damage_spef.py
 	@mkdir -p $(@D)
@@ -104,6 +114,7 @@ check-flat-timing-faults:
 	grep -HP "^check\tFAIL\tparasitics" $(FLAT_FAULTS)/spef_truncated/func_slow/facts.tsv
 	grep -HP "^check\tFAIL\tunconstrained" $(FLAT_FAULTS)/clock_open/func_slow/facts.tsv
 	grep -HP "^check\tFAIL\tlink" $(FLAT_FAULTS)/unknown_cell/func_slow/facts.tsv
+	grep -HP "^check\tFAIL\tconstraints" $(FLAT_FAULTS)/no_arrival_helper/func_slow/facts.tsv
 	@echo "flat timing fails on every damaged input as it should"
 
 # utilization, channels, strips, pin sides, SLVT share and clock insertion of the final databases;
