@@ -161,7 +161,8 @@ Clocks, modes and resets
      - the ``clk_cfg`` side of the register port
 
 The clocks are asynchronous, and only the register port and the resets cross between them, each bit through ``ebr_sync``.
-Mode ``func`` holds ``scan_en`` at 0 at both levels. Mode ``shift`` runs both clocks at 10 ns and times ``scan_en`` as a ``clk_core`` input with that mode's budget, so its tree and the clock gates' test enables are checked there. The flow leaves ``scan_en`` free, so that its net gets slew and hold repair.
+Mode ``func`` holds ``scan_en`` at 0 at both levels. Mode ``shift`` runs both clocks at 10 ns and times ``scan_en`` as a ``clk_core`` input with that mode's budget, so its tree and the clock gates' test enables are checked there. The flow leaves ``scan_en`` free, so that its net gets slew and hold repair, and at the top it repairs hold on ``scan_en`` against the shift mode's minimum input delay of 0, which the functional constraints do not give.
+The top flow also keeps 10 ps more hold margin at the muon memories' inputs than elsewhere, because one of their address pins lost 10.8 ps from the flow's estimate to the routed top in run 010.
 
 Every flop is a scan flop without an asynchronous reset.
 ``rst_core_n`` passes an ``ebr_sync`` on ``clk_core`` and then, in parallel, the register ``core_reset_n_q`` for the top logic and one ``rst_n`` register for each partition, which the partition registers once more at its pin.
@@ -334,6 +335,9 @@ FN mirrors the partition about its vertical axis, so its pin edge faces right wh
 The channels between partitions are 11.87 um and 11.98 um wide.
 The channels and strips carry only wires, and long top nets stay on M4 to M7 with repeaters in the hub and the bands.
 Each partition feed is 439 nets (397 broadcast, 23 register bus, 19 clock, reset and test).
+Every broadcast input of ``u_part0`` and ``u_part1`` has a BUFx4f repeater at the foot of its feed, in the hub's rows within 8 um to either side of the feed and 30 um below it.
+The repeaters are placed with the pins and held through global placement, and the wire from each repeater to its pin is kept from repair, so that it runs straight up the feed (at most about 105 um).
+Repair had placed its own buffers on rows at the far end of the strip to ``u_part1``, and in run 010 a broadcast wire into ``u_part0`` ran 343 um round ``u_part1`` and reached its pin with a 733.7 ps edge.
 
 .. list-table::
    :header-rows: 1
@@ -396,6 +400,9 @@ Every lane pin that a partition drives has a port buffer beside it, placed with 
 The pins of ``u_part0``'s lanes are on M7 below ``u_part2``, each beside the pin of the same lane of ``u_part2``.
 The plan ran these lanes straight over ``u_part2`` on M7, but the global router treats every layer over a partition as blocked, M7 included.
 They therefore come down the channel between ``u_part0`` and ``u_part1``, past ``u_part2``, and back along the strip below it, which routes without overflow.
+Each of these 197 lanes has two BUFx4f repeaters, placed with the pins: one in the hub beside ``u_part2``'s upper right corner (x 119.7 to 129.7, y 107.8 to 127.8) and one in the strip under ``u_part2``'s right end (x 95.7 to 119.7).
+Each of the three legs (about 30 to 110 um) is kept from repair, and the flow repairs these lanes against an outside budget of 495 ps in place of 470 ps.
+Repair's own buffers on these lanes had been legalized up to 70 um off their way, and the lanes read +51 ps at global route and -59.1 ps routed in run 010.
 Gathered at the foot of the channel, the same pins left a global-route overflow of 8,226.
 The area right of ``u_part3`` (x 387 to 534.6) is routing room and repeater sites.
 
@@ -407,6 +414,10 @@ Each partition builds its own tree from its clock pin, to its flops, its FIFO en
 The top tree drives the top registers, the clock pins of the muon stores (hung on the register tree, not on a macro tree) and the four partition clock pins.
 Each partition clock pin has a branch of its own from the root of the tree's macro side, two BUFx12 about 50 um apart with the last one beside the pin, so that the pin sees a short wire and an edge well inside the window of its view.
 The tree builder balances that side against the register tree with the insertion that the partition's view gives (``max_clock_tree_path``), so that registers on both sides of a partition boundary are within about 30 ps in flat timing.
+The clock leaves right of ``u_part3``, which clock the muon lane registers of group 3, hang on one BUFx12 under ``u_part3``, halfway along it.
+That repeater is fed through a tap beside the driver of the tree net that brings those registers nearest the mean clock arrival of the port registers, and the tap's wire is kept from repair.
+In run 010 the tree builder's net to them ran 186 um under ``u_part3`` and reached their leaves 88 ps after its driver, and those registers stood 55.8 ps after the port registers' mean against the 47.2 ps port skew limit.
+The tree builder adds no dummy loads, and a leaf whose registers see an edge over 50 ps after the tree is halved.
 ``clk_cfg`` has its own small tree near the left edge, whose registers stand partly at the register port and partly in the hub.
 Each of its sinks is moved to the nearest leaf buffer after the tree is built, and a leaf with more than 12 sinks is split, since the tree builder's leaves spanned up to 106 um and broke the 60 ps limit on clock edges.
 

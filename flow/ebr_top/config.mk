@@ -76,8 +76,10 @@ export PARTITION_SCAN_REPORT ?= build/ebr_partition/reports/asap7/ebr_partition/
 export LAYER_PARASITICS_FILE = flow/ebr_partition/wire_rc.tcl
 # Each partition clock pin gets a leaf buffer of its own, placed near it: in clusters of two,
 # one buffer drove two partitions 100 um away, with a 288 ps edge at u_part0's pin at SS.
+# The tree builder's dummy loads slowed branches that only routing shows late: one (clkload8)
+# sat on the branch to group 3's muon lane registers, 55.8 ps after the port mean in run 010.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L \
-  -macro_clustering_max_diameter 10 -macro_clustering_size 1
+  -macro_clustering_max_diameter 10 -macro_clustering_size 1 -dont_use_dummy_load
 export PRE_CTS_TCL = flow/ebr_top/clock_tree.tcl
 
 # timing is repaired after the tree in the hook, with the constraints read again
@@ -103,7 +105,7 @@ stamp_files.1_1_yosys_canonicalize = $(VERILOG_FILES) $(SDC_FILE) $(PARTITION_LE
 stamp_files.1_synth = flow/ebr_top/synth.tcl flow/lib/scan.tcl flow/ebr_partition/wire_rc.tcl
 stamp_files.2_1_floorplan = flow/ebr_top/floorplan.tcl flow/ebr_top/pins.tcl flow/ebr_top/geometry.tcl \
   flow/ebr_top/fastroute.tcl flow/ebr_top/pdn.tcl flow/ebr_top/pdn_trim.tcl
-stamp_files.3_3_place_gp = flow/ebr_top/place.tcl flow/lib/scan_enable.tcl flow/ebr_top/lane_registers.tcl \
+stamp_files.3_3_place_gp = flow/ebr_top/place.tcl flow/ebr_top/feed_repeaters.tcl flow/lib/scan_enable.tcl flow/ebr_top/lane_registers.tcl \
   flow/ebr_top/global_place.tcl flow/ebr_top/scan_chains.tcl flow/lib/scan_chains.tcl $(PARTITION_SCAN_REPORT)
 stamp_files.4_1_cts = flow/ebr_top/clock_tree.tcl flow/ebr_top/cts_repair.tcl flow/lib/clock_tree.tcl
 stamp_files.5_1_grt = flow/ebr_top/band_repeaters.tcl flow/ebr_top/global_route.tcl

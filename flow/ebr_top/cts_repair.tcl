@@ -154,8 +154,8 @@ utl::info FLW 737 "$moved clk_cfg sinks moved to their nearest of [llength $cfg_
 
 # A leaf with more than 12 sinks is halved along its longer side, the far half on a copy of its
 # buffer at that half's centre, until every leaf has 12 or fewer.
-proc split_clock_leaf { net sinks } {
-  if { [llength $sinks] <= 12 } {
+proc split_clock_leaf { net sinks { limit 12 } } {
+  if { [llength $sinks] <= $limit } {
     return 0
   }
   set points [lmap iterm $sinks { concat [lrange [$iterm getAvgXY] 1 2] [list $iterm] }]
@@ -186,8 +186,8 @@ proc split_clock_leaf { net sinks } {
     set y [expr { $y + [lindex $point 1] }]
   }
   top_scan_place $buffer [expr { int($x / [llength $far]) }] [expr { int($y / [llength $far]) }]
-  return [expr { 1 + [split_clock_leaf $net $near] +
-    [split_clock_leaf $far_net [lmap point $far { lindex $point 2 }]] }]
+  return [expr { 1 + [split_clock_leaf $net $near $limit] +
+    [split_clock_leaf $far_net [lmap point $far { lindex $point 2 }] $limit] }]
 }
 
 set split 0
@@ -206,6 +206,70 @@ utl::info FLW 736 "$split clk_cfg leaf buffers added for leaves over 12 sinks"
 # tree's buffers
 hang_bank_clocks $::memory_clock_pins BUFx12_ASAP7_75t_L
 hang_partition_clocks 50.0
+
+# The clock leaves right of u_part3 get a repeater of their own under u_part3, halfway along,
+# and the buffers that fed them across it go. In run 010 the 186 um net to group 3's muon lane
+# registers came 88 ps after its driver at SS, and those registers 55.8 ps after the port
+# registers' mean. The repeater's driver is chosen once the constraints are read again.
+set block [ord::get_db_block]
+lassign [box_um [[dict get [partition_instances] 3] getBBox]] part3_x1 part3_y1 part3_x2 part3_y2
+set far_leaves {}
+set far_source ""
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL" } {
+    continue
+  }
+  set leaf [[$net getFirstOutput] getInst]
+  lassign [box_um [$leaf getBBox]] leaf_x
+  set has_registers 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential] } {
+      set has_registers 1
+    }
+  }
+  if { $leaf_x < $part3_x2 || !$has_registers || [clock_net_root $net] ne "clk_core" } {
+    continue
+  }
+  lappend far_leaves $leaf
+  set source [[$leaf findITerm A] getNet]
+  while { $source ne "NULL" && [$source getFirstOutput] ne "NULL" } {
+    set driver [[$source getFirstOutput] getInst]
+    lassign [box_um [$driver getBBox]] driver_x
+    if { $driver_x < $part3_x1 || ![string match BUF* [[$driver getMaster] getName]] } {
+      break
+    }
+    set source [[$driver findITerm A] getNet]
+  }
+  if { $far_source eq "" } {
+    set far_source $source
+  }
+}
+set far_repeaters {}
+if { [llength $far_leaves] > 0 } {
+  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] part3_clock_repeater]
+  set net [odb::dbNet_create $block part3_clock_repeater_net]
+  $net setSigType CLOCK
+  [$repeater findITerm A] connect $far_source
+  [$repeater findITerm Y] connect $net
+  set removed 0
+  foreach leaf $far_leaves {
+    set old [[$leaf findITerm A] getNet]
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm A] connect $net
+    # buffers left without loads
+    while { [llength [$old getITerms]] == 1 && [$old getFirstOutput] ne "NULL" } {
+      set driver [[$old getFirstOutput] getInst]
+      set above [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $old
+      incr removed
+      set old $above
+    }
+  }
+  top_scan_place $repeater [dbu [expr { ($part3_x1 + $part3_x2) / 2 }]] [dbu $part3_y1]
+  lappend far_repeaters $repeater
+  utl::info FLW 738 "[llength $far_leaves] clock leaves right of u_part3 on part3_clock_repeater, $removed buffers removed"
+}
 global_connect
 
 # Port budgets count from the mean clock arrival at the registers, which is known only once the
@@ -219,11 +283,202 @@ estimate_parasitics -placement
 report_top_clock_tree
 report_timing_corners "after the tree"
 
+# A leaf whose registers see an edge over 50 ps here is halved once. In run 010 one leaf of
+# four registers read 141 ps after the tree stage and 60.9 ps at TT once routed, over the 60 ps limit.
+set slow_leaves 0
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL" } {
+    continue
+  }
+  set sinks {}
+  set worst 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isOutputSignal] || ![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] } {
+      continue
+    }
+    lappend sinks $iterm
+  }
+  set clock_net [get_nets -quiet [$net getName]]
+  if { [llength $sinks] < 2 || $clock_net eq "" } {
+    continue
+  }
+  foreach pin [get_pins -quiet -of_objects $clock_net] {
+    if { [get_property $pin is_register_clock] } {
+      set worst [expr { max($worst, [get_property $pin slew_max]) }]
+    }
+  }
+  if { $worst > 50.0 } {
+    incr slow_leaves [split_clock_leaf $net $sinks [expr { [llength $sinks] - 1 }]]
+  }
+}
+utl::info FLW 739 "$slow_leaves clock leaves halved for their edge"
+estimate_parasitics -placement
+
+# Port skew counts from the mean clock arrival at the registers behind the data ports, so each
+# repeater right of u_part3 is driven from the net of the tree above it that brings its
+# registers nearest that mean, through a tap beside that net's driver. The tap's net is held from
+# repair, which had put a BUFx24 on the long wire.
+proc mean_arrival { pins } {
+  sta::worst_slack_cmd max
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [clock_arrival $pin]
+    if { $arrival ne "" } {
+      set sum [expr { $sum + $arrival }]
+      incr count
+    }
+  }
+  return [expr { $count ? $sum / $count : 0.0 }]
+}
+
+# registers that a data port reaches through logic alone, forward from inputs or back from outputs
+proc port_registers { port_pattern forward } {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    if { [string match $port_pattern [$bterm getName]] && [$bterm getNet] ne "NULL" } {
+      lappend nets [$bterm getNet]
+    }
+  }
+  set registers [dict create]
+  set seen [dict create]
+  for { set depth 0 } { $depth < 8 && [llength $nets] > 0 } { incr depth } {
+    set next {}
+    foreach net $nets {
+      if { [dict exists $seen [$net getName]] } {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if { $forward == [$iterm isOutputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if { [$master isBlock] } {
+          continue
+        }
+        if { [$master isSequential] } {
+          dict set registers [$inst getName] $inst
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if { [$other getNet] ne "NULL" && [$other getSigType] eq "SIGNAL" && $forward == [$other isOutputSignal] } {
+            lappend next [$other getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return [dict values $registers]
+}
+
+set port_registers {}
+foreach inst [concat [port_registers sec* 1] [port_registers mu_* 1] [port_registers lane* 0]] {
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getName] eq "CLK" } {
+      lappend port_registers [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+}
+set port_mean [mean_arrival $port_registers]
+utl::info FLW 740 [format "%d port registers, mean clock arrival %.1f ps" [llength $port_registers] $port_mean]
+
+foreach repeater $far_repeaters {
+  set column {}
+  foreach leaf_pin [[[$repeater findITerm Y] getNet] getITerms] {
+    if { [$leaf_pin isOutputSignal] } {
+      continue
+    }
+    foreach pin [get_pins -of_objects [get_nets [[[[$leaf_pin getInst] findITerm Y] getNet] getName]]] {
+      if { [get_property $pin is_register_clock] } {
+        lappend column $pin
+      }
+    }
+  }
+  set input [[$repeater findITerm A] getNet]
+  set candidates {}
+  set net $input
+  while { $net ne "NULL" && [$net getFirstOutput] ne "NULL" && [llength $candidates] < 12 } {
+    set driver [[$net getFirstOutput] getInst]
+    if { ![string match BUF* [[$driver getMaster] getName]] } {
+      break
+    }
+    lappend candidates $net
+    set net [[$driver findITerm A] getNet]
+  }
+  # a tap beside the candidate's driver carries the long wire, so that the trunk keeps its load
+  set block [ord::get_db_block]
+  set tap [odb::dbInst_create $block [$repeater getMaster] "[$repeater getName]_tap"]
+  set tap_net [odb::dbNet_create $block "[$repeater getName]_tap_net"]
+  $tap_net setSigType CLOCK
+  [$repeater findITerm A] disconnect
+  [$repeater findITerm A] connect $tap_net
+  [$tap findITerm Y] connect $tap_net
+  set best ""
+  foreach candidate $candidates {
+    [$tap findITerm A] connect $candidate
+    lassign [[$candidate getFirstOutput] getAvgXY] found x y
+    top_scan_place $tap $x $y
+    estimate_parasitics -placement
+    set arrival [mean_arrival $column]
+    utl::info FLW 741 [format "%s from %s: its registers at %.1f ps" [$repeater getName] [$candidate getName] $arrival]
+    if { $best eq "" || abs($arrival - $port_mean) < [lindex $best 0] } {
+      set best [list [expr { abs($arrival - $port_mean) }] $candidate $x $y]
+    }
+    [$tap findITerm A] disconnect
+  }
+  lassign $best offset candidate x y
+  [$tap findITerm A] connect $candidate
+  top_scan_place $tap $x $y
+  $tap_net setDoNotTouch 1
+  utl::info FLW 742 "[$repeater getName] driven from [$candidate getName] through [$tap getName]"
+}
+estimate_parasitics -placement
+
+# Lanes that go round a partition are repaired against a budget 25 ps tighter than the rest.
+# In run 010 they met theirs at global route and missed it by 59.1 ps once routed.
+set round_lanes {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![string match *_hub_repeater [$inst getName]] } {
+    continue
+  }
+  # hub repeater, strip repeater, port buffer, port
+  set net [[$inst findITerm Y] getNet]
+  for { set step 0 } { $step < 2 } { incr step } {
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        set load $iterm
+      }
+    }
+    set net [[[$load getInst] findITerm Y] getNet]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend round_lanes [get_ports [$bterm getName]]
+  }
+}
+if { [llength $round_lanes] > 0 } {
+  set_output_delay {*}[at_mean_arrival clk_core] -max 495 $round_lanes
+  utl::info FLW 745 "[llength $round_lanes] lanes round a partition repaired against 495 ps outside"
+}
+
+# The shift mode's hold budget of scan_en, which the functional constraints leave out. Five muon
+# input registers, clocked about 50 ps after the mean, missed it by 37.2 ps at SS in run 010.
+set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports scan_en]
+
 set_max_fanout 24 [current_design]
 repair_design_helper
 detailed_placement
 global_connect
 
+# The muon memories' inputs keep 10 ps of hold margin more than the rest, since one address pin
+# lost 10.8 ps from these estimates to the routed top in run 010.
+set memory_clocks [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_64x64" *] \
+  -filter "name == wclk || name == rclk"]
+set_clock_uncertainty -hold 18 $memory_clocks
 repair_timing_helper -max_buffer_percent 40
 detailed_placement
 global_connect

@@ -41,3 +41,8 @@ foreach bterm [$block getBTerms] {
   incr lane_buffers
 }
 utl::info FLW 750 "$lane_buffers lane port buffers beside their pins"
+
+# broadcast feeds and lanes over a partition
+source flow/ebr_top/feed_repeaters.tcl
+lappend ::lane_register_cells {*}[place_feed_repeaters]
+lappend ::lane_register_cells {*}[place_lane_repeaters]
