@@ -144,4 +144,11 @@ close $channel
 
 if { $corner eq "slow" } {
   write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
+
+  # the top's notch and the layers above its own stay open to the chip
+  if { $::env(DESIGN_NAME) eq "ebr_top" } {
+    source flow/ebr_top/geometry.tcl
+    puts [exec python3 flow/lib/trim_abstract.py $views/$::env(DESIGN_NAME).lef --cut {*}[notch_box] \
+      --layers LVTN LVTP RVTN RVTP M1 M2 M3 M4 M5 M6 M7]
+  }
 }
