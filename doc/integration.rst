@@ -1,0 +1,489 @@
+Lyttelton-EBR Integration
+=========================
+
+Lyttelton-EBR is handed to chip integration as one hard block, ``ebr_top``, which holds four instances (``u_part0`` to ``u_part3``) of the hardened partition ``ebr_partition``.
+Integration places ``ebr_top`` only, but the partition's outline, pins and views are given as well, since the partition is a block of its own that can be used again.
+The functions of the ports and the register map are given in the Lyttelton-EBR Interface, and the floorplan, clock tree and power grid in the Lyttelton-EBR Specification.
+
+The design is not signed off.
+The partition passes sign-off (run 009), and the top is routed to GDS with the partitions inside it but fails sign-off on setup, slew, hold and clock skew (run 010).
+Every figure below names the run that measured it, and figures without a run are limits or settings of the design.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - item
+     - ``ebr_top``
+     - ``ebr_partition``
+   * - outline
+     - L in a bounding box of 534.6 x 267.3 um, with the notch from (267.3, 133.65) to the top right corner
+     - 117.666 x 111.78 um
+   * - core
+     - (1.08, 1.08) to (533.52, 266.22) um without the notch, 105,878.4 um2
+     - 117.342 x 111.24 um, 13,053.1 um2
+   * - routing and supply layers
+     - M1 to M7
+     - M1 to M6
+   * - supply pins
+     - M7 straps
+     - M6 straps
+   * - macros
+     - four ``ebr_partition``, four ``fakeregfile_64x64``
+     - six ``fakeregfile_128x64``
+
+The top's database and its abstract are the full rectangle of 534.6 x 267.3 um.
+The notch is kept free by a placement blockage and by an obstruction on every routing layer over it, and it is meant for the link deserializers.
+The partitions stand where the Lyttelton-EBR Specification, section Floorplan, places them.
+``u_part0``, ``u_part1`` and ``u_part2`` are mirrored (FN), so their pin edge faces right, and ``u_part3`` is unmirrored (N), so its pin edge faces left.
+
+Pins
+----
+
+Every signal pin of both levels is on an edge of the outline, and no pin stands on an edge that the tables do not list.
+Positions are the pin centers along the edge, read from the routed databases (partition run 009, top run 010), and the partition's are given in its own frame.
+Within a range, pins are in the order given.
+
+ebr_top
+~~~~~~~
+
+The top's pins are 0.2 um long, reaching into the L from its edge, and as wide as their layer's minimum width (24 nm on M4 and M5, 32 nm on M6 and M7).
+They sit on routing tracks at least 1.5 tracks clear of any supply strap.
+The top edge and the right edge of the bounding box carry no pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 12 38 10
+
+   * - edge
+     - range (um)
+     - layers
+     - ports, in order
+     - pins
+   * - notch vertical edge (x 267.3)
+     - y 133.968 to 137.724
+     - M4, M6
+     - ``sec0_data[0:63]``, ``sec0_event``, ``sec0_valid``
+     - 66
+   * -
+     - y 137.744 to 141.328
+     - M4, M6
+     - ``sec1_*``, in the same order
+     - 66
+   * -
+     - y 141.372 to 145.116
+     - M4, M6
+     - ``sec2_*``, in the same order
+     - 66
+   * - notch horizontal edge (y 133.65)
+     - x 267.600 to 272.988
+     - M5, M7
+     - ``sec3_*``, in the same order
+     - 66
+   * -
+     - x 273.084 to 279.708
+     - M5, M7
+     - ``sec4_*``
+     - 66
+   * -
+     - x 279.804 to 286.476
+     - M5, M7
+     - ``sec5_*``
+     - 66
+   * - left edge (x 0)
+     - y 3.024 to 6.588
+     - M4, M6
+     - ``mu_data[0:63]``, ``mu_event``, ``mu_valid``
+     - 66
+   * -
+     - y 6.608 to 10.960
+     - M4, M6
+     - ``cfg_ack``, ``cfg_addr[0:9]``, ``cfg_err``, ``cfg_rdata[0:31]``, ``cfg_req``, ``cfg_wdata[0:31]``, ``cfg_write``, ``clk_cfg`` (y 10.908, M4), ``rst_cfg_n``
+     - 80
+   * -
+     - y 11.004 to 11.984
+     - M4, M6
+     - ``scan_en``, ``scan_in[0:8]``, ``scan_out[0:8]``
+     - 19
+   * -
+     - y 135.756
+     - M4
+     - ``clk_core``
+     - 1
+   * -
+     - y 139.692
+     - M4
+     - ``rst_core_n``
+     - 1
+   * - bottom edge (y 0)
+     - x 39.696 to 94.672
+     - M7
+     - from ``u_part0``: ``lane0_data[191:0]``, ``lane0_valid[2:0]``, ``lane0_start``, ``lane0_region[0]``, each beside the pin of the same signal of group 2
+     - 197
+   * -
+     - x 39.708 to 94.668
+     - M5
+     - from ``u_part2``: the same signals of group 2, each straight below its pin on ``u_part2``
+     - 197
+   * -
+     - x 116.028 to 123.324
+     - M5, M7
+     - from the top, groups 0 and 2: ``lane<p>_data[255:192]``, ``lane<p>_valid[3]``, ``lane<p>_region[2:1]``
+     - 134
+   * -
+     - x 169.356 to 224.316
+     - M5
+     - from ``u_part1``, group 1 as for group 2
+     - 197
+   * -
+     - x 247.568 to 251.152
+     - M5, M7
+     - from the top, group 1
+     - 67
+   * -
+     - x 294.348 to 349.308
+     - M5
+     - from ``u_part3``, group 3
+     - 197
+   * -
+     - x 389.200 to 392.796
+     - M5, M7
+     - from the top, group 3
+     - 67
+
+The lane pins of a partition are in the order of its own lane pins, so bit b of lanes 0, 1 and 2 stand side by side (see below).
+``lane<p>_region[2:1]`` are constant and carry the partition index.
+The supply pins are the M7 straps themselves, 378 shapes on VDD and 380 on VSS, 0.544 um wide apart from two of each net at 0.16 um.
+
+ebr_partition
+~~~~~~~~~~~~~
+
+The partition's pins are 0.096 um long and 24 nm wide, on the left edge (M4) and the bottom edge (M5) of its own frame.
+In ``ebr_top`` the mirrored instances show the left edge on their right.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 50 12
+
+   * - edge
+     - range (um)
+     - ports, in order
+     - pins
+   * - left (x 0), M4
+     - y 1.500 to 9.468
+     - ``reg_addr[0:4]``, ``reg_read``, ``reg_snapshot``, ``reg_rdata[0:15]``
+     - 23
+   * -
+     - y 11.004 to 17.484
+     - ``scan_in[0:7]``, ``rst_n`` (y 13.884), ``clk_core`` (y 14.268), ``scan_en`` (y 14.604), ``scan_out[0:7]``
+     - 19
+   * -
+     - y 19.500 to 33.180
+     - ``brd_region[0:1]``, ``brd_data[0:63]`` (sector 0)
+     - 66
+   * -
+     - y 33.420 to 47.100
+     - ``brd_region[2:3]``, ``brd_data[64:127]`` (sector 1)
+     - 66
+   * -
+     - y 47.340 to 61.020
+     - ``brd_region[4:5]``, ``brd_data[128:191]`` (sector 2)
+     - 66
+   * -
+     - y 61.212 to 74.940
+     - ``brd_region[6:7]``, ``brd_data[192:255]`` (sector 3)
+     - 66
+   * -
+     - y 75.132 to 88.860
+     - ``brd_region[8:9]``, ``brd_data[256:319]`` (sector 4)
+     - 66
+   * -
+     - y 89.052 to 102.972
+     - ``brd_region[10:11]``, ``brd_data[320:383]`` (sector 5), ``brd_event`` (y 102.972)
+     - 67
+   * - bottom (y 0), M5
+     - x 25.020 to 26.124
+     - ``lane_start``, ``lane_select``, ``lane_valid[0:2]``
+     - 5
+   * -
+     - x 26.412 to 79.980
+     - ``lane_data``, bit b of each lane side by side (``[b]``, ``[64+b]``, ``[128+b]``) for b = 0 to 63
+     - 192
+
+The supply pins are 21 M6 straps on each net, 0.288 um wide, across the full width (x 0.162 to 117.504), VDD centred at y 1.167 + 5.4 k um and VSS at y 0.783 + 5.4 k um for k = 0 to 20.
+The partition's abstract obstructs M1 to M6 over x 0 to 117.504 and y 0 to 111.677 um and leaves M7 free.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 20 24 24
+
+   * - clock
+     - port
+     - period
+     - uncertainty, setup and hold
+     - registers
+   * - ``clk_core``
+     - ``ebr_top``, left edge, y 135.756, M4
+     - 943 ps (``func``), 10 ns (``shift``)
+     - 28.3 ps and 8 ps (``func``), 300 ps and 8 ps (``shift``)
+     - the partitions and the top's core domain (scan chains 0 to 7)
+   * - ``clk_cfg``
+     - ``ebr_top``, left edge, y 10.908, M4
+     - 10 ns
+     - 300 ps and 8 ps
+     - the ``clk_cfg`` side of the register port (scan chain 8)
+   * - ``clk_core``
+     - ``ebr_partition``, left edge, y 14.268, M4
+     - as above
+     - as above
+     - all of the partition
+
+The two clocks are asynchronous, and the chip needs no phase relation between them.
+Timing takes a 5% derate on every delay (0.95 early, 1.05 late) and 10% on the memories, whose views are typical only.
+Inside ``ebr_top`` each partition's clock pin has a branch of its own, built as the Lyttelton-EBR Specification, section Clock tree, describes.
+
+Insertion at the partition pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's Liberty views carry its insertion from the clock pin to its registers (``min_clock_tree_path`` and ``max_clock_tree_path``), taken with the pin's edge between 10 and 80 ps.
+The clock pin has a ``max_transition`` of 80 ps in every view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - corner (run 009)
+     - minimum, rise and fall (ps)
+     - maximum, rise and fall (ps)
+     - mean at sign-off (ps)
+     - pin capacitance (fF)
+   * - SS
+     - 191.5, 214.6
+     - 257.8, 276.0
+     - 273.5
+     - 13.60
+   * - TT
+     - 148.5, 160.2
+     - 197.0, 211.4
+     - 197.5
+     - 13.78
+   * - FF
+     - 123.5, 129.7
+     - 161.6, 174.0
+     - 155.6
+     - 14.06
+
+The mean at sign-off is measured from the pin driven by a BUFx2 with the partition alone.
+Within the partition the sign-off reads 43.7 ps of clock skew and 23.9 ps of clock slew at TT against a limit of 60 ps (run 009).
+
+Insertion at the top's ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip drives each clock port with a source latency of 0, and the block's insertion from the port is its own.
+The mean arrival below is the one that the port budgets count from (see Port budgets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure (run 010)
+     - SS
+     - TT
+     - FF
+   * - ``clk_core``, mean arrival at the top's registers
+     - 496.4 ps
+     - 376.6 ps
+     - 307.8 ps
+   * - ``clk_cfg``, mean arrival at its registers
+     - 170.0 ps
+     - 126.5 ps
+     - 103.0 ps
+
+The partition clock pins see edges of 25 to 43 ps.
+At the tree stage of run 010 the flow's report gives 299.6 ps from the port to ``u_part0/clk_core`` and 300.9 ps to ``u_part3/clk_core`` at SS (late), and with the view's 257.8 ps inside, 557.3 and 558.7 ps to their registers.
+The pin arrivals of ``u_part1`` and ``u_part2`` were not recorded, and none was recorded at sign-off.
+In flat timing of the routed top at SS the partitions' registers arrive on average 3.7 ps (``u_part0``), 5.1 ps (``u_part1``), 23.2 ps (``u_part2``) and 10.1 ps (``u_part3``) before the top's, and at FF ``u_part0``'s arrive 3.9 ps after them (run 010).
+Registers on the two sides of a partition boundary are planned within 30 ps, and the worst pair reads 50.3 ps at SS and 20.6 ps at FF (run 010).
+
+Port budgets
+------------
+
+Each port budget gives the chip a share of the cycle outside the block, and the block keeps the rest less the setup uncertainty.
+The outside share is set as an input or output delay that counts from the mean clock arrival at the block's own registers, not from the clock port.
+The constraints take that arrival from the register closest to the mean (``at_mean_arrival``, from the sign-off command's ``sdc.tcl``).
+The budgets therefore hold for a chip register that is clocked when the block's registers are on average, 496.4 ps after the ``clk_core`` port at SS in run 010, and any difference comes off one side.
+Every minimum delay is 0, so an input may change from that arrival on, and an output holds until then.
+Ports are driven by a ``BUFx2_ASAP7_75t_R`` and load outputs with 4 fF.
+
+ebr_top, func mode
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 12 18 18 20
+
+   * - ports
+     - clock
+     - chip (outside)
+     - ``ebr_top`` (inside)
+     - inside path
+   * - ``sec<s>_data``, ``sec<s>_valid``, ``sec<s>_event``
+     - ``clk_core``
+     - 330 ps
+     - 585 ps
+     - pin to the input register beside it
+   * - ``mu_data``, ``mu_valid``, ``mu_event``
+     - ``clk_core``
+     - 425 ps
+     - 490 ps
+     - pin to the input register
+   * - ``lane<p>_*``
+     - ``clk_core``
+     - 470 ps
+     - 445 ps
+     - partition lane register (or the top's muon lane register) through a port buffer beside the pin
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - ``clk_cfg``
+     - 4,000 ps (40%)
+     - 5,700 ps
+     - pin to the ``clk_cfg`` side
+   * - ``cfg_ack``, ``cfg_err``, ``cfg_rdata``
+     - ``clk_cfg``
+     - 4,000 ps (40%)
+     - 5,700 ps
+     - ``clk_cfg`` side to the pin
+   * - ``scan_in[7:0]`` and ``scan_out[7:0]``
+     - ``clk_core``
+     - 330 ps and 470 ps
+     - 585 ps and 445 ps
+     - scan port buffer and the chain's end flop
+   * - ``scan_in[8]`` and ``scan_out[8]``
+     - ``clk_cfg``
+     - 330 ps and 470 ps
+     - 9,370 ps and 9,230 ps
+     - as above
+   * - ``scan_en``
+     - ``clk_core`` in the shift mode
+     - held at 0
+     -
+     - timed in the shift mode only
+   * - ``rst_core_n``, ``rst_cfg_n``
+     - none
+     - asynchronous
+     - 613 ps
+     - pin to the first stage of its synchronizer, no hold check
+
+In the shift mode both clocks run at 10 ns, and every port, ``scan_en`` and the scan ports included, has 40% of the period (4,000 ps) outside on each side, counted from the mean arrival of its own clock.
+The resets keep their 613 ps bound in the shift mode.
+
+ebr_partition
+~~~~~~~~~~~~~
+
+Every input and output of the partition is registered beside its pin, so each side keeps most of the cycle.
+The same budgets apply in the shift mode at 10 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - ports
+     - outside (``ebr_top``)
+     - inside (``ebr_partition``)
+     - at 10 ns
+   * - inputs: ``brd_*``, ``reg_addr``, ``reg_read``, ``reg_snapshot``, ``rst_n``, ``scan_en``, ``scan_in``
+     - 330 ps
+     - 584.7 ps
+     - 9,370 ps
+   * - outputs: ``lane_*``, ``reg_rdata``, ``scan_out``
+     - 470 ps
+     - 444.7 ps
+     - 9,230 ps
+
+Inside ``ebr_top`` the partitions are timed by their views, not by these budgets, and the outside share is the top's.
+The top owns the broadcast from its launch register to the partition pins, which has no retiming stage, and the lane wires from the partition pins to the top's pins.
+The partition's lane drivers are sized for the 4 fF of its budget.
+A block that uses the partition elsewhere must meet the same 330 ps and 470 ps at SS from the partition's mean register clock arrival.
+
+Results at the ports
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - check at sign-off
+     - SS
+     - TT
+     - FF
+   * - ``ebr_partition`` output setup (run 009)
+     - +225.4 ps
+     - +288.8 ps
+     - +326.2 ps
+   * - ``ebr_partition`` output hold (run 009)
+     - +80.2 ps
+     - +51.0 ps
+     - +36.0 ps
+   * - ``ebr_top`` output setup (run 010)
+     - -59.1 ps, ``lane0_data[178]``, 94 of 1,085 outputs
+     - +78.6 ps
+     - +141.9 ps
+   * - ``ebr_top`` output hold (run 010)
+     - +92.5 ps
+     - +61.8 ps
+     - +43.2 ps
+   * - ``ebr_top`` setup into ``u_part0``'s broadcast pins (run 010)
+     - -43.1 ps, 2 endpoints
+     - +156.5 ps
+     - passes
+   * - ``ebr_top`` port register clock skew, ``clk_core`` (run 010), limit 47.2 ps
+     - 55.8 ps
+     - 53.6 ps
+     - 51.7 ps
+
+The worst outputs are ``u_part0``'s lanes, whose wires run about 120 um along the feed channel beside ``u_part0``, which has no rows for repeaters.
+The skew over the limit is that of the 65 muon lane registers of group 3, right of ``u_part3``, which are clocked late.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins, and each passes a two-flop synchronizer on its own clock, so every register sees a synchronous reset.
+Each must be held low for at least 40 ns (4 ``clk_cfg`` periods or 43 ``clk_core`` periods) with both clocks running, alone or together.
+The partition's ``rst_n`` is a synchronous input, driven in ``ebr_top`` by one register per partition and registered once more at the partition pin.
+
+At power-up the chip should:
+
+#. run ``clk_core`` and ``clk_cfg`` and hold ``scan_en`` at 0,
+#. hold ``rst_core_n`` and ``rst_cfg_n`` low for at least 40 ns,
+#. raise both, and raise ``cfg_req`` no earlier than for edge Gr+3 to sample it, since an earlier request is refused,
+#. read STATUS until ``core_ready`` is 1, and clear ``core_reset_seen`` by writing 1,
+#. write the bounds and a COMMIT, since every slot stays empty until the first accepted boundary after the first COMMIT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - event
+     - edge
+   * - top ``clk_core`` registers enter reset
+     - Cf+3
+   * - partition registers enter reset
+     - Cf+4
+   * - top ``clk_core`` registers leave reset, first sector and muon inputs taken
+     - Cr+3
+   * - partition registers leave reset
+     - Cr+4
+   * - ``clk_cfg`` side in reset, and leaves it
+     - Gf+3, Gr+3
+   * - first request carried out
+     - ``cfg_req`` first sampled high at Gr+3 or later
+
+Cf and Cr are the first ``clk_core`` edges that sample ``rst_core_n`` low and high, and Gf and Gr the same ``clk_cfg`` edges for ``rst_cfg_n``.
+In silicon a synchronizer can add one edge to each of these.
+What each reset does at the ports is given in the Lyttelton-EBR Interface, section Resets.
+The Interface sets no minimum length for the partition's ``rst_n`` on its own, and in ``ebr_top`` it is low for as long as the synchronized core reset.
