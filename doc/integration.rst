@@ -487,3 +487,310 @@ Cf and Cr are the first ``clk_core`` edges that sample ``rst_core_n`` low and hi
 In silicon a synchronizer can add one edge to each of these.
 What each reset does at the ports is given in the Lyttelton-EBR Interface, section Resets.
 The Interface sets no minimum length for the partition's ``rst_n`` on its own, and in ``ebr_top`` it is low for as long as the synchronized core reset.
+
+Scan
+----
+
+Every flop is a scan flop, and a chain never mixes ``clk_core`` and ``clk_cfg``.
+Chains shift with ``scan_en`` at 1, both resets held high and both clocks at 10 ns, and ``scan_en`` is also the test enable of every clock gate.
+The scan flops (SDFH) have only an inverted output, so whether a chain returns its input inverted depends on the inversions along it.
+Test patterns must therefore take each chain's polarity from the netlist, as the project's shift check does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 22 12 28 14
+
+   * - chain of ``ebr_top``
+     - clock
+     - ports
+     - flops
+     - made of
+     - lockup latches
+   * - 0 to 6
+     - ``clk_core``
+     - ``scan_in[i]``, ``scan_out[i]``
+     - 5,552
+     - 524 top flops and chain i of every partition (4 x 1,257)
+     - 5
+   * - 7
+     - ``clk_core``
+     - ``scan_in[7]``, ``scan_out[7]``
+     - 5,551
+     - 523 top flops and chain 7 of every partition
+     - 5
+   * - 8
+     - ``clk_cfg``
+     - ``scan_in[8]``, ``scan_out[8]``
+     - 74
+     - top flops only
+     - 0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 30 38
+
+   * - chain of ``ebr_partition``
+     - clock
+     - ports
+     - flops
+   * - 0 to 7
+     - ``clk_core``
+     - ``scan_in[i]``, ``scan_out[i]``
+     - 1,257 each (10,056), no lockup latch
+
+The top's chains hold 44,489 flops in all (run 010), and the partition's chains are those of run 009.
+A top chain enters and leaves each partition through a lockup latch (``DLLx1_ASAP7_75t_L``, named ``scan_lockup_<chain>_<n>``), which is transparent while its clock is low and takes the clock of the side that launches into it.
+With four partitions in a row, a chain has one latch in front of the first partition, one between each pair and one after the last.
+Each top chain starts and ends on the top flops nearest its own scan pins, and every scan port of the top has a ``BUFx2`` beside its pin.
+The partition's chains are stitched by location and reordered by clock leaf once its tree is built, as the Lyttelton-EBR Specification, section Scan, describes.
+
+The functional constraints of the top declare the partitions' scan inputs false paths, because each reaches only the scan input of its chain's first flop, which ignores it while ``scan_en`` is low.
+The partition's scan check proves that isolation on its netlist, and the shift mode times these paths.
+A design that uses the partition elsewhere must put a lockup latch at each chain's entry and exit wherever its clock branch differs from the partition's.
+The shift check passes on all 8 chains of the partition (run 009) and all 9 chains of the top (run 010, ``make check-scan-top``, 714 s).
+
+Supply
+------
+
+Both levels use VDD and VSS.
+The static drop limit of 3% per rail is shared as 1.0% inside a partition and 2.0% at the top, since the drops of the two levels add.
+The drop is taken at TT (0.70 V) with the activity of the testbench's ``workload`` run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 16 16 16
+
+   * - level
+     - fed at
+     - limit
+     - VDD
+     - VSS
+   * - ``ebr_partition`` (run 009)
+     - all 21 M6 supply straps of each net
+     - 1.0%
+     - 0.920% (6.44 mV)
+     - 0.881% (6.17 mV)
+   * - ``ebr_top`` (run 010)
+     - 1,325 points on VDD and 1,231 on VSS, on M7
+     - 2.0%
+     - 1.53% (10.7 mV)
+     - 1.75% (12.3 mV)
+
+The worst VDD drop of the top is at ``u_part1`` (190.5, 198.8), and the worst VSS drop at the top right corner of the strip beside ``u_part1`` (252.0, 256.0).
+Inside ``ebr_top`` the partition's own drop adds to the top's at its M6 pins, and the worst drops of runs 009 and 010 add up to 2.45% on VDD and 2.63% on VSS, under 3% on both rails.
+
+The top's feed points model a chip grid of M8 straps at a 40 um pitch, which would join every M7 strap of the block at each crossing.
+Each M7 strap of VDD is fed every 40 um along it from y = 20 um, and each strap of VSS from y = 40 um, half a pitch apart.
+The points are written from the top's floorplan into its sign-off configuration by ``make top-power-sources``, and they stand there as the list that the drop check reads.
+A chip grid that feeds the M7 straps more sparsely than this gives more drop than the figures above.
+Sign-off reads 274.6 mW for the top at TT over the ``workload`` run, with each partition counted at the 56.16 mW of its own run (runs 009 and 010).
+
+Timing views and hand-off
+-------------------------
+
+``make handoff`` takes the final files of both levels as they stand and writes the hand-off from them.
+The hand-off holds each revision in a folder of its own, ``build/handoff/revision_a`` and ``build/handoff/revision_b``, and every file name carries its revision, so that a file copied out of its folder still names it.
+Within a revision each level has the files below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - view
+     - ``ebr_partition``
+     - ``ebr_top``
+   * - layout
+     - GDS
+     - GDS, with the partitions' cells
+   * - netlist
+     - Verilog of the routed partition
+     - Verilog of the routed top, with the partitions as instances
+   * - parasitics
+     - SPEF of the routed partition
+     - SPEF of the top's own nets
+   * - constraints
+     - ``func`` and ``shift`` SDC
+     - ``func`` and ``shift`` SDC
+   * - abstract
+     - LEF
+     - LEF
+   * - timing
+     - Liberty at SS, TT and FF
+     - Liberty at SS, TT and FF
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 16 16 40
+
+   * - view
+     - corner
+     - voltage
+     - temperature
+     - used for
+   * - slow
+     - SS
+     - 0.63 V
+     - 100 C
+     - setup and slew
+   * - typical
+     - TT
+     - 0.70 V
+     - 25 C
+     - power, drop and clock slew
+   * - fast
+     - FF
+     - 0.77 V
+     - 0 C
+     - hold
+
+Sign-off times every mode at all three corners.
+One set of extraction rules serves every corner, so each level has one SPEF.
+The Liberty views are scalar, one corner a session.
+Their data inputs are taken at the kit's slew limit of 320 ps, which each view sets as ``max_transition`` on those pins, and the clock pin at 10 to 80 ps.
+The partition's setup and hold values are measured again on the derated paths, but the top has two clocks, and its views' setup and hold values carry no derate.
+Paths through the memories rest on their typical-only views with the 10% derate, so every figure that touches them is an estimate.
+The SDC files source the sign-off command's ``sdc.tcl`` for the mean clock arrival, and a tool outside this flow needs that file or the delays written out against a fixed latency.
+The memories (``fakeregfile_128x64`` and ``fakeregfile_64x64``) have no layout in the kit, so the GDS holds them as empty cells, and DRC and LVS take them by their LEF pins.
+The top's GDS includes the partition's.
+
+Rebuilding
+----------
+
+A stage runs again when the content of what it reads has changed, and not for a newer file date alone.
+Runs 009 and 010 were built stage by stage on 8 threads, the partition in about 75 minutes and the top in about 45 minutes, and ``make signoff`` has not yet been run in one piece from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Revision A
+     - result
+   * - ``make partition-final``
+     - the partition from RTL to GDS under ``build/ebr_partition``
+   * - ``make partition-views``
+     - its abstract and its Liberty views at the three corners
+   * - ``make top-final``
+     - the top from RTL to GDS under ``build/ebr_top``, against the partition's views, scan chain report and GDS
+   * - ``make top-power-sources``
+     - the top's feed points, needed again only after a change to the top's floorplan or grid
+   * - ``make handoff``
+     - the hand-off of both levels
+   * - ``make signoff-partition``, ``make signoff-top``
+     - ``signoff run`` at each level
+   * - ``make signoff``
+     - all of the above with the project's own checks
+
+Revision B is built on Revision A's layout.
+``make revision-b-sources`` writes a copy of the RTL, testbench and model with Revision B's patches under ``build/revision_b``.
+``make partition-b`` then makes Revision B's partition from Revision A's routed partition (``ECO_START`` names another routed database) under ``build/ebr_partition_b``.
+It synthesizes the patched RTL for comparison, applies the ECO, proves the result equal to Revision B's RTL, runs the scan and disturbance checks, shows that the proof and the disturbance check fail on damaged copies, and signs the partition off with Revision A's routed partition as the frozen start.
+In run 011 the ECO took 30 minutes and its sign-off 14 minutes on 4 threads.
+Revision B's top is made from Revision A's routed top with Revision B's partition GDS and views in place of Revision A's, since the partition keeps its outline, pins and clock tree.
+No target builds it yet, and Revision B's partition views are not written either.
+
+Revision A and Revision B
+-------------------------
+
+Revision B changes the bank arbitration and nothing seen at the block's ports.
+The rules are given in the Lyttelton-EBR Interface, section Bank arbitration, and the change and its ECO in the Lyttelton-EBR Specification, section Revision B.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - Revision A
+     - Revision B
+   * - grant order in a bank
+     - drain, round-robin
+     - drain, owed grant, three-quarter full, round-robin
+   * - arbiter flops per partition
+     - six ``rr_next``
+     - six ``rr_next`` and six ``owed``
+   * - ports, pins, outline, macros, clock tree
+     - as above
+     - unchanged
+   * - partition layout
+     - routed from RTL (run 009)
+     - ECO on run 009's routed partition: 138 cells added, 18 removed, none moved (run 011)
+   * - partition scan chains
+     - 8 x 1,257 flops
+     - 1,257 to 1,260 flops, each ``owed`` flop after its ``rr_next`` (run 011)
+   * - partition setup at SS, hold at FF
+     - +15.4 ps, +0.2 ps (run 009)
+     - +12.0 ps, +0.2 ps (run 011)
+   * - partition power at TT
+     - 56.16 mW (run 009)
+     - 56.17 mW (run 011)
+   * - partition sign-off
+     - SIGNOFF PASS (run 009)
+     - FAIL on routing, DRC and LVS (run 011)
+   * - partition views
+     - written (run 009)
+     - not written
+   * - top
+     - routed, sign-off FAIL (run 010)
+     - not built
+
+The two revisions grant alike as long as neither FIFO of a pair holds 8 or more entries while the other holds fewer (``make revision-b-arbiter-check``), so the difference shows only under the load that the change is for.
+
+Open items
+----------
+
+Sign-off items stand with their figures and causes in the sign-off configuration's list of open items (``signoff/pending``), and the rest come from the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 50 22
+
+   * - item
+     - figure
+     - run
+   * - top setup, broadcast into ``u_part0``
+     - -43.1 ps at SS from ``u_broadcast.brd_data[230]``, 2 endpoints, over about 120 um of the feed channel
+     - 010
+   * - top output setup, ``u_part0``'s lanes
+     - -59.1 ps at SS at ``lane0_data[178]``, 94 of 1,085 outputs, in sign-off's report (the run record and the list of open items give -46.6 ps on 60 ports)
+     - 010
+   * - top slew
+     - 24 pins over 320 ps at SS, all broadcast pins of ``u_part0``, worst ``u_part0/brd_data[199]`` at 733.7 ps
+     - 010
+   * - top hold at FF
+     - -0.8 ps at ``u_muon_store.u_list0.u_ram.u_macro/raddr_in[3]``
+     - 010
+   * - top hold of ``scan_en`` in the shift mode
+     - -37.2 ps at SS and -34.7 ps at FF to the SE pins of five muon input registers, clocked about 50 ps after the mean that the budget counts from
+     - 010
+   * - top port register skew
+     - 55.8 ps at SS against 47.2 ps, 65 of 727 port registers, the muon lane registers of group 3
+     - 010
+   * - top clock slew
+     - 60.9 ps at TT against 60 ps at ``u_region_assign.object_data[80]``
+     - 010
+   * - flat timing across the hierarchy
+     - setup -109.1 ps at SS (112 endpoints), hold -0.8 ps at FF, shift-mode hold -48.0 ps at SS
+     - 010
+   * - skew across a partition boundary
+     - 50.3 ps at SS against 30 ps, between the core reset synchronizer and ``u_part2``'s reset register
+     - 010
+   * - partition utilization
+     - 58.1% after routing against 50 to 55%
+     - 009
+   * - repair on the extracted routed wires
+     - left out of the flow, since its second detailed route broke the routing check and LVS, and setup repair on the routed top stopped on GRT-0703
+     - 010
+   * - Revision B partition
+     - fails sign-off on routing, DRC and LVS (87 router markers), and the scan check fails on chain balance alone
+     - 011
+   * - Revision B top
+     - not built, and no views of Revision B's partition are written
+     - none
+   * - top abstract
+     - the abstract that ``make handoff`` wrote after run 008 obstructs every layer over the whole rectangle, the notch and M8 and M9 included, since the views are written with every occupied layer filled, and it must be cut back before the notch or the chip's M8 grid can use that area
+     - 008
+   * - hand-off files
+     - ``build/handoff`` holds files written before runs 009 and 010
+     - none
+   * - full run
+     - ``make signoff`` has not been run in one piece from a clean checkout
+     - none
