@@ -11,3 +11,4 @@ The documents are:
 * Lyttelton-EBR Interface, the ports, registers and timing seen from outside
 * Design Review, the faults found in the plan and their fixes
 * Verification, the testbench, the reference model and the assertions
+* Lyttelton-EBR Integration, the outline, pins, clocks, budgets, resets, scan, supply and hand-off views that chip integration needs, and the open items

@@ -61,7 +61,7 @@ Later RTL changes need a reason from a report, a review or a failing test, and C
 | `flow/` | Tcl flow library and per-level settings, floorplan, pins, power grid and hooks, driven by OpenROAD-flow-scripts |
 | `signoff/` | sign-off configuration of each level, the specification's limits, and the list of open items |
 | `scripts/`, `tests/faults/` | the project's own checks and the damaged inputs that show each check failing |
-| `doc/` | specification, interface, design review and verification, in reStructuredText |
+| `doc/` | specification, interface, design review, verification and the integration notes for the chip, in reStructuredText |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Tools
