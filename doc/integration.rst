@@ -314,7 +314,7 @@ Registers on the two sides of a partition boundary are planned within 30 ps, and
 Port budgets
 ------------
 
-Each port budget gives the chip a share of the cycle outside the block, and the block keeps the rest less the setup uncertainty.
+Each port budget gives the chip a share of the cycle outside the block, and the block keeps the rest less the setup uncertainty of the constraints (28.3 ps on ``clk_core`` and 300 ps on ``clk_cfg`` and in the shift mode).
 The outside share is set as an input or output delay that counts from the mean clock arrival at the block's own registers, not from the clock port.
 The constraints take that arrival from the register closest to the mean (``at_mean_arrival``, from the sign-off command's ``sdc.tcl``).
 The budgets therefore hold for a chip register that is clocked when the block's registers are on average, 496.4 ps after the ``clk_core`` port at SS in run 010, and any difference comes off one side.
@@ -336,17 +336,17 @@ ebr_top, func mode
    * - ``sec<s>_data``, ``sec<s>_valid``, ``sec<s>_event``
      - ``clk_core``
      - 330 ps
-     - 585 ps
+     - 584.7 ps
      - pin to the input register beside it
    * - ``mu_data``, ``mu_valid``, ``mu_event``
      - ``clk_core``
      - 425 ps
-     - 490 ps
+     - 489.7 ps
      - pin to the input register
    * - ``lane<p>_*``
      - ``clk_core``
      - 470 ps
-     - 445 ps
+     - 444.7 ps
      - partition lane register (or the top's muon lane register) through a port buffer beside the pin
    * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - ``clk_cfg``
@@ -361,7 +361,7 @@ ebr_top, func mode
    * - ``scan_in[7:0]`` and ``scan_out[7:0]``
      - ``clk_core``
      - 330 ps and 470 ps
-     - 585 ps and 445 ps
+     - 584.7 ps and 444.7 ps
      - scan port buffer and the chain's end flop
    * - ``scan_in[8]`` and ``scan_out[8]``
      - ``clk_cfg``
