@@ -151,3 +151,5 @@ signoff-top:
 -include scripts/sim_checks.mk
 -include scripts/target_checks.mk
 -include eco/eco.mk
+-include eco/top_b.mk
+-include scripts/handoff.mk

@@ -3,7 +3,13 @@ design = "build/revision_b/designs/ebr_top.json"
 patience = 6
 
 [vars]
-partition_views = "build/ebr_partition/results/asap7/ebr_partition/base"
+partition_views = "build/ebr_partition_b/results/asap7/ebr_partition/base"
+
+# Revision A's routed top, whose GDS is merged again with Revision B's partition
+[files]
+synth = "build/ebr_top_b/results/asap7/ebr_top/base/1_synth.v"
+odb = "build/ebr_top_b/results/asap7/ebr_top/base/6_final.odb"
+gds = "build/ebr_top_b/results/asap7/ebr_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -13,11 +19,12 @@ sdc = ["constraints/ebr_top.sdc"]
 name = "shift"
 sdc = ["constraints/ebr_top_shift.sdc"]
 
-# the hardened partition, by the views that its own flow writes
+# Revision B's partition, by the views of the ECO's database and its own sign-off
 [[macro]]
 name = "ebr_partition"
 lef = "$partition_views/ebr_partition.lef"
-gds = "build/ebr_partition/results/asap7/ebr_partition/base/6_final.gds"
+gds = "$partition_views/6_final.gds"
+report = "build/signoff_b/report.json"
 lib = { slow = "$partition_views/ebr_partition_slow.lib", fast = "$partition_views/ebr_partition_fast.lib", typical = "$partition_views/ebr_partition_typical.lib" }
 
 [[macro]]
