@@ -91,12 +91,9 @@ partition-placed-views: partition-place
 			CORNERS=$$corner VIEWS_STAGE=3_place VIEWS_DIR=$(PLACED_VIEWS) NUM_CORES=1 & pids="$$pids $$!"; \
 	done; for pid in $$pids; do wait $$pid || exit 1; done
 
-# hand-off views of both levels: GDS, abstract, Liberty for each corner, netlist, parasitics
-# and constraints
-HANDOFF = build/handoff
 TOP_RESULTS_DIR = build/ebr_top/results/asap7/ebr_top/base
 
-.PHONY: handoff signoff signoff-partition signoff-top
+.PHONY: signoff signoff-partition signoff-top
 
 # routed layout pictures, M2 to M7
 partition-picture: $(PARTITION_FINAL)
@@ -112,19 +109,6 @@ top-drop-pictures:
 			build/ebr_top/reports/asap7/ebr_top/base/6_drop_$$net.png --title "$$net" \
 			--lef $(PARTITION_RESULTS)/ebr_partition.lef --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef \
 			|| exit 1; \
-	done
-
-handoff: $(PARTITION_VIEW_FILES) $(TOP_RESULTS_DIR)/6_final.odb
-	mkdir -p $(HANDOFF)/ebr_partition $(HANDOFF)/ebr_top
-	cp $(PARTITION_RESULTS)/6_final.gds $(PARTITION_RESULTS)/6_final.v $(PARTITION_RESULTS)/6_final.spef \
-		$(PARTITION_RESULTS)/ebr_partition.lef $(PARTITION_RESULTS)/ebr_partition_slow.lib \
-		$(PARTITION_RESULTS)/ebr_partition_fast.lib $(PARTITION_RESULTS)/ebr_partition_typical.lib \
-		constraints/ebr_partition.sdc constraints/ebr_partition_shift.sdc $(HANDOFF)/ebr_partition/
-	cp $(TOP_RESULTS_DIR)/6_final.gds $(TOP_RESULTS_DIR)/6_final.v $(TOP_RESULTS_DIR)/6_final.spef \
-		constraints/ebr_top.sdc constraints/ebr_top_shift.sdc $(HANDOFF)/ebr_top/
-	for corner in slow fast typical; do \
-		$(TOP_FLOW) run RUN_SCRIPT=flow/ebr_partition/views.tcl RUN_LOG_NAME_STEM=6_views_$$corner \
-			CORNERS=$$corner VIEWS_SDC=constraints/ebr_top.sdc VIEWS_DIR=$(HANDOFF)/ebr_top || exit 1; \
 	done
 
 # Every level from its sources to GDS, then the sign-off command at each level and the

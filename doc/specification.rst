@@ -552,3 +552,15 @@ It copies the RTL, testbench, model, cases and design files, applies the RTL pat
 Because the testbench takes at most twelve runs, runs that only Revision B writes replace the last frozen runs in its list.
 The RTL checks of Revision B run from ``signoff/ebr_partition_b.toml`` and ``signoff/ebr_top_b.toml``, which keep the frozen limits and name no layout files yet.
 ``make revision-b-arbiter-check`` proves that the revised arbiter grants exactly as the frozen one while neither FIFO of a pair is at three quarters alone, and that the proof fails once one of them is.
+
+Revision B's top is Revision A's routed top as it stands, because the ECO keeps the partition's pins and outline and its abstract is the same file as Revision A's.
+``make partition-b-views`` writes the abstract and the slow, fast and typical Liberty views from the ECO's routed database and its SPEF with the partition's view script, one corner a session, into the ECO's results folder (``PARTITION_B_RESULTS``, by default ``build/ebr_partition_b/results/asap7/ebr_partition/base``).
+``make top-b`` copies Revision A's final top into ``build/ebr_top_b``, stops if the two abstracts differ, and runs the flow's GDS merge there with Revision B's partition GDS.
+The top is not placed or routed again, so its database, netlist and SPEF are Revision A's, and only its GDS and its timing views change.
+``signoff/ebr_top_b.toml`` judges that layout against Revision B's views and GDS, and its level check reads Revision B's partition sign-off in ``build/signoff_b``.
+``make check-flat-timing-b`` times the top with Revision B's partition netlist and SPEF in every copy.
+
+``make handoff`` copies both revisions of both levels into ``build/handoff/revision_a`` and ``build/handoff/revision_b`` with the revision in every file name (``ebr_partition_revb_slow.lib``), and writes a SHA-256 manifest of every file.
+It writes the top's views when they are missing or older than the top's database (``make top-views``, ``make top-b-views``), and never runs a flow step.
+Nothing is written if a file is missing, if a top GDS is older than its partition's, or if a file that Revision B changes is equal in both revisions.
+ASAP7 ships one extraction model, so each level has one SPEF, which is handed off under the name of each corner (SS, FF and TT).

@@ -81,8 +81,14 @@ The project's own checks (`make own-checks`) cover what the command does not: sc
 | `make top-place`, `make top-grt` | the top from RTL to a placed database and on to global route with its congestion map, against the partition's views |
 | `make top-final` | the top through clock tree, routing and fill to GDS |
 | `make revision-b-sources` | a copy of the RTL, bench and model with Revision B's patches applied, under `build/revision_b` |
+| `make partition-b-views` | abstract LEF and Liberty views of Revision B's routed partition, one corner a session, beside its database |
+| `make top-b` | Revision B's top in `build/ebr_top_b`: Revision A's routed top with its GDS merged again with Revision B's partition |
+| `make signoff-top-b` | `signoff run` of Revision B's top (`signoff/ebr_top_b.toml`) into `build/signoff_top_b` |
+| `make check-flat-timing-b` | flat timing of Revision B's top with Revision B's partition netlist and SPEF, in `build/check_flat_b` |
+| `make top-views` | abstract LEF and Liberty views of Revision A's routed top, one corner a session |
+| `make top-b-views` | the same views of Revision B's top, whose arcs pass through Revision B's partition views |
 | `make top-power-sources` | the top's supply feed points, written into `signoff/ebr_top.power.toml` |
-| `make handoff` | the hand-off views of both levels under `build/handoff`: GDS, netlist, SPEF, SDC, and abstract and Liberty for each corner |
+| `make handoff` | both revisions of both levels under `build/handoff/revision_a` and `revision_b`, the revision in every file name: database, GDS, netlist, abstract, Liberty and SPEF for each corner, SDC for each mode, and a SHA-256 manifest |
 | `make own-checks` | the project's own checks, each with the damaged input that it must fail on |
 | `make signoff` | every level from its sources to GDS, `signoff run` at each level, and the own checks |
 | `make partition-picture`, `make top-picture` | pictures of the routed layouts (M2 to M7) |
