@@ -53,7 +53,7 @@ top-b: $(PARTITION_B_RESULTS)/ebr_partition.lef
 
 # sign-off
 signoff-top-b:
-	signoff run signoff/ebr_top_b.toml -j $(TOP_B_CORES) -D partition_views=$(PARTITION_B_RESULTS) --out build/signoff_top_b
+	signoff run signoff/ebr_top_b.toml -j $(TOP_B_CORES) -D partition_views=$(PARTITION_B_RESULTS) --record --out build/signoff_top_b
 
 # flat timing across the hierarchy, with B's partition netlist and parasitics in every copy
 FLAT_B_DIR = build/check_flat_b

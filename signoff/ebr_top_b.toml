@@ -66,6 +66,14 @@ from = ["rst_core_n", "rst_cfg_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each into the two-flop synchronizer of its own clock"
 
+# the shift mode no longer holds scan_en, so the resets reach their synchronizers there too
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n"]
+to = ["u_reset_ctrl.u_core_sync.stage1", "u_reset_ctrl.u_cfg_sync.stage1"]
+modes = ["shift"]
+reason = "asynchronous reset pins, each into the two-flop synchronizer of its own clock, in the shift mode as in the functional one"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_port.request", "u_reg_block.acknowledge", "u_reg_block.core_ready"]
