@@ -335,7 +335,7 @@ FN mirrors the partition about its vertical axis, so its pin edge faces right wh
 The channels between partitions are 11.87 um and 11.98 um wide.
 The channels and strips carry only wires, and long top nets stay on M4 to M7 with repeaters in the hub and the bands.
 Each partition feed is 439 nets (397 broadcast, 23 register bus, 19 clock, reset and test).
-Every broadcast input of ``u_part0`` and ``u_part1`` has a BUFx4f repeater at the foot of its feed, in the hub's rows within 8 um to either side of the feed and 30 um below it.
+Every broadcast input of ``u_part0`` and ``u_part1`` has a BUFx4f repeater at the foot of its feed, in the hub's rows within 16 um to either side of the feed, 3 to 30 um below it and at least 16 um from the notch.
 The repeaters are placed with the pins and held through global placement, and the wire from each repeater to its pin is kept from repair, so that it runs straight up the feed (at most about 105 um).
 Repair had placed its own buffers on rows at the far end of the strip to ``u_part1``, and in run 010 a broadcast wire into ``u_part0`` ran 343 um round ``u_part1`` and reached its pin with a 733.7 ps edge.
 
@@ -400,7 +400,7 @@ Every lane pin that a partition drives has a port buffer beside it, placed with 
 The pins of ``u_part0``'s lanes are on M7 below ``u_part2``, each beside the pin of the same lane of ``u_part2``.
 The plan ran these lanes straight over ``u_part2`` on M7, but the global router treats every layer over a partition as blocked, M7 included.
 They therefore come down the channel between ``u_part0`` and ``u_part1``, past ``u_part2``, and back along the strip below it, which routes without overflow.
-Each of these 197 lanes has two BUFx4f repeaters, placed with the pins: one in the hub beside ``u_part2``'s upper right corner (x 119.7 to 129.7, y 107.8 to 127.8) and one in the strip under ``u_part2``'s right end (x 95.7 to 119.7).
+Each of these 197 lanes has two repeaters, placed with the pins: a BUFx12f in the hub beside ``u_part2``'s upper right corner (x 119.7 to 133.7, y 107.8 to 127.8) and a BUFx6f in the strip under ``u_part2``'s right end (x 95.7 to 119.7).
 Each of the three legs (about 30 to 110 um) is kept from repair, and the flow repairs these lanes against an outside budget of 495 ps in place of 470 ps.
 Repair's own buffers on these lanes had been legalized up to 70 um off their way, and the lanes read +51 ps at global route and -59.1 ps routed in run 010.
 Gathered at the foot of the channel, the same pins left a global-route overflow of 8,226.
@@ -417,7 +417,7 @@ The tree builder balances that side against the register tree with the insertion
 The clock leaves right of ``u_part3``, which clock the muon lane registers of group 3, hang on one BUFx12 under ``u_part3``, halfway along it.
 That repeater is fed through a tap beside the driver of the tree net that brings those registers nearest the mean clock arrival of the port registers, and the tap's wire is kept from repair.
 In run 010 the tree builder's net to them ran 186 um under ``u_part3`` and reached their leaves 88 ps after its driver, and those registers stood 55.8 ps after the port registers' mean against the 47.2 ps port skew limit.
-The tree builder adds no dummy loads, and a leaf whose registers see an edge over 50 ps after the tree is halved.
+The tree builder adds no dummy loads, and a leaf of ``clk_core`` whose registers see an edge over 50 ps after the tree is halved, with its buffer moved to the middle of the half that it keeps.
 ``clk_cfg`` has its own small tree near the left edge, whose registers stand partly at the register port and partly in the hub.
 Each of its sinks is moved to the nearest leaf buffer after the tree is built, and a leaf with more than 12 sinks is split, since the tree builder's leaves spanned up to 106 um and broke the 60 ps limit on clock edges.
 

@@ -283,8 +283,11 @@ estimate_parasitics -placement
 report_top_clock_tree
 report_timing_corners "after the tree"
 
-# A leaf whose registers see an edge over 50 ps here is halved once. In run 010 one leaf of
-# four registers read 141 ps after the tree stage and 60.9 ps at TT once routed, over the 60 ps limit.
+# A leaf of clk_core whose registers see an edge over 50 ps here is halved once, and its buffer
+# moves to the middle of the half that it keeps. In run 010 one leaf of four registers read 141 ps
+# after the tree stage and 60.9 ps at TT once routed, over the 60 ps limit. clk_cfg's leaves are
+# left as they are, since a halved one kept its buffer 28 ps of wire from a register (85.3 ps at
+# TT, run 012).
 set slow_leaves 0
 foreach net [[ord::get_db_block] getNets] {
   if { [$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL" } {
@@ -300,7 +303,7 @@ foreach net [[ord::get_db_block] getNets] {
     lappend sinks $iterm
   }
   set clock_net [get_nets -quiet [$net getName]]
-  if { [llength $sinks] < 2 || $clock_net eq "" } {
+  if { [llength $sinks] < 2 || $clock_net eq "" || [clock_net_root $net] ne "clk_core" } {
     continue
   }
   foreach pin [get_pins -quiet -of_objects $clock_net] {
@@ -310,6 +313,18 @@ foreach net [[ord::get_db_block] getNets] {
   }
   if { $worst > 50.0 } {
     incr slow_leaves [split_clock_leaf $net $sinks [expr { [llength $sinks] - 1 }]]
+    set x 0
+    set y 0
+    set kept 0
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        lassign [$iterm getAvgXY] found sink_x sink_y
+        set x [expr { $x + $sink_x }]
+        set y [expr { $y + $sink_y }]
+        incr kept
+      }
+    }
+    top_scan_place [[$net getFirstOutput] getInst] [expr { int($x / $kept) }] [expr { int($y / $kept) }]
   }
 }
 utl::info FLW 739 "$slow_leaves clock leaves halved for their edge"

@@ -96,9 +96,12 @@ proc place_feed_repeaters { } {
       $feed_net setDoNotTouch 1
       lappend repeaters_here $repeater
     }
-    # under the foot, 8 um to either side of it, lowest pins nearest the hub
-    set area [list [expr { $feed_x1 - [dbu 8.0] }] [expr { $feed_y1 - [dbu 30.0] }] \
-      [expr { $feed_x2 + [dbu 8.0] }] $feed_y1]
+    # Under the foot, lowest pins nearest the hub, 16 um to either side of it but no nearer than
+    # 16 um to the notch. The notch and the feed bring no strap to the rows beside their corner,
+    # and repeaters there took VSS to 2.26% (run 012).
+    lassign [notch_box] notch_x
+    set area [list [expr { $feed_x1 - [dbu 16.0] }] [expr { $feed_y1 - [dbu 30.0] }] \
+      [expr { min($feed_x2 + [dbu 16.0], [dbu $notch_x] - [dbu 16.0]) }] [expr { $feed_y1 - [dbu 3.0] }]]
     place_in_rows $repeaters_here $area
     lappend repeaters {*}$repeaters_here
     set count [llength $repeaters_here]
@@ -110,12 +113,14 @@ proc place_feed_repeaters { } {
 
 # Lanes of a partition whose way down to its ports is closed by another partition go round it
 # through the hub, with a repeater beside that partition's upper corner and one in the strip
-# under it, each leg held from repair. Repair had put its buffers 70 um aside on u_part0's lanes,
+# under it, each leg held from repair. The first is a BUFx12f, since a BUFx4f there gave its
+# 120 um leg a 144 ps edge and the lanes read 66 ps worse routed than at global route (run 012). Repair had put its buffers 70 um aside on u_part0's lanes,
 # which read +51 ps at global route and -59.1 ps once routed (run 010). The straight way over
 # u_part2 has no M7 track, since the grid over the partitions is dense.
 proc place_lane_repeaters { } {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+  set hub_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+  set strip_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
   set core [$block getCoreArea]
   set lanes [dict create]
   foreach net [$block getNets] {
@@ -147,8 +152,8 @@ proc place_lane_repeaters { } {
           lappend loads $iterm
         }
       }
-      set hub [odb::dbInst_create $block $master "${stem}_hub_repeater"]
-      set strip [odb::dbInst_create $block $master "${stem}_strip_repeater"]
+      set hub [odb::dbInst_create $block $hub_master "${stem}_hub_repeater"]
+      set strip [odb::dbInst_create $block $strip_master "${stem}_strip_repeater"]
       set hub_net [odb::dbNet_create $block "${stem}_hub"]
       set strip_net [odb::dbNet_create $block "${stem}_strip"]
       foreach iterm $loads {
@@ -168,7 +173,7 @@ proc place_lane_repeaters { } {
     # beside the upper right corner, under the feed repeaters, and in the strip under the
     # partition's right end
     place_in_rows $upper [list [$box xMax] [expr { [$box yMax] - [dbu 24.0] }] \
-      [expr { [$box xMax] + [dbu 10.0] }] [expr { [$box yMax] - [dbu 4.0] }]]
+      [expr { [$box xMax] + [dbu 14.0] }] [expr { [$box yMax] - [dbu 4.0] }]]
     place_in_rows [lreverse $lower] [list [expr { [$box xMax] - [dbu 24.0] }] [$core yMin] \
       [$box xMax] [$box yMin]]
     lappend repeaters {*}$upper {*}$lower
