@@ -82,7 +82,7 @@ The fixes are part of the Lyttelton-EBR Specification and the Lyttelton-EBR Inte
      - With a buffer at the pin, ``u_part0``'s lanes missed their 445 ps budget by up to 40.1 ps after the tree (35 of 197 ports): the placed repeaters on their 200 to 300 um route were weak (a BUFx2 driving 25 fF with a 204 ps edge).
      - high
      - The partitions' clock pins take branches of their own, which clocked ``u_part0`` 24 ps earlier and met the lanes at global route (+51 ps), but the routed lanes read up to 59.1 ps late in run 010, since repair's buffers stood up to 70 um off their way. Each lane of ``u_part0`` now has two repeaters placed with the pins, on its way round ``u_part2`` (see R17).
-     - Sign-off of the top in run 012
+     - Sign-off of the top in run 013 (-40.7 ps on 15 lane ports, in ``signoff/pending``)
    * - R14
      - The floorplan targets still placed ``u_part3`` at (269.328, 1.92), so the floorplan check in CI fails on the raised partition.
      - medium
@@ -97,17 +97,17 @@ The fixes are part of the Lyttelton-EBR Specification and the Lyttelton-EBR Inte
      - With a repeater at the foot of each feed and its wire kept from repair, a routed miss on a feed wire could no longer be repaired. At global route the broadcast into ``u_part0`` had +78.3 ps of setup and its pins 144.7 ps edges, against 733.7 ps in run 010.
      - low
      - None needed. The feed repeaters stand where the plan puts them (397 at each foot, moved at most 4.5 um by legalization), and the routed margin is read at sign-off.
-     - Sign-off of the top in run 012
+     - Sign-off of the top in run 013 (register setup passes)
    * - R17
      - The lanes of ``u_part0`` could not run straight over ``u_part2`` on M7 with no repeater, since the grid leaves no M7 track over a partition (0.544 um straps every 0.675 um) and the global router takes no layer there. With their nets kept from repair, all 197 went round ``u_part2`` unbuffered, 170 partition lane pins saw edges over 320 ps and 192 port buffers up to 731.3 ps. Thinning the straps over ``u_part2`` still left every lane off it.
      - high
      - The lanes go round ``u_part2`` as the plan routes them, each with a repeater beside ``u_part2``'s upper right corner and one in the strip under it, every leg kept from repair.
-     - Global route of run 012 (no slew miss, lanes +3.3 ps before the tighter budget), sign-off in run 012
+     - Global route of run 012 (no slew miss, lanes +3.3 ps before the tighter budget), sign-off in run 013
    * - R18
      - Hanging the repeater under ``u_part3`` directly on a trunk net of the tree lengthened that net from 61 to 216 um, made its other 2,165 sinks 8 to 19 ps later and gave the next buffer a 70 ps edge.
      - medium
      - The repeater is fed through a tap beside the trunk net's driver, so that the trunk keeps its load and the tap alone drives the long wire.
-     - The tree stage of run 012 (top registers within 67.6 ps, group 3's muon lane registers at the port registers' mean), sign-off in run 012
+     - The tree stage of run 012 (top registers within 67.6 ps, group 3's muon lane registers at the port registers' mean), sign-off in run 013 (port skew 17.0 ps)
 
 These cases were worked through and held: an object in the overlap of two regions of one partition, the last object one cycle before a marker, markers exactly 150 cycles apart, the slot alignment of the four lane groups, a bank whose sector pair sends every cycle, the port, SRAM, arbiter and broadcast timing budgets, the pin counts per edge, and the first-slot latency.
 For rows R16 to R18 these held at global route: hold at FF on the lanes (+134.0 ps), the feed of 439 nets against 770 tracks with no overflow, room for 397 repeaters at each foot, setup into group 3's muon lane registers (+308.5 ps) and hold beside them at FF (+10.1 ps), and the lane port buffers under ``u_part3``, none of which the clock repeater moved.

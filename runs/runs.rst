@@ -107,3 +107,30 @@ A record of each run that decided something stands beside this table.
      - 0 (router), 0 beyond stock (sign-off), LVS pass
      - 54.5% of the L routed
      - views at the slew limit with derates, lane port buffers, partition clock branches, denser grid; the repair on extracted wires left out after its detailed route broke the routing check
+   * - 012
+     - ebr_top
+     - GDS, sign-off stopped in DRC (GDS merged with a stale technology file)
+     - register paths pass; -37.3 ps on 42 lane ports at sign-off (+29.4 ps at global route)
+     - passes, shift mode included
+     - 0
+     - 0 (router); DRC and LVS not judged
+     - 54.4% of the L routed
+     - feed repeaters, lane repeaters round ``u_part2``, clock repeater under ``u_part3``; VSS drop 2.26% at the feed's foot
+   * - 013
+     - ebr_top
+     - GDS, full sign-off (FAIL, every miss in ``signoff/pending``)
+     - +28.8 ps on register paths; -40.7 ps / -214.8 ps on 15 lane ports at sign-off; flat -32.2 ps
+     - +5.8 ps at FF; flat +0.2 ps
+     - 0
+     - 0 (router), 0 beyond stock (sign-off), LVS pass
+     - 54.4% of the L routed
+     - stronger lane repeaters, feed repeaters off the notch's corner; port skew 17.0 ps, drop 1.30% and 1.79%
+   * - 014
+     - ebr_top
+     - global route (stopped)
+     - not reached
+     - not reached
+     - 16 at two partition corners
+     - not run
+     - not run
+     - repeaters beside the lane pins in the channel under ``u_part0``; its changes are not in the flow (see the record of run 013)

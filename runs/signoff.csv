@@ -15,16 +15,16 @@ ebr_partition,timed_endpoints,52042
 ebr_partition,wire_length_um,260927
 ebr_top,bench_first_slot_cycles,11
 ebr_top,bench_objects_per_cycle,6
-ebr_top,cell_area_um2,4016.45
+ebr_top,cell_area_um2,3951.73
 ebr_top,core_area_um2,141171
 ebr_top,die_area_um2,142899
 ebr_top,excepted_endpoints,1592
 ebr_top,exceptions,30
-ebr_top,hold_slack_ns,-0.037161
+ebr_top,hold_slack_ns,0.005756
 ebr_top,max_delays_ns,1.556
 ebr_top,period_ns,0.943
-ebr_top,power_mw,274.615
-ebr_top,setup_slack_ns,-0.059123
+ebr_top,power_mw,48.6816
+ebr_top,setup_slack_ns,-0.040687
 ebr_top,synth_cells,22222
 ebr_top,timed_endpoints,27475
-ebr_top,wire_length_um,537303
+ebr_top,wire_length_um,500561

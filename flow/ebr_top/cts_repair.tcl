@@ -400,7 +400,7 @@ foreach inst [concat [port_registers sec* 1] [port_registers mu_* 1] [port_regis
   }
 }
 set port_mean [mean_arrival $port_registers]
-utl::info FLW 740 [format "%d port registers, mean clock arrival %.1f ps" [llength $port_registers] $port_mean]
+utl::info FLW 747 [format "%d port registers, mean clock arrival %.1f ps" [llength $port_registers] $port_mean]
 
 foreach repeater $far_repeaters {
   set column {}
@@ -440,7 +440,7 @@ foreach repeater $far_repeaters {
     top_scan_place $tap $x $y
     estimate_parasitics -placement
     set arrival [mean_arrival $column]
-    utl::info FLW 741 [format "%s from %s: its registers at %.1f ps" [$repeater getName] [$candidate getName] $arrival]
+    utl::info FLW 748 [format "%s from %s: its registers at %.1f ps" [$repeater getName] [$candidate getName] $arrival]
     if { $best eq "" || abs($arrival - $port_mean) < [lindex $best 0] } {
       set best [list [expr { abs($arrival - $port_mean) }] $candidate $x $y]
     }
@@ -450,7 +450,7 @@ foreach repeater $far_repeaters {
   [$tap findITerm A] connect $candidate
   top_scan_place $tap $x $y
   $tap_net setDoNotTouch 1
-  utl::info FLW 742 "[$repeater getName] driven from [$candidate getName] through [$tap getName]"
+  utl::info FLW 749 "[$repeater getName] driven from [$candidate getName] through [$tap getName]"
 }
 estimate_parasitics -placement
 

@@ -4,11 +4,18 @@ Lyttelton-EBR is the event-buffer router of a collider Level-1 correlator chip, 
 It takes six sector streams of 64-bit objects and one muon stream, assigns every object to the eta-phi regions whose programmed bounds it falls in, buffers each region's objects for one event in double-buffered two-port SRAM banks, and sends each region's event on four lanes in a fixed 64-cycle slot.
 The top level `ebr_top` is L-shaped and holds four instances of one hardened partition, `ebr_partition`, each of which owns two of the eight regions.
 
-<img src="runs/images/010_top_routed.png" width="640" alt="routed top level, M2 to M7: four partitions, the hub with the muon memories, and the notch at the top right">
+<img src="runs/images/013_top_routed.png" width="640" alt="routed top level, M2 to M7: four partitions, the hub with the muon memories, and the notch at the top right">
 
-The design is **not signed off**. The partition is routed to GDS and passes every check of `signoff run` (SIGNOFF PASS, run 009). The top level is routed to GDS with the partitions inside it, and its `signoff run` (run 010) passes 25 checks, among them DRC, LVS, routing, drop, crossings and the gate simulation, and misses setup at SS on the lanes of `u_part0` (-46.6 ps) and its broadcast (-43.1 ps), slew at 24 of `u_part0`'s broadcast pins, a 0.8 ps hold miss at FF, `scan_en` hold in the shift mode, port skew of the muon lane registers of group 3 and one clock pin at 60.9 ps against 60 ps. The project's own flat timing, boundary skew at SS and partition utilization fail too. Each miss stands in `signoff/pending` with its figure and cause.
+The design is **not signed off**, and release 1.0 has not been declared.
+The partition is routed to GDS and passes every check of `signoff run` (SIGNOFF PASS, run 009).
+The top level is routed to GDS with the partitions inside it (run 013), and its `signoff run` passes 25 checks, among them register setup at SS, hold at FF and in the shift mode, port skew, DRC, LVS, routing, drop, crossings and the gate simulation.
+It misses output setup on 15 lane ports of `u_part0` by up to 40.7 ps, slew at one lane port buffer of `u_part1` (355.0 ps against 320 ps) and clock slew at four `clk_cfg` pins (61.5 ps against 60 ps at TT). Its `levels` check failed only because run 013 was built in a folder without the partition's sign-off of run 009, which that check looks for.
+The project's own flat timing fails on the same lanes (-32.2 ps), and boundary skew at SS (53.4 ps against 30 ps) and partition utilization (58.1%) stay over their targets.
+Each miss stands in `signoff/pending` with its figure, cause and the attempts made.
 
-`make signoff` has not yet been run from a clean checkout in one piece. Runs 009 and 010 were built stage by stage with the committed flow on 8 threads: the partition from synthesis to GDS in about 75 minutes, the top in about 45 minutes, and `signoff run` took 11 minutes for the partition and about 30 minutes for the top.
+Revision B (the late arbitration change) is an RTL patch, an ECO stage on the routed partition with its equivalence proof, scan check and disturbance check, its own sign-off configurations at both levels and the hand-off views of both revisions; its partition does not yet route clean, so it is not signed off either (see `runs/`).
+
+`make signoff` has not yet been run from a clean checkout in one piece. Runs 009 and 013 were built with the committed flow on 8 threads: the partition from synthesis to GDS in about 75 minutes, the top from its floorplan to GDS in 43 minutes, and `signoff run` took 11 minutes for the partition and 43 minutes for the top on 5 threads.
 
 ## Targets and measured results
 
@@ -16,29 +23,29 @@ Figures come from the run named in `runs/` at the commit that recorded it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core at SS, 0.63 V, 100 C, 5% OCV | 943 ps, setup slack >= 0 | partition +15.4 ps at sign-off; top -46.6 ps on `u_part0`'s lanes and -43.1 ps on its broadcast against the partition's views; flat -109.1 ps | 009, 010 |
-| hold at FF, 8 ps uncertainty | >= 0 | partition +0.2 ps at sign-off; top -0.8 ps at one muon memory address pin, and -34.7 ps on `scan_en` in the shift mode | 009, 010 |
+| clk_core at SS, 0.63 V, 100 C, 5% OCV | 943 ps, setup slack >= 0 | partition +15.4 ps at sign-off; top +28.8 ps on register paths, -40.7 ps on 15 lane ports of `u_part0` (470 ps output budget); flat -32.2 ps on the same lanes | 009, 013 |
+| hold at FF, 8 ps uncertainty | >= 0 | partition +0.2 ps; top +5.8 ps at FF and +24.3 ps at SS, shift mode passes; flat +0.2 ps | 009, 013 |
 | throughput | >= 6 objects per cycle | 6.0 (`FIGURE objects_per_cycle`, workload run) | bench |
 | first slot after a marker | <= 20 cycles | 11 (`FIGURE first_slot_cycles`) | bench |
-| SLVT share | <= 25% of cells | 0% at each level and in total (`make check-targets`) | 009, 010 |
+| SLVT share | <= 25% of cells | 0% at each level and in total (`make check-targets`) | 009, 013 |
 | partition utilization | 52%, 50 to 55% after routing | 52.0% at synthesis, 55% at the tree, 58.1% routed (1,845 hold buffers, from 11,385 in run 007) | 009 |
-| top utilization (L without the notch) | 54% | 54.5% routed | 010 |
-| cells | partition about 24,000, top about 16,000 of its own (corrected to 22,000) | partition 24,030 at synthesis, 28,973 placed; top 22,222 of its own at synthesis (run 008) | 009, 010 |
-| channels between partitions | <= 12 um | 11.868 and 11.982 um | 010 |
-| pin sides | as the specification's floorplan | pass at both levels | 009, 010 |
-| routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6, top on M2 to M7 | 009, 010 |
-| static IR drop | 1.0% partition, 2.0% top | partition VDD 0.920%; top VDD 1.53%, VSS 1.75% | 009, 010 |
-| global-route overflow | 0 | partition 0, top 0 | 009, 010 |
-| clock skew, latency | registers on a boundary within 30 ps | partition 43.7 ps skew, 273.5 ps latency; across a partition boundary 50.3 ps at SS and 20.6 ps at FF | 009, 010 |
-| testbench | all runs pass | 12 of 12 on RTL and netlists at both levels | 009, 010 |
-| mutants | 26 of 30 and 14 of 20 | pass at each level | 009, 010 |
-| coverage | 90% of lines and branches | partition 100% lines and branches; top passes | 009, 010 |
-| DRC, LVS, routing | clean | clean at both levels (DRC: no marker beyond a stock block's) | 009, 010 |
-| scan | every chain shifts | partition 8 x 1,257 flops, top 9 chains (8 x 5,552 and 74), `make check-scan-*` | 009, 010 |
-| sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS; top FAIL, every miss listed | 009, 010 |
+| top utilization (L without the notch) | 54% | 54.4% routed | 013 |
+| cells | partition about 24,000, top about 16,000 of its own (corrected to 22,000) | partition 24,030 at synthesis, 28,973 placed; top 22,222 of its own at synthesis, 28,961 placed | 009, 013 |
+| channels between partitions | <= 12 um | 11.868 and 11.982 um | 013 |
+| pin sides | as the specification's floorplan | pass at both levels | 009, 013 |
+| routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6, top on M2 to M7 | 009, 013 |
+| static IR drop | 1.0% partition, 2.0% top | partition VDD 0.920%; top VDD 1.30%, VSS 1.79% | 009, 013 |
+| global-route overflow | 0 | partition 0, top 0 | 009, 013 |
+| clock skew, latency | port skew 47.2 ps; registers on a boundary within 30 ps | partition 43.7 ps skew, 273.5 ps latency; top port skew 17.0 ps at SS; across a partition boundary 53.4 ps at SS and 21.1 ps at FF | 009, 013 |
+| clock slew | 60 ps at TT | partition passes; top 61.5 ps at four `clk_cfg` pins | 009, 013 |
+| testbench | all runs pass | 12 of 12 on RTL and netlists at both levels | 009, 013 |
+| mutants | 26 of 30 and 14 of 20 | pass at each level | 009, 013 |
+| coverage | 90% of lines and branches | partition 100% lines and branches; top 100% lines, 99.5% branches | 009, 013 |
+| DRC, LVS, routing | clean | clean at both levels (DRC: no marker beyond a stock block's) | 009, 013 |
+| scan | every chain shifts | partition 8 x 1,257 flops, top 9 chains (7 x 5,552, 5,551 and 74), `make check-scan-*` | 009, 013 |
+| sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS; top FAIL, every miss listed | 009, 013 |
 
 Open items stand with their figures in `signoff/pending`.
-Revision B (the late arbitration change) exists as an RTL patch with its bench cases and passes the design and bench checks on its own configuration; its ECO on the routed partition is not built yet.
 
 ## RTL freeze
 
