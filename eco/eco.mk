@@ -39,3 +39,4 @@ revision-b-arbiter-check: revision-b-sources
 	! UNEVEN=1 yosys -m slang -q -l $(ARBITER_CHECK)/uneven.log -c eco/arbiter_equivalence.tcl > /dev/null 2>&1
 	grep -q "proof did fail" $(ARBITER_CHECK)/uneven.log
 	@echo "the arbiters grant alike with the new rules held off, and differ once a fifo is at three quarters alone"
+include eco/partition_b.mk

@@ -1,0 +1,52 @@
+# Revision B's partition: the arbitration patch as an ECO on Revision A's routed database
+
+ECO_START ?= $(PARTITION_FINAL)
+ECO_START_SDC ?= $(basename $(ECO_START)).sdc
+ECO_CORES = 4
+
+ECO_WORK = build/ebr_partition_b
+ECO_RESULTS = $(ECO_WORK)/results/asap7/ebr_partition/base
+ECO_PATCH = $(ECO_WORK)/arbiter_patch.v
+
+ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/ebr_partition/config.mk \
+	WORK_HOME=$(ECO_WORK) \
+	NUM_CORES=$(ECO_CORES) \
+	DONT_USE_CELLS='$(PARTITION_DONT_USE)' \
+	SKIP_REPORT_METRICS=1
+
+REVISION_B_RTL_FILES = $(addprefix $(REVISION_B)/,$(shell grep -o 'rtl/[a-z_]*\.sv' flow/ebr_partition/config.mk))
+
+.PHONY: partition-b-synth partition-b-patch partition-b-eco
+
+# the patched RTL through the partition's own synthesis, for the sign-off's netlist comparison
+partition-b-synth:
+	test -d $(REVISION_B)/rtl
+	$(ECO_FLOW) VERILOG_FILES='$(REVISION_B_RTL_FILES)' synth
+
+partition-b-patch:
+	mkdir -p $(ECO_WORK)
+	PATCH_NETLIST=$(ECO_PATCH) DONT_USE_CELLS='$(PARTITION_DONT_USE)' PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		yosys -q -l $(ECO_WORK)/arbiter_patch.log -c eco/patch_synth.tcl > /dev/null
+
+# patch, placement and routing of the touched nets, then the flow's final report,
+# GDS and the timing of both corners
+partition-b-eco: partition-b-patch
+	test -f $(ECO_START) && test -f $(ECO_START_SDC)
+	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.*
+	$(ECO_FLOW) run RUN_SCRIPT=eco/revision_b_eco.tcl RUN_LOG_NAME_STEM=6_eco \
+		ECO_START=$(abspath $(ECO_START)) ECO_START_SDC=$(abspath $(ECO_START_SDC)) ECO_PATCH=$(ECO_PATCH)
+	rm -f $(ECO_RESULTS)/6_eco_neighbours.txt && touch $(ECO_RESULTS)/6_eco_neighbours.txt
+	for attempt in 1 2 3; do \
+		$(PYTHON_EXE) eco/hold_nets.py $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+			$(ECO_RESULTS)/6_eco_placed.def $(ECO_RESULTS)/6_eco_held.def \
+			$(ECO_RESULTS)/6_eco_nets.txt $(ECO_RESULTS)/6_eco_neighbours.txt || exit 1; \
+		$(ECO_FLOW) run RUN_SCRIPT=eco/revision_b_route.tcl RUN_LOG_NAME_STEM=6_eco_route_$$attempt \
+			ECO_ROUTE_PASSES=$$((attempt * 10 + 2)) && break; \
+		[ $$attempt != 3 ] || exit 1; \
+	done
+	$(ECO_FLOW) run RUN_SCRIPT=eco/revision_b_fill.tcl RUN_LOG_NAME_STEM=6_eco_fill \
+		ECO_START_SDC=$(abspath $(ECO_START_SDC))
+	$(ECO_FLOW) do-6_report
+	$(ECO_FLOW) do-gds
+	$(ECO_FLOW) run RUN_SCRIPT=flow/ebr_partition/report_final.tcl RUN_LOG_NAME_STEM=6_report_corners
