@@ -17,7 +17,7 @@ ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 REVISION_B_RTL_FILES = $(addprefix $(REVISION_B)/,$(shell grep -o 'rtl/[a-z_]*\.sv' flow/ebr_partition/config.mk))
 
-.PHONY: partition-b-synth partition-b-patch partition-b-eco
+.PHONY: partition-b-synth partition-b-patch partition-b-eco partition-b-equivalence partition-b-equivalence-fails
 
 # the patched RTL through the partition's own synthesis, for the sign-off's netlist comparison
 partition-b-synth:
@@ -50,3 +50,30 @@ partition-b-eco: partition-b-patch
 	$(ECO_FLOW) do-6_report
 	$(ECO_FLOW) do-gds
 	$(ECO_FLOW) run RUN_SCRIPT=flow/ebr_partition/report_final.tcl RUN_LOG_NAME_STEM=6_report_corners
+
+# Revision B's RTL against the netlist of the ECO, and against a copy with one gate of the
+# favoured logic swapped for another, which must fail
+EQUIVALENCE = build/partition_b_equivalence
+
+define prove_partition
+	EQUIV_RTL=$(REVISION_B)/rtl EQUIV_NETLIST=$(1) EQUIV_WORK=$(EQUIVALENCE)/$(2) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		timeout 3600 yosys -m slang -q -l $(EQUIVALENCE)/$(2)/proof.log -c eco/partition_equivalence.tcl > /dev/null
+endef
+
+partition-b-equivalence:
+	test -d $(REVISION_B)/rtl
+	rm -rf $(EQUIVALENCE)/eco && mkdir -p $(EQUIVALENCE)/eco
+	$(call prove_partition,$(ECO_RESULTS)/6_final.v,eco)
+	grep "registers matched by name" $(EQUIVALENCE)/eco/proof.log
+	grep "Of those cells .* are proven and 0 are unproven" $(EQUIVALENCE)/eco/proof.log | tail -1
+	@echo "the ECO netlist equals Revision B's RTL with scan_en held low"
+
+partition-b-equivalence-fails:
+	test -d $(REVISION_B)/rtl
+	rm -rf $(EQUIVALENCE)/swapped && mkdir -p $(EQUIVALENCE)/swapped
+	sed '0,/^ OAI21x1_ASAP7_75t_L \(.*u_arbiter\/revb_u_favoured \)/s// AOI21x1_ASAP7_75t_L \1/' \
+		$(ECO_RESULTS)/6_final.v > $(EQUIVALENCE)/swapped/6_final.v
+	! cmp -s $(ECO_RESULTS)/6_final.v $(EQUIVALENCE)/swapped/6_final.v
+	! $(call prove_partition,$(EQUIVALENCE)/swapped/6_final.v,swapped)
+	grep "Of those cells .* are proven and [1-9][0-9]* are unproven" $(EQUIVALENCE)/swapped/proof.log | tail -1
+	@echo "the netlist with a swapped gate fails the proof as it should"
