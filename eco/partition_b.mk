@@ -17,7 +17,7 @@ ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 REVISION_B_RTL_FILES = $(addprefix $(REVISION_B)/,$(shell grep -o 'rtl/[a-z_]*\.sv' flow/ebr_partition/config.mk))
 
-.PHONY: partition-b-synth partition-b-patch partition-b-eco partition-b-equivalence partition-b-equivalence-fails
+.PHONY: partition-b-synth partition-b-patch partition-b-eco partition-b-equivalence partition-b-equivalence-fails partition-b-scan partition-b-disturbance partition-b-disturbance-fails
 
 # the patched RTL through the partition's own synthesis, for the sign-off's netlist comparison
 partition-b-synth:
@@ -77,3 +77,35 @@ partition-b-equivalence-fails:
 	! $(call prove_partition,$(EQUIVALENCE)/swapped/6_final.v,swapped)
 	grep "Of those cells .* are proven and [1-9][0-9]* are unproven" $(EQUIVALENCE)/swapped/proof.log | tail -1
 	@echo "the netlist with a swapped gate fails the proof as it should"
+
+# scan shift through the ECO netlist, chains as they stand in it
+partition-b-scan:
+	$(SCAN_PARTITION) --netlist $(ECO_RESULTS)/6_final.v --work build/check_scan_partition_b
+
+# instances of both databases compared, at most 300 cells added or moved
+DISTURBANCE = build/partition_b_disturbance
+
+define list_instances
+	INSTANCES_DB=$(abspath $(1)) INSTANCES_OUT=$(abspath $(2)).tsv NETS_OUT=$(abspath $(2))_nets.tsv \
+		openroad -no_init -no_splash -threads 1 -exit eco/instances.tcl > $(2).log 2>&1
+endef
+
+partition-b-disturbance:
+	mkdir -p $(DISTURBANCE)
+	$(call list_instances,$(ECO_START),$(DISTURBANCE)/revision_a)
+	$(call list_instances,$(ECO_RESULTS)/6_final.odb,$(DISTURBANCE)/revision_b)
+	$(PYTHON_EXE) eco/disturbance.py $(DISTURBANCE)/revision_a.tsv $(DISTURBANCE)/revision_b.tsv \
+		--list $(DISTURBANCE)/changes.tsv --nets $(DISTURBANCE)/revision_a_nets.tsv $(DISTURBANCE)/revision_b_nets.tsv \
+		--rerouted $(ECO_RESULTS)/6_eco_nets.txt $(ECO_RESULTS)/6_eco_neighbours.txt \
+		$(ECO_RESULTS)/6_eco_removed_nets.txt
+
+# the check must fail on the ECO's database with 301 more cells moved by a site
+partition-b-disturbance-fails:
+	mkdir -p $(DISTURBANCE)
+	INSTANCES_DB=$(abspath $(ECO_RESULTS)/6_final.odb) INSTANCES_OUT=$(abspath $(DISTURBANCE)/displaced.odb) MOVED=301 \
+		openroad -no_init -no_splash -threads 1 -exit eco/displace_cells.tcl > $(DISTURBANCE)/displaced.log 2>&1
+	$(call list_instances,$(ECO_START),$(DISTURBANCE)/revision_a)
+	$(call list_instances,$(DISTURBANCE)/displaced.odb,$(DISTURBANCE)/displaced)
+	! $(PYTHON_EXE) eco/disturbance.py $(DISTURBANCE)/revision_a.tsv $(DISTURBANCE)/displaced.tsv > $(DISTURBANCE)/displaced.txt
+	grep "^FAIL .* cells added or moved, more than 300" $(DISTURBANCE)/displaced.txt
+	@echo "the disturbance check fails on the displaced database as it should"
