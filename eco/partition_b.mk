@@ -17,7 +17,9 @@ ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 REVISION_B_RTL_FILES = $(addprefix $(REVISION_B)/,$(shell grep -o 'rtl/[a-z_]*\.sv' flow/ebr_partition/config.mk))
 
-.PHONY: partition-b-synth partition-b-patch partition-b-eco partition-b-equivalence partition-b-equivalence-fails partition-b-scan partition-b-disturbance partition-b-disturbance-fails
+.PHONY: partition-b partition-b-synth partition-b-patch partition-b-eco partition-b-equivalence \
+	partition-b-equivalence-fails partition-b-scan partition-b-disturbance partition-b-disturbance-fails \
+	partition-b-signoff
 
 # the patched RTL through the partition's own synthesis, for the sign-off's netlist comparison
 partition-b-synth:
@@ -109,3 +111,12 @@ partition-b-disturbance-fails:
 	! $(PYTHON_EXE) eco/disturbance.py $(DISTURBANCE)/revision_a.tsv $(DISTURBANCE)/displaced.tsv > $(DISTURBANCE)/displaced.txt
 	grep "^FAIL .* cells added or moved, more than 300" $(DISTURBANCE)/displaced.txt
 	@echo "the disturbance check fails on the displaced database as it should"
+
+# the frozen layout is judged against the ECO's own start
+partition-b-signoff:
+	signoff run signoff/ebr_partition_b.toml -j $(ECO_CORES) -D revision_a=$(abspath $(ECO_START)) --out build/signoff_b
+
+partition-b: revision-b-sources
+	$(MAKE) --no-print-directory partition-b-synth partition-b-eco
+	$(MAKE) --no-print-directory -k partition-b-equivalence partition-b-scan partition-b-disturbance \
+		partition-b-disturbance-fails partition-b-equivalence-fails partition-b-signoff

@@ -2,6 +2,21 @@ include = "signoff/ebr_partition.limits.toml"
 design = "build/revision_b/designs/ebr_partition.json"
 patience = 4
 
+# Revision A's routed partition, which the ECO starts from; -D revision_a=PATH names another copy
+[vars]
+revision_a = "build/ebr_partition/results/asap7/ebr_partition/base/6_final.odb"
+
+[files]
+synth = "build/ebr_partition_b/results/asap7/ebr_partition/base/1_synth.v"
+odb = "build/ebr_partition_b/results/asap7/ebr_partition/base/6_final.odb"
+gds = "build/ebr_partition_b/results/asap7/ebr_partition/base/6_final.gds"
+
+[frozen]
+start = "$revision_a"
+keep = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+except = ["*u_arbiter/_15_", "*u_arbiter/_16_", "*u_arbiter/_17_", "*u_arbiter/owed$_SDFFE_PN0P_"]
+reason = "the ECO removes each arbiter's frozen rr_next logic and adds its owed flop on the rr_next flop's clock leaf"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ebr_partition.sdc"]
