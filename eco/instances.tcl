@@ -1,5 +1,6 @@
 # every instance of a database (name, master, kind, placement and place) and
-# every net's wiring, as a count of steps and a checksum of its points and vias
+# every net's wiring, as a count of steps and a checksum of its points and
+# vias, or for the supplies of their shapes
 read_db $::env(INSTANCES_DB)
 set block [ord::get_db_block]
 
@@ -15,6 +16,20 @@ close $stream
 set stream [open $::env(NETS_OUT) w]
 set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    set boxes 0
+    set sum 0
+    foreach special_wire [$net getSWires] {
+      foreach box [$special_wire getWires] {
+        incr boxes
+        foreach value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+          set sum [expr { ($sum * 31 + $value) % 2147483647 }]
+        }
+      }
+    }
+    puts $stream [join [list [$net getName] [$net getSigType] $boxes $sum] "\t"]
+    continue
+  }
   set wire [$net getWire]
   if { $wire eq "NULL" } {
     puts $stream [join [list [$net getName] [$net getSigType] 0 0] "\t"]

@@ -89,6 +89,7 @@ set names {}
 foreach list {6_eco_nets.txt 6_eco_neighbours.txt} {
   set names [concat $names [split [string trim [read [open $::env(RESULTS_DIR)/$list]]] "\n"]]
 }
+set names [lsort -unique $names]
 write_routes $::env(RESULTS_DIR)/6_eco_routed.def $names
 utl::info FLW 833 "routes of [llength $names] nets taken from 6_eco_routed.def"
 
