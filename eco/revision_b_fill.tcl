@@ -1,7 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 read_db $::env(RESULTS_DIR)/6_eco_placed.odb
-set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
 
 # The rerouted nets' wiring as the router wrote it in DEF, written into the
 # database that still holds every other net's wires.
