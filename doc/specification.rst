@@ -550,5 +550,55 @@ It grows the six arbiters from 66 to 168 cells, of which 6 are the new flops, an
 ``make revision-b-sources`` rebuilds ``build/revision_b`` from the frozen sources on every call.
 It copies the RTL, testbench, model, cases and design files, applies the RTL patch and then the testbench patch, generates the cases with ``--revision B`` and rewrites the design files to name the copy, and it stops at the first patch that does not apply.
 Because the testbench takes at most twelve runs, runs that only Revision B writes replace the last frozen runs in its list.
-The RTL checks of Revision B run from ``signoff/ebr_partition_b.toml`` and ``signoff/ebr_top_b.toml``, which keep the frozen limits and name no layout files yet.
+The RTL checks of Revision B run from ``signoff/ebr_partition_b.toml`` and ``signoff/ebr_top_b.toml``, which keep the frozen limits.
+The top's configuration names no layout files yet.
 ``make revision-b-arbiter-check`` proves that the revised arbiter grants exactly as the frozen one while neither FIFO of a pair is at three quarters alone, and that the proof fails once one of them is.
+
+Revision B layout
+~~~~~~~~~~~~~~~~~
+
+Revision B's partition is Revision A's routed partition changed by a script, and ``make partition-b ECO_START=PATH`` builds and checks it from the routed database at PATH (by default the partition's own ``6_final.odb``) into ``build/ebr_partition_b``.
+The patch itself is ``eco/arbiter_patch.sv``, the logic that feeds the frozen grant gates of one arbiter and updates its two flops, written over nets that the partition already has.
+Favoured is built by hand from the occupancy flops' inverted outputs, so that it passes at most two inverting gates (OAI21 and AOI21) and reaches the grant gates no later than the heads do.
+The update logic reads each head and occupancy net through a buffer of its own, to add one small load to nets that the grant path shares.
+Yosys maps the rest to the flow's flavors, and the script places the same cells at each of the six arbiters.
+
+For each arbiter the script removes the frozen next-state gates of ``rr_next`` (three cells), moves the two grant gates' ``rr_next`` pin to favoured, and adds the ``owed`` flop on the ``rr_next`` flop's clock leaf and scan enable.
+The owed flop follows ``rr_next`` in its scan chain.
+The 23 new cells are spread with even gaps over the arbiter's free rows (the placement blockage that global placement left above it), which the script then removes, and every other cell stays locked while detailed placement checks them.
+
+Only the nets whose pins change are routed again, together with any net whose wires the router finds in the way of a new pin.
+Because the router moves wires far from the patch when it routes a routed partition, it routes in a copy read from DEF in which every other net is special wiring of the same shapes, and the new routes are then written into the database, whose other wires stay as they were.
+The rerouted nets may use M1, since the wires that cross the free rows on M2 leave the new pins few tracks.
+A held net that the router's markers name is routed again with the patch in the next attempt, and the stage fails if markers remain after three.
+Fill, the flow's final report with extraction, the GDS and the timing of both corners follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - target
+     - result
+   * - ``partition-b-synth``
+     - the patched RTL through the partition's synthesis, the netlist that sign-off compares with
+   * - ``partition-b-eco``
+     - ``6_final.odb``, ``.v``, ``.spef`` and ``.gds`` of Revision B, and the list of rerouted nets
+   * - ``partition-b-equivalence``
+     - proof that the netlist equals Revision B's RTL with ``scan_en`` held low
+   * - ``partition-b-equivalence-fails``
+     - the same proof, which must fail, on a copy with one favoured gate swapped
+   * - ``partition-b-scan``
+     - the scan shift check on the netlist
+   * - ``partition-b-disturbance``
+     - both databases compared instance by instance and net by net
+   * - ``partition-b-disturbance-fails``
+     - the same comparison, which must fail, with 301 more cells moved by a site
+   * - ``partition-b-signoff``
+     - ``signoff/ebr_partition_b.toml``, with Revision A's database as the frozen start
+
+The equivalence proof reads the whole partition on both sides, matches every register by name (an instance ``NAME$_SUFFIX`` is RTL register ``NAME``), cuts the clock gates and banks at their pins, and proves every register's next state and every output.
+An unmatched register or an unproven point fails it.
+The disturbance check fails when more than 300 cells are added or moved, when a macro changes, or when a net's wiring changes without being among those that the script routed again or removed.
+Fill is counted apart.
+Revision B's chains carry the six owed flops in the chains of their arbiters, so its chains are not balanced (1,257 to 1,260 flops in run 010), and the scan check, which allows a difference of one flop, fails on that alone.
+

@@ -107,3 +107,12 @@ A record of each run that decided something stands beside this table.
      - 0 (router), 0 beyond stock (sign-off), LVS pass
      - 54.5% of the L routed
      - views at the slew limit with derates, lane port buffers, partition clock branches, denser grid; the repair on extracted wires left out after its detailed route broke the routing check
+   * - 010
+     - ebr_partition, Revision B
+     - ECO on run 009's routed partition, sign-off (FAIL)
+     - +12.0 ps / 0 at sign-off
+     - +0.2 ps at sign-off
+     - not run (only the patch's nets routed)
+     - 87 router markers, 4 beyond stock (sign-off)
+     - 5,846 of cells, 58.2% routed
+     - arbitration patch of 138 cells proved equal to Revision B's RTL; its routes short to held wires and fill

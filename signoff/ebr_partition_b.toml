@@ -2,7 +2,7 @@ include = "signoff/ebr_partition.limits.toml"
 design = "build/revision_b/designs/ebr_partition.json"
 patience = 4
 
-# Revision A's routed partition, which the ECO starts from; -D revision_a=PATH names another copy
+# Revision A's routed partition, the ECO's start (-D revision_a=PATH names another copy)
 [vars]
 revision_a = "build/ebr_partition/results/asap7/ebr_partition/base/6_final.odb"
 
