@@ -33,10 +33,10 @@ revision-b-arbiter-check: revision-b-sources
 	mkdir -p $(ARBITER_CHECK)
 	sed 's/^module ebr_bank_arbiter/module frozen_bank_arbiter/' rtl/ebr_bank_arbiter.sv > $(ARBITER_CHECK)/frozen_bank_arbiter.sv
 
-	yosys -m slang -q -l $(ARBITER_CHECK)/even.log -c eco/arbiter_equivalence.tcl > /dev/null
+	yosys -q -l $(ARBITER_CHECK)/even.log -c eco/arbiter_equivalence.tcl > /dev/null
 	grep -q "Induction step proven: SUCCESS" $(ARBITER_CHECK)/even.log
 
-	! UNEVEN=1 yosys -m slang -q -l $(ARBITER_CHECK)/uneven.log -c eco/arbiter_equivalence.tcl > /dev/null 2>&1
+	! UNEVEN=1 yosys -q -l $(ARBITER_CHECK)/uneven.log -c eco/arbiter_equivalence.tcl > /dev/null 2>&1
 	grep -q "proof did fail" $(ARBITER_CHECK)/uneven.log
 	@echo "the arbiters grant alike with the new rules held off, and differ once a fifo is at three quarters alone"
 include eco/partition_b.mk

@@ -59,7 +59,7 @@ EQUIVALENCE = build/partition_b_equivalence
 
 define prove_partition
 	EQUIV_RTL=$(REVISION_B)/rtl EQUIV_NETLIST=$(1) EQUIV_WORK=$(EQUIVALENCE)/$(2) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-		timeout 3600 yosys -m slang -q -l $(EQUIVALENCE)/$(2)/proof.log -c eco/partition_equivalence.tcl > /dev/null
+		timeout 3600 yosys -q -l $(EQUIVALENCE)/$(2)/proof.log -c eco/partition_equivalence.tcl > /dev/null
 endef
 
 partition-b-equivalence:
