@@ -600,5 +600,5 @@ The equivalence proof reads the whole partition on both sides, matches every reg
 An unmatched register or an unproven point fails it.
 The disturbance check fails when more than 300 cells are added or moved, when a macro changes, or when a net's wiring changes without being among those that the script routed again or removed.
 Fill is counted apart.
-Revision B's chains carry the six owed flops in the chains of their arbiters, so its chains are not balanced (1,257 to 1,260 flops in run 010), and the scan check, which allows a difference of one flop, fails on that alone.
+Revision B's chains carry the six owed flops in the chains of their arbiters, so its chains are not balanced (1,257 to 1,260 flops in run 011), and the scan check, which allows a difference of one flop, fails on that alone.
 

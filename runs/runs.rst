@@ -107,7 +107,7 @@ A record of each run that decided something stands beside this table.
      - 0 (router), 0 beyond stock (sign-off), LVS pass
      - 54.5% of the L routed
      - views at the slew limit with derates, lane port buffers, partition clock branches, denser grid; the repair on extracted wires left out after its detailed route broke the routing check
-   * - 010
+   * - 011
      - ebr_partition, Revision B
      - ECO on run 009's routed partition, sign-off (FAIL)
      - +12.0 ps / 0 at sign-off

@@ -1,4 +1,4 @@
-Run 010: Revision B as an ECO on the routed partition
+Run 011: Revision B as an ECO on the routed partition
 =====================================================
 
 Revision B's partition was made from Revision A's routed partition of run 009 by the scripted stage ``make partition-b-eco`` on 4 threads, and checked with the project's own checks and with ``signoff run``.
@@ -70,7 +70,7 @@ Checks
    :header-rows: 1
 
    * - check
-     - result on the database of run 010
+     - result on the database of run 011
    * - ``make partition-b-equivalence``
      - proven: 10,062 registers matched by name, 11,511 points, none unproven
    * - ``make partition-b-equivalence-fails``
@@ -94,7 +94,7 @@ Figures
 
    * - figure (sign-off)
      - run 009, Revision A
-     - run 010, Revision B
+     - run 011, Revision B
    * - setup WNS at SS
      - +15.4 ps
      - +12.0 ps
