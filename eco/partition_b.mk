@@ -31,21 +31,16 @@ partition-b-patch:
 	PATCH_NETLIST=$(ECO_PATCH) DONT_USE_CELLS='$(PARTITION_DONT_USE)' PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 		yosys -q -l $(ECO_WORK)/arbiter_patch.log -c eco/patch_synth.tcl > /dev/null
 
-# patch, placement and routing of the touched nets, then the flow's final report,
-# GDS and the timing of both corners
+# patch and placement, the incremental global route, the flow's detailed route,
+# then fill, the flow's final report, GDS and the timing of both corners
 partition-b-eco: partition-b-patch
 	test -f $(ECO_START) && test -f $(ECO_START_SDC)
-	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.*
+	rm -f $(ECO_RESULTS)/6_eco_* $(ECO_RESULTS)/6_1_fill.* $(ECO_RESULTS)/6_final.*
 	$(ECO_FLOW) run RUN_SCRIPT=eco/revision_b_eco.tcl RUN_LOG_NAME_STEM=6_eco \
 		ECO_START=$(abspath $(ECO_START)) ECO_START_SDC=$(abspath $(ECO_START_SDC)) ECO_PATCH=$(ECO_PATCH)
-	rm -f $(ECO_RESULTS)/6_eco_neighbours.txt && touch $(ECO_RESULTS)/6_eco_neighbours.txt
 	for attempt in 1 2 3; do \
-		$(PYTHON_EXE) eco/hold_nets.py $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-			$(ECO_RESULTS)/6_eco_placed.def $(ECO_RESULTS)/6_eco_held.def \
-			$(ECO_RESULTS)/6_eco_nets.txt $(ECO_RESULTS)/6_eco_neighbours.txt || exit 1; \
-		$(ECO_FLOW) run RUN_SCRIPT=eco/revision_b_route.tcl RUN_LOG_NAME_STEM=6_eco_route_$$attempt \
-			ECO_ROUTE_PASSES=$$((attempt * 10 + 2)) && break; \
-		[ $$attempt != 3 ] || exit 1; \
+		$(ECO_FLOW) run RUN_SCRIPT=eco/revision_b_route.tcl RUN_LOG_NAME_STEM=6_eco_route_$$attempt && break; \
+		grep -q "FLW-0817" $(ECO_WORK)/logs/asap7/ebr_partition/base/6_eco_route_$$attempt.log && [ $$attempt != 3 ] || exit 1; \
 	done
 	$(ECO_FLOW) run RUN_SCRIPT=eco/revision_b_fill.tcl RUN_LOG_NAME_STEM=6_eco_fill \
 		ECO_START_SDC=$(abspath $(ECO_START_SDC))
@@ -98,8 +93,8 @@ partition-b-disturbance:
 	$(call list_instances,$(ECO_RESULTS)/6_final.odb,$(DISTURBANCE)/revision_b)
 	$(PYTHON_EXE) eco/disturbance.py $(DISTURBANCE)/revision_a.tsv $(DISTURBANCE)/revision_b.tsv \
 		--list $(DISTURBANCE)/changes.tsv --nets $(DISTURBANCE)/revision_a_nets.tsv $(DISTURBANCE)/revision_b_nets.tsv \
-		--rerouted $(ECO_RESULTS)/6_eco_nets.txt $(ECO_RESULTS)/6_eco_neighbours.txt \
-		$(ECO_RESULTS)/6_eco_removed_nets.txt
+		--rerouted $(ECO_RESULTS)/6_eco_nets.txt $(ECO_RESULTS)/6_eco_rewired.txt \
+		$(ECO_RESULTS)/6_eco_removed_nets.txt $(wildcard $(ECO_RESULTS)/6_eco_access.txt)
 
 # the check must fail on the ECO's database with 301 more cells moved by a site
 partition-b-disturbance-fails:
@@ -113,8 +108,10 @@ partition-b-disturbance-fails:
 	@echo "the disturbance check fails on the displaced database as it should"
 
 # the frozen layout is judged against the ECO's own start
+SIGNOFF_B_OUT ?= build/signoff_partition_b
+
 partition-b-signoff:
-	signoff run signoff/ebr_partition_b.toml -j $(ECO_CORES) -D revision_a=$(abspath $(ECO_START)) --out build/signoff_b
+	signoff run signoff/ebr_partition_b.toml -j $(ECO_CORES) -D revision_a=$(abspath $(ECO_START)) --record --out $(SIGNOFF_B_OUT)
 
 partition-b: revision-b-sources
 	$(MAKE) --no-print-directory partition-b-synth partition-b-eco

@@ -6,9 +6,10 @@ source $::env(LAYER_PARASITICS_FILE)
 set_thread_count $::env(NUM_CORES)
 set_propagated_clock [all_clocks]
 
-# global routing from here on only for the nets that the patch touches
-global_route -start_incremental
+# fill out before routing, then global routing only for the nets that the patch touches
 remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -465,4 +466,3 @@ set stream [open $::env(RESULTS_DIR)/6_eco_removed_nets.txt w]
 puts $stream [join [lsort $emptied] "\n"]
 close $stream
 write_db $::env(RESULTS_DIR)/6_eco_placed.odb
-write_def $::env(RESULTS_DIR)/6_eco_placed.def

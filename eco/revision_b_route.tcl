@@ -1,38 +1,93 @@
-# The router takes up every regular net that it finds and, on the routed
-# partition, moves wires far from the patch (1,349 markers in its first pass
-# over the whole partition). It therefore routes here, in a design read from
-# DEF, where every net that the patch leaves alone is special wiring of the
-# same shapes. The database itself keeps its wires.
 source $::env(SCRIPTS_DIR)/load.tcl
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-foreach lef $::env(ADDITIONAL_LEFS) {
-  read_lef $lef
-}
-read_def $::env(RESULTS_DIR)/6_eco_held.def
+source [file join [file dirname [info script]] wiring.tcl]
+read_db $::env(RESULTS_DIR)/6_eco_placed.odb
 set_thread_count $::env(NUM_CORES)
-source $::env(FASTROUTE_TCL)
+set block [ord::get_db_block]
 
-# The held wires leave few M2 tracks over the free rows, so the rerouted
-# nets may also use M1, which the flow leaves to pin access.
-set_routing_layers -signal M1-$::env(MAX_ROUTING_LAYER)
+proc read_names { path } {
+  if { ![file exists $path] } {
+    return {}
+  }
+  return [lsort -unique [split [string trim [read [open $path]]] "\n"]]
+}
 
+# An earlier attempt stopped on pins without an access point (DRT-1231), on
+# nets that the patch leaves alone. Those nets lose their wires as well and
+# are routed again from their global routes.
+set access_path $::env(RESULTS_DIR)/6_eco_access.txt
+foreach name [read_names $access_path] {
+  set net [$block findNet $name]
+  if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+set decoder [odb::dbWireDecoder]
+set before [dict create]
+foreach net [$block getNets] {
+  dict set before [$net getName] [net_wiring $net $decoder]
+}
+
+# the detailed route of the partition's own flow
+set arguments {}
+append_env_var arguments dbProcessNode -db_process_node 1
+append_env_var arguments OR_SEED -or_seed 1
+append_env_var arguments OR_K -or_k 1
+append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 set drc $::env(REPORTS_DIR)/6_eco_drc.rpt
-global_route -verbose
-detailed_route -output_drc $drc -verbose 1 -droute_end_iter $::env(ECO_ROUTE_PASSES)
-
-# Held wires over the new cells can leave a new pin no way out. The held
-# nets that the router's markers name are added to the neighbours, which the
-# next attempt routes again with the patch's nets.
-if { [file size $drc] > 0 } {
-  set stream [open $::env(RESULTS_DIR)/6_eco_neighbours.txt a]
-  foreach {- name} [regexp -all -inline {net:(\S+)} [read [open $drc]]] {
-    set net [[ord::get_db_block] findNet $name]
-    if { $net ne "NULL" && [$net isSpecial] && [$net getSigType] eq "SIGNAL" } {
-      puts $stream $name
+file delete $drc
+if { [catch { log_cmd detailed_route -output_drc $drc {*}$arguments -verbose 1 -drc_report_iter_step 5 } message] } {
+  set names [read_names $access_path]
+  if { [string match "*DRT-1231*" $message] } {
+    foreach token [regexp -all -inline {[^\s'"`,;()]+} $message] {
+      set net [$block findNet $token]
+      if { $net eq "NULL" && [string first / $token] > 0 } {
+        set iterm [$block findITerm $token]
+        if { $iterm ne "NULL" } {
+          set net [$iterm getNet]
+        }
+      }
+      if { $net ne "NULL" && $net ne "" } {
+        lappend names [$net getName]
+      }
     }
   }
+  if { [llength $names] == [llength [read_names $access_path]] } {
+    error $message
+  }
+  set stream [open $access_path w]
+  puts $stream [join [lsort -unique $names] "\n"]
   close $stream
-  utl::error FLW 813 "the rerouted nets end with router violations, listed in 6_eco_drc.rpt"
+  utl::error FLW 817 "detailed route stopped on a pin without access point: $message"
 }
-write_def $::env(RESULTS_DIR)/6_eco_routed.def
+
+write_db $::env(RESULTS_DIR)/6_eco_routed.odb
+
+if { [file exists $drc] && [file size $drc] > 0 } {
+  utl::error FLW 813 "detailed route ends with violations, listed in 6_eco_drc.rpt"
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+if { ![design_is_routed] } {
+  utl::error FLW 818 "nets left unrouted"
+}
+
+# nets that the router rewired besides the patch's own, for the disturbance check
+set own [dict create]
+foreach name [concat [read_names $::env(RESULTS_DIR)/6_eco_nets.txt] [read_names $access_path]] {
+  dict set own $name 1
+}
+set rewired {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if { [dict get $before $name] ne [net_wiring $net $decoder] && ![dict exists $own $name] } {
+    lappend rewired $name
+  }
+}
+set stream [open $::env(RESULTS_DIR)/6_eco_rewired.txt w]
+puts -nonewline $stream [join [lsort $rewired] "\n"]
+close $stream
+utl::info FLW 819 "the router rewired [llength $rewired] nets besides the [dict size $own] of the patch"
