@@ -149,13 +149,81 @@ proc free_rows { center_x center_y } {
     utl::error FLW 811 "no free rows near ($center_x, $center_y)"
   }
   set box [[lindex $best 0] getBBox]
-  set window [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  odb::dbBlockage_destroy [lindex $best 0]
-  return $window
+  return [list [lindex $best 0] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+}
+
+# scan chains from their inputs: the load of a net that leads through
+# buffers to the next flop's scan input, and that flop. A strict hop has
+# only scan inputs behind it, so the owed flop can take it over whole.
+proc next_flop { iterm } {
+  set inst [$iterm getInst]
+  if { [[$iterm getMTerm] getName] eq "SI" } {
+    return $inst
+  }
+  if { ![regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
+    return NULL
+  }
+  foreach output [$inst getITerms] {
+    if { [$output isOutputSignal] } {
+      set hop [scan_hop [$output getNet] 0]
+      if { $hop ne "" } {
+        return [lindex $hop 1]
+      }
+    }
+  }
+  return NULL
+}
+
+proc scan_hop { net strict } {
+  set hops {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && (!$strict || [scan_only $iterm]) } {
+      set flop [next_flop $iterm]
+      if { $flop ne "NULL" } {
+        lappend hops [list $iterm $flop]
+      }
+    }
+  }
+  if { [llength $hops] > 1 } {
+    utl::error FLW 820 "[$net getName] leads to [llength $hops] scan inputs"
+  }
+  return [lindex $hops 0]
+}
+
+proc clock_root { net } {
+  while { 1 } {
+    set driver [driver_of $net]
+    if { $driver eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]] } {
+      return [$net getName]
+    }
+    foreach iterm [[$driver getInst] getITerms] {
+      if { [$iterm isInputSignal] } {
+        set net [$iterm getNet]
+      }
+    }
+  }
+}
+
+set chains [dict create]
+set chain_lengths {}
+for { set chain 0 } { [$block findBTerm "scan_in\[$chain\]"] ne "NULL" } { incr chain } {
+  set length 0
+  set hop [scan_hop [[$block findBTerm "scan_in\[$chain\]"] getNet] 0]
+  while { $hop ne "" } {
+    set flop [lindex $hop 1]
+    incr length
+    dict set chains [$flop getName] $chain
+    set hop [scan_hop [[$flop findITerm QN] getNet] 0]
+  }
+  lappend chain_lengths $length
+}
+if { [dict size $chains] == 0 } {
+  utl::error FLW 814 "no scan chain found from the scan_in ports"
 }
 
 set patch [read_patch $::env(ECO_PATCH)]
 set report [open $::env(REPORTS_DIR)/6_eco.txt w]
+puts $report "scan chains of the start: [join $chain_lengths {, }] flops"
 set touched {}
 set used_windows {}
 set added {}
@@ -169,6 +237,86 @@ foreach inst [$block getInsts] {
 }
 if { [llength $arbiters] != 6 } {
   utl::error FLW 804 "found [llength $arbiters] bank arbiters, expected 6"
+}
+
+# Each owed flop enters a chain of its own after a neighbour on the neighbour's
+# clock leaf, so that chains stay within a flop of each other. The clock
+# leaves of the arbiters hold flops of few chains, so a neighbour may sit on
+# another leaf of rr_next's clock within reach of the free rows.
+set reach [expr { 30 * $dbu }]
+set windows [dict create]
+set candidates [dict create]
+foreach prefix $arbiters {
+  set x_sum 0
+  set y_sum 0
+  set count 0
+  foreach inst [$block getInsts] {
+    if { [string first "$prefix/" [$inst getName]] == 0 } {
+      set box [$inst getBBox]
+      incr x_sum [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      incr y_sum [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      incr count
+    }
+  }
+  dict set windows $prefix [free_rows [expr { $x_sum / $count }] [expr { $y_sum / $count }]]
+  if { [llength [lsort -unique [lmap {- window} $windows { lindex $window 0 }]]] < [dict size $windows] } {
+    utl::error FLW 816 "$prefix has no free rows of its own"
+  }
+  lassign [lindex [dict get $windows $prefix] 1] left bottom right top
+  set center_x [expr { ($left + $right) / 2 }]
+  set center_y [expr { ($bottom + $top) / 2 }]
+  set root [clock_root [[[find_register "$prefix/rr_next"] findITerm CLK] getNet]]
+  set nearest [dict create]
+  foreach inst [$block getInsts] {
+    if { ![dict exists $chains [$inst getName]] } {
+      continue
+    }
+    set box [$inst getBBox]
+    set distance [expr { abs(([$box xMin] + [$box xMax]) / 2 - $center_x) + abs(([$box yMin] + [$box yMax]) / 2 - $center_y) }]
+    set chain [dict get $chains [$inst getName]]
+    if { $distance > $reach || ([dict exists $nearest $chain] && [lindex [dict get $nearest $chain] 0] <= $distance) } {
+      continue
+    }
+    if { [scan_hop [[$inst findITerm QN] getNet] 1] eq "" } {
+      continue
+    }
+    if { [clock_root [[$inst findITerm CLK] getNet]] ne $root } {
+      continue
+    }
+    dict set nearest $chain [list $distance $inst]
+  }
+  dict set candidates $prefix $nearest
+}
+
+# distinct chains for the arbiters, least sum of squared distances
+proc assign_chains { prefixes used } {
+  if { [llength $prefixes] == 0 } {
+    return [list 0 {}]
+  }
+  set prefix [lindex $prefixes 0]
+  set best {}
+  dict for {chain candidate} [dict get $::candidates $prefix] {
+    if { $chain in $used } {
+      continue
+    }
+    set rest [assign_chains [lrange $prefixes 1 end] [concat $used $chain]]
+    if { $rest eq "" } {
+      continue
+    }
+    set cost [expr { [lindex $rest 0] + pow(double([lindex $candidate 0]) / $::dbu, 2) }]
+    if { $best eq "" || $cost < [lindex $best 0] } {
+      set best [list $cost [concat [list $prefix $chain] [lindex $rest 1]]]
+    }
+  }
+  return $best
+}
+set assignment [assign_chains [lsort $arbiters] {}]
+if { $assignment eq "" } {
+  utl::error FLW 815 "no scan neighbours in distinct chains within [expr { $reach / $dbu }] um of the free rows"
+}
+set neighbours [dict create]
+foreach {prefix chain} [lindex $assignment 1] {
+  dict set neighbours $prefix [lindex [dict get $candidates $prefix $chain] 1]
 }
 
 foreach prefix [lsort $arbiters] {
@@ -268,7 +416,6 @@ foreach prefix [lsort $arbiters] {
   set favoured_net [new_net "$prefix/favoured_n"]
   set owed_net [new_net "$prefix/owed_n"]
   set grant_gates 0
-  set scan_loads 0
   foreach iterm [$rr_net getITerms] {
     if { [$iterm isOutputSignal] } {
       continue
@@ -278,26 +425,30 @@ foreach prefix [lsort $arbiters] {
       $iterm disconnect
       $iterm connect $favoured_net
       incr grant_gates
-    } elseif { [scan_only $iterm] } {
-      $iterm disconnect
-      $iterm connect $owed_net
-      incr scan_loads
-    } else {
+    } elseif { ![scan_only $iterm] } {
       utl::error FLW 807 "[$inst getName] reads rr_next outside $prefix"
     }
   }
-  if { $grant_gates != 2 || $scan_loads != 1 } {
-    utl::error FLW 808 "$prefix: $grant_gates grant gates and $scan_loads scan loads on rr_next, expected 2 and 1"
+  if { $grant_gates != 2 } {
+    utl::error FLW 808 "$prefix: $grant_gates grant gates on rr_next, expected 2"
   }
   dict set signals favoured_n $favoured_net
   dict set signals owed_n $owed_net
 
+  # the owed flop follows its neighbour in the chain, on the neighbour's leaf
+  set neighbour [dict get $neighbours $prefix]
+  set neighbour_net [[$neighbour findITerm QN] getNet]
+  set leaf_net [[$neighbour findITerm CLK] getNet]
+  set scan_load [lindex [scan_hop $neighbour_net 1] 0]
+  $scan_load disconnect
+  $scan_load connect $owed_net
   set module [$rr_flop getModule]
   set owed_flop [odb::dbInst_create $block [$rr_flop getMaster] "$prefix/owed\$_SDFFE_PN0P_" 0 $module]
-  [$owed_flop findITerm CLK] connect $clock_net
+  [$owed_flop findITerm CLK] connect $leaf_net
   [$owed_flop findITerm SE] connect $enable_net
-  [$owed_flop findITerm SI] connect $rr_net
+  [$owed_flop findITerm SI] connect $neighbour_net
   [$owed_flop findITerm QN] connect $owed_net
+  lappend touched $neighbour_net $leaf_net
   set rr_next_net [new_net "$prefix/rr_next_d"]
   set owed_next_net [new_net "$prefix/owed_d"]
   [$rr_flop findITerm D] connect $rr_next_net
@@ -337,21 +488,15 @@ foreach prefix [lsort $arbiters] {
     }
     lappend touched $net
   }
-  lappend touched $clock_net $enable_net
+  lappend touched $enable_net
   dict for {port net} $signals {
     lappend touched $net
   }
 
   # The new cells are spread over all the free rows with even gaps, since
   # packed together their pins found no way past the wires above them.
-  set x_sum 0
-  set y_sum 0
-  foreach inst $frozen {
-    set box [$inst getBBox]
-    incr x_sum [expr { ([$box xMin] + [$box xMax]) / 2 }]
-    incr y_sum [expr { ([$box yMin] + [$box yMax]) / 2 }]
-  }
-  set window [free_rows [expr { $x_sum / [llength $frozen] }] [expr { $y_sum / [llength $frozen] }]]
+  lassign [dict get $windows $prefix] blockage window
+  odb::dbBlockage_destroy $blockage
   lassign $window left bottom right top
   set rows [expr { ($top - $bottom) / $row_height }]
   set new_cells [concat [list $owed_flop] $cells]
@@ -412,6 +557,8 @@ foreach prefix [lsort $arbiters] {
   lappend used_windows $window
   puts $report [format "patched %s: %d cells and the owed flop in the free rows from (%.3f, %.3f) um, rr_next on %s" \
     $prefix [llength $cells] [expr { double($left) / $dbu }] [expr { double($bottom) / $dbu }] [$clock_net getName]]
+  puts $report [format "  owed after %s in chain %d, on %s, %.1f um from the free rows" [$neighbour getName] \
+    [dict get $chains [$neighbour getName]] [$leaf_net getName] [expr { double([lindex [dict get $candidates $prefix [dict get $chains [$neighbour getName]]] 0]) / $dbu }]]
   dict for {port net} $signals {
     puts $report "  $port [$net getName]"
   }
