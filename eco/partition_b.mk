@@ -96,7 +96,8 @@ partition-b-disturbance:
 		--rerouted $(ECO_RESULTS)/6_eco_nets.txt $(ECO_RESULTS)/6_eco_rewired.txt \
 		$(ECO_RESULTS)/6_eco_removed_nets.txt $(wildcard $(ECO_RESULTS)/6_eco_access.txt)
 
-# the check must fail on the ECO's database with 301 more cells moved by a site
+# the check must fail on the ECO's database with 301 more cells moved by a site,
+# and on the ECO's own database with the six owed_n nets left out of its list
 partition-b-disturbance-fails:
 	mkdir -p $(DISTURBANCE)
 	INSTANCES_DB=$(abspath $(ECO_RESULTS)/6_final.odb) INSTANCES_OUT=$(abspath $(DISTURBANCE)/displaced.odb) MOVED=301 \
@@ -105,7 +106,14 @@ partition-b-disturbance-fails:
 	$(call list_instances,$(DISTURBANCE)/displaced.odb,$(DISTURBANCE)/displaced)
 	! $(PYTHON_EXE) eco/disturbance.py $(DISTURBANCE)/revision_a.tsv $(DISTURBANCE)/displaced.tsv > $(DISTURBANCE)/displaced.txt
 	grep "^FAIL .* cells added or moved, more than 300" $(DISTURBANCE)/displaced.txt
-	@echo "the disturbance check fails on the displaced database as it should"
+	$(call list_instances,$(ECO_RESULTS)/6_final.odb,$(DISTURBANCE)/unlisted)
+	grep -v 'owed_n$$' $(ECO_RESULTS)/6_eco_nets.txt > $(DISTURBANCE)/short_list.txt
+	! $(PYTHON_EXE) eco/disturbance.py $(DISTURBANCE)/revision_a.tsv $(DISTURBANCE)/unlisted.tsv \
+		--nets $(DISTURBANCE)/revision_a_nets.tsv $(DISTURBANCE)/unlisted_nets.tsv \
+		--rerouted $(DISTURBANCE)/short_list.txt $(ECO_RESULTS)/6_eco_rewired.txt \
+		$(ECO_RESULTS)/6_eco_removed_nets.txt $(wildcard $(ECO_RESULTS)/6_eco_access.txt) > $(DISTURBANCE)/unlisted.txt
+	grep "^FAIL 6 nets have other wiring" $(DISTURBANCE)/unlisted.txt
+	@echo "the disturbance check fails on the displaced database and on the short net list as it should"
 
 # the frozen layout is judged against the ECO's own start
 SIGNOFF_B_OUT ?= build/signoff_partition_b
