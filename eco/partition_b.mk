@@ -38,10 +38,7 @@ partition-b-eco: partition-b-patch
 	rm -f $(ECO_RESULTS)/6_eco_* $(ECO_RESULTS)/6_1_fill.* $(ECO_RESULTS)/6_final.*
 	$(ECO_FLOW) run RUN_SCRIPT=eco/revision_b_eco.tcl RUN_LOG_NAME_STEM=6_eco \
 		ECO_START=$(abspath $(ECO_START)) ECO_START_SDC=$(abspath $(ECO_START_SDC)) ECO_PATCH=$(ECO_PATCH)
-	for attempt in 1 2 3; do \
-		$(ECO_FLOW) run RUN_SCRIPT=eco/revision_b_route.tcl RUN_LOG_NAME_STEM=6_eco_route_$$attempt && break; \
-		grep -q "FLW-0817" $(ECO_WORK)/logs/asap7/ebr_partition/base/6_eco_route_$$attempt.log && [ $$attempt != 3 ] || exit 1; \
-	done
+	$(ECO_FLOW) run RUN_SCRIPT=eco/revision_b_route.tcl RUN_LOG_NAME_STEM=6_eco_route
 	$(ECO_FLOW) run RUN_SCRIPT=eco/revision_b_fill.tcl RUN_LOG_NAME_STEM=6_eco_fill \
 		ECO_START_SDC=$(abspath $(ECO_START_SDC))
 	$(ECO_FLOW) do-6_report
@@ -94,7 +91,7 @@ partition-b-disturbance:
 	$(PYTHON_EXE) eco/disturbance.py $(DISTURBANCE)/revision_a.tsv $(DISTURBANCE)/revision_b.tsv \
 		--list $(DISTURBANCE)/changes.tsv --nets $(DISTURBANCE)/revision_a_nets.tsv $(DISTURBANCE)/revision_b_nets.tsv \
 		--rerouted $(ECO_RESULTS)/6_eco_nets.txt $(ECO_RESULTS)/6_eco_rewired.txt \
-		$(ECO_RESULTS)/6_eco_removed_nets.txt $(wildcard $(ECO_RESULTS)/6_eco_access.txt)
+		$(ECO_RESULTS)/6_eco_removed_nets.txt
 
 # the check must fail on the ECO's database with 301 more cells moved by a site,
 # and on the ECO's own database with the six owed_n nets left out of its list
@@ -111,7 +108,7 @@ partition-b-disturbance-fails:
 	! $(PYTHON_EXE) eco/disturbance.py $(DISTURBANCE)/revision_a.tsv $(DISTURBANCE)/unlisted.tsv \
 		--nets $(DISTURBANCE)/revision_a_nets.tsv $(DISTURBANCE)/unlisted_nets.tsv \
 		--rerouted $(DISTURBANCE)/short_list.txt $(ECO_RESULTS)/6_eco_rewired.txt \
-		$(ECO_RESULTS)/6_eco_removed_nets.txt $(wildcard $(ECO_RESULTS)/6_eco_access.txt) > $(DISTURBANCE)/unlisted.txt
+		$(ECO_RESULTS)/6_eco_removed_nets.txt > $(DISTURBANCE)/unlisted.txt
 	grep "^FAIL 6 nets have other wiring" $(DISTURBANCE)/unlisted.txt
 	@echo "the disturbance check fails on the displaced database and on the short net list as it should"
 

@@ -4,28 +4,21 @@ read_db $::env(RESULTS_DIR)/6_eco_placed.odb
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 
-proc read_names { path } {
-  if { ![file exists $path] } {
-    return {}
-  }
-  return [lsort -unique [split [string trim [read [open $path]]] "\n"]]
-}
-
-# An earlier attempt stopped on pins without an access point (DRT-1231), on
-# nets that the patch leaves alone. Those nets lose their wires as well and
-# are routed again from their global routes.
-set access_path $::env(RESULTS_DIR)/6_eco_access.txt
-foreach name [read_names $access_path] {
-  set net [$block findNet $name]
-  if { $net ne "NULL" && [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-
 set decoder [odb::dbWireDecoder]
 set before [dict create]
 foreach net [$block getNets] {
   dict set before [$net getName] [net_wiring $net $decoder]
+}
+
+# With the partition's wires in place the router swept every net of the
+# partition in each pass, stayed at about 1,170 violations after three passes
+# and then stopped on a pin without access point (DRT-1231) of a net that
+# the patch leaves alone. Every signal net therefore loses its wires and is
+# routed again from its global route, as in the flow's own detailed route.
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
 }
 
 # the detailed route of the partition's own flow
@@ -40,31 +33,7 @@ append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 set drc $::env(REPORTS_DIR)/6_eco_drc.rpt
 file delete $drc
-if { [catch { log_cmd detailed_route -output_drc $drc {*}$arguments -verbose 1 -drc_report_iter_step 5 } message] } {
-  set names [read_names $access_path]
-  if { [string match "*DRT-1231*" $message] } {
-    foreach token [regexp -all -inline {[^\s'"`,;()]+} $message] {
-      set net [$block findNet $token]
-      if { $net eq "NULL" && [string first / $token] > 0 } {
-        set iterm [$block findITerm $token]
-        if { $iterm ne "NULL" } {
-          set net [$iterm getNet]
-        }
-      }
-      if { $net ne "NULL" && $net ne "" } {
-        lappend names [$net getName]
-      }
-    }
-  }
-  if { [llength $names] == [llength [read_names $access_path]] } {
-    error $message
-  }
-  set stream [open $access_path w]
-  puts $stream [join [lsort -unique $names] "\n"]
-  close $stream
-  utl::error FLW 817 "detailed route stopped on a pin without access point: $message"
-}
-
+log_cmd detailed_route -output_drc $drc {*}$arguments -verbose 1 -drc_report_iter_step 5
 write_db $::env(RESULTS_DIR)/6_eco_routed.odb
 
 if { [file exists $drc] && [file size $drc] > 0 } {
@@ -75,9 +44,10 @@ if { ![design_is_routed] } {
   utl::error FLW 818 "nets left unrouted"
 }
 
-# nets that the router rewired besides the patch's own, for the disturbance check
+# nets whose wires differ from the start besides the patch's own, for the
+# disturbance check
 set own [dict create]
-foreach name [concat [read_names $::env(RESULTS_DIR)/6_eco_nets.txt] [read_names $access_path]] {
+foreach name [split [string trim [read [open $::env(RESULTS_DIR)/6_eco_nets.txt]]] "\n"] {
   dict set own $name 1
 }
 set rewired {}
