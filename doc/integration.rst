@@ -6,7 +6,8 @@ Integration places ``ebr_top`` only, but the partition's outline, pins and views
 The functions of the ports and the register map are given in the Lyttelton-EBR Interface, and the floorplan, clock tree and power grid in the Lyttelton-EBR Specification.
 
 The design is not signed off.
-The partition passes sign-off (run 009), and the top is routed to GDS with the partitions inside it but fails sign-off on setup, slew, hold and clock skew (run 010).
+The partition passes sign-off (run 009), and the top is routed to GDS with the partitions inside it but fails sign-off on the output setup of 15 lanes, one slew and four clock pins' slew (run 013).
+The top's floorplan and pins are the same in runs 010 and 013, so pin positions and the clock figures of run 010 below still describe the block.
 Every figure below names the run that measured it, and figures without a run are limits or settings of the design.
 
 Outline
@@ -429,25 +430,24 @@ Results at the ports
      - +80.2 ps
      - +51.0 ps
      - +36.0 ps
-   * - ``ebr_top`` output setup (run 010)
-     - -59.1 ps, ``lane0_data[178]``, 94 of 1,085 outputs
-     - +78.6 ps
-     - +141.9 ps
-   * - ``ebr_top`` output hold (run 010)
-     - +92.5 ps
-     - +61.8 ps
-     - +43.2 ps
-   * - ``ebr_top`` setup into ``u_part0``'s broadcast pins (run 010)
-     - -43.1 ps, 2 endpoints
-     - +156.5 ps
+   * - ``ebr_top`` output setup (run 013)
+     - -40.7 ps, ``lane0_data[120]``, 15 of 1,085 outputs
+     - +80.0 ps
+     - +146.7 ps
+   * - ``ebr_top`` output hold (run 013)
+     - +89.4 ps
+     - +60.0 ps
+     - +40.1 ps
+   * - ``ebr_top`` setup into the partitions' broadcast pins (run 013)
      - passes
-   * - ``ebr_top`` port register clock skew, ``clk_core`` (run 010), limit 47.2 ps
-     - 55.8 ps
-     - 53.6 ps
-     - 51.7 ps
+     - passes
+     - passes
+   * - ``ebr_top`` port register clock skew, ``clk_core`` (run 013), limit 47.2 ps
+     - 17.0 ps
+     - 26.0 ps
+     - 30.4 ps
 
-The worst outputs are ``u_part0``'s lanes, whose wires run about 120 um along the feed channel beside ``u_part0``, which has no rows for repeaters.
-The skew over the limit is that of the 65 muon lane registers of group 3, right of ``u_part3``, which are clocked late.
+The worst outputs are ``u_part0``'s lanes, which go round ``u_part2`` with two repeaters each, and whose partition drivers take up to 431 ps to drive the first leg.
 
 Resets
 ------
@@ -746,38 +746,26 @@ Sign-off items stand with their figures and causes in the sign-off configuration
    * - item
      - figure
      - run
-   * - top setup, broadcast into ``u_part0``
-     - -43.1 ps at SS from ``u_broadcast.brd_data[230]``, 2 endpoints, over about 120 um of the feed channel
-     - 010
    * - top output setup, ``u_part0``'s lanes
-     - -59.1 ps at SS at ``lane0_data[178]``, 94 of 1,085 outputs, in sign-off's report (the run record and the list of open items give -46.6 ps on 60 ports)
-     - 010
+     - -40.7 ps at SS at ``lane0_data[120]``, 15 of 1,085 outputs, after three attempts
+     - 013
    * - top slew
-     - 24 pins over 320 ps at SS, all broadcast pins of ``u_part0``, worst ``u_part0/brd_data[199]`` at 733.7 ps
-     - 010
-   * - top hold at FF
-     - -0.8 ps at ``u_muon_store.u_list0.u_ram.u_macro/raddr_in[3]``
-     - 010
-   * - top hold of ``scan_en`` in the shift mode
-     - -37.2 ps at SS and -34.7 ps at FF to the SE pins of five muon input registers, clocked about 50 ps after the mean that the budget counts from
-     - 010
-   * - top port register skew
-     - 55.8 ps at SS against 47.2 ps, 65 of 727 port registers, the muon lane registers of group 3
-     - 010
+     - 355.0 ps at SS against 320 ps at one lane port buffer of ``u_part1`` (``lane1_data_89_port_buffer/A``)
+     - 013
    * - top clock slew
-     - 60.9 ps at TT against 60 ps at ``u_region_assign.object_data[80]``
-     - 010
+     - 61.5 ps at TT against 60 ps at four ``clk_cfg`` pins at the register port
+     - 013
    * - flat timing across the hierarchy
-     - setup -109.1 ps at SS (112 endpoints), hold -0.8 ps at FF, shift-mode hold -48.0 ps at SS
-     - 010
+     - setup -32.2 ps at SS on 7 of the same lanes, hold passes
+     - 013
    * - skew across a partition boundary
-     - 50.3 ps at SS against 30 ps, between the core reset synchronizer and ``u_part2``'s reset register
-     - 010
+     - 53.4 ps at SS against 30 ps, between ``u_broadcast.brd_data[96]`` and ``u_part1``'s register of that bit; 21.1 ps at FF passes
+     - 013
    * - partition utilization
      - 58.1% after routing against 50 to 55%
      - 009
    * - repair on the extracted routed wires
-     - left out of the flow, since its second detailed route broke the routing check and LVS, and setup repair on the routed top stopped on GRT-0703
+     - left out of the flow, since its second detailed route broke the routing check and LVS, and setup repair on the routed top stopped on GRT-0703, so the last misses have no ECO stage
      - 010
    * - Revision B partition
      - fails sign-off on routing, DRC and LVS (87 router markers), and the scan check fails on chain balance alone
@@ -786,7 +774,7 @@ Sign-off items stand with their figures and causes in the sign-off configuration
      - not built, and no views of Revision B's partition are written
      - none
    * - top abstract
-     - the abstract that ``make handoff`` wrote after run 008 obstructs every layer over the whole rectangle, the notch and M8 and M9 included, since the views are written with every occupied layer filled, and it must be cut back before the notch or the chip's M8 grid can use that area
+     - the abstract that ``make handoff`` wrote after run 008 obstructs every layer over the whole rectangle, the notch and M8 and M9 included; the flow now cuts the notch and every layer above M7 out of the abstract's obstructions, tried on that abstract, but no hand-off of run 013 has been written with it
      - 008
    * - hand-off files
      - ``build/handoff`` holds files written before runs 009 and 010
