@@ -111,15 +111,21 @@ top-drop-pictures:
 			|| exit 1; \
 	done
 
-# Every level from its sources to GDS, then the sign-off command at each level and the
-# project's own checks, which still run after a failing level. The hand-off views take the
-# final files as they stand, so that rewriting them never starts a flow again.
+# Every level of both revisions from its sources to GDS, then the sign-off command at each
+# level and the project's own checks, which still run after a failing level. Revision B's
+# partition is the ECO on Revision A's routed partition and runs its own checks and sign-off;
+# its top is Revision A's routed top with Revision B's partition merged in. The hand-off views
+# take the final files as they stand, so that rewriting them never starts a flow again.
 signoff:
 	$(MAKE) --no-print-directory partition-final
 	$(MAKE) --no-print-directory partition-views
 	$(MAKE) --no-print-directory top-final
+	$(MAKE) --no-print-directory signoff-partition
+	-$(MAKE) --no-print-directory partition-b
+	$(MAKE) --no-print-directory partition-b-views
+	$(MAKE) --no-print-directory top-b
 	$(MAKE) --no-print-directory handoff
-	$(MAKE) --no-print-directory -k signoff-partition signoff-top own-checks
+	$(MAKE) --no-print-directory -k signoff-top signoff-top-b own-checks
 
 $(TOP_RESULTS_DIR)/6_final.odb:
 	$(MAKE) --no-print-directory top-final

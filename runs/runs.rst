@@ -101,7 +101,7 @@ A record of each run that decided something stands beside this table.
    * - 010
      - ebr_top
      - GDS, full sign-off (FAIL, every miss in ``signoff/pending``)
-     - -46.6 ps / -1.03 ns on 60 lane ports at sign-off (-5.2 ps at global route); flat -109.1 ps
+     - -59.1 ps on 94 lane ports at sign-off (-5.2 ps at global route); flat -109.1 ps
      - -0.8 ps at one memory pin (sign-off); -34.7 ps on ``scan_en`` in the shift mode
      - 0
      - 0 (router), 0 beyond stock (sign-off), LVS pass
