@@ -109,10 +109,10 @@ A record of each run that decided something stands beside this table.
      - views at the slew limit with derates, lane port buffers, partition clock branches, denser grid; the repair on extracted wires left out after its detailed route broke the routing check
    * - 011
      - ebr_partition, Revision B
-     - ECO on run 009's routed partition, sign-off (FAIL)
-     - +12.0 ps / 0 at sign-off
-     - +0.2 ps at sign-off
-     - not run (only the patch's nets routed)
-     - 87 router markers, 4 beyond stock (sign-off)
-     - 5,846 of cells, 58.2% routed
-     - arbitration patch of 138 cells proved equal to Revision B's RTL; its routes short to held wires and fill
+     - ECO on run 009's routed partition, detailed route (recorded at its seventh pass)
+     - not measured
+     - not measured
+     - not run (the flow's global routes, the patch's nets routed again)
+     - 3 router markers after 6 passes
+     - 138 cells added to run 009's 5,833 of cells
+     - every signal net routed again from its global route after the kept wires failed to converge; owed flops in six chains

@@ -38,7 +38,7 @@ Figures come from the run named in `runs/` at the commit that recorded it.
 | sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS; top FAIL, every miss listed | 009, 010 |
 
 Open items stand with their figures in `signoff/pending`.
-Revision B (the late arbitration change) exists as an RTL patch with its bench cases and passes the design and bench checks on its own configuration; its ECO on the routed partition is not built yet.
+Revision B (the late arbitration change) exists as an RTL patch with its bench cases and passes the design and bench checks on its own configuration; its ECO on the routed partition (run 011) is scripted and was still in detailed routing when last recorded, so no Revision B layout is checked or signed off.
 
 ## RTL freeze
 
@@ -87,7 +87,7 @@ The project's own checks (`make own-checks`) cover what the command does not: sc
 | `make signoff` | every level from its sources to GDS, `signoff run` at each level, and the own checks |
 | `make partition-picture`, `make top-picture` | pictures of the routed layouts (M2 to M7) |
 | `make top-drop-pictures` | maps of the top's static drop on VDD and VSS from its last sign-off, with partitions and memories outlined |
-| `make partition-b ECO_START=PATH` | Revision B's partition as an ECO on the routed partition at PATH (by default `build/ebr_partition`'s), under `build/ebr_partition_b`, with its equivalence proof, scan and disturbance checks, the failing cases of the last two, and `signoff run` (about 45 minutes on 4 threads) |
+| `make partition-b ECO_START=PATH` | Revision B's partition as an ECO on the routed partition at PATH (by default `build/ebr_partition`'s), under `build/ebr_partition_b`, with its equivalence proof, scan and disturbance checks, the failing cases of the last two, and `signoff run` (the detailed route alone took over 2 hours on 4 threads) |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
 
 A stage is built again when the content of what it reads has changed: its hook scripts, the RTL and constraints, the settings of the level's config that ORFS shows that stage, and for the top the partition's views, scan chain report and GDS.
