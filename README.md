@@ -13,7 +13,7 @@ It misses output setup on 15 lane ports of `u_part0` by up to 40.7 ps, slew at o
 The project's own flat timing fails on the same lanes (-32.2 ps), and boundary skew at SS (53.4 ps against 30 ps) and partition utilization (58.1%) stay over their targets.
 Each miss stands in `signoff/pending` with its figure, cause and the attempts made.
 
-Revision B (the late arbitration change) is an RTL patch, an ECO stage on the routed partition with its equivalence proof, scan check and disturbance check, its own sign-off configurations at both levels and the hand-off views of both revisions; its partition does not yet route clean, so it is not signed off either (see `runs/`).
+Revision B (the late arbitration change) is an RTL patch, an ECO stage on the routed partition with its equivalence proof, scan check and disturbance check, its own sign-off configurations at both levels and the hand-off of both revisions. Its ECO (run 011) now routes in the database from the flow's global routes and was still in detailed routing when recorded, so no Revision B layout is checked or signed off; Revision B's top was last built and signed off on run 010's top with the ECO's earlier, unclean partition (SIGNOFF FAIL).
 
 `make signoff` has not yet been run from a clean checkout in one piece. Runs 009 and 013 were built with the committed flow on 8 threads: the partition from synthesis to GDS in about 75 minutes, the top from its floorplan to GDS in 43 minutes, and `signoff run` took 11 minutes for the partition and 43 minutes for the top on 5 threads.
 
@@ -100,7 +100,7 @@ The project's own checks (`make own-checks`) cover what the command does not: sc
 | `make signoff` | every level of both revisions from its sources to GDS, `signoff run` at each level, the hand-off of both revisions, and the own checks |
 | `make partition-picture`, `make top-picture` | pictures of the routed layouts (M2 to M7) |
 | `make top-drop-pictures` | maps of the top's static drop on VDD and VSS from its last sign-off, with partitions and memories outlined |
-| `make partition-b ECO_START=PATH` | Revision B's partition as an ECO on the routed partition at PATH (by default `build/ebr_partition`'s), under `build/ebr_partition_b`, with its equivalence proof, scan and disturbance checks, the failing cases of the last two, and `signoff run` (about 45 minutes on 4 threads) |
+| `make partition-b ECO_START=PATH` | Revision B's partition as an ECO on the routed partition at PATH (by default `build/ebr_partition`'s), under `build/ebr_partition_b`, with its equivalence proof, scan and disturbance checks, the failing cases of the last two, and `signoff run` (the detailed route alone took over 2 hours on 4 threads) |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
 
 A stage is built again when the content of what it reads has changed: its hook scripts, the RTL and constraints, the settings of the level's config that ORFS shows that stage, and for the top the partition's views, scan chain report and GDS.
