@@ -768,11 +768,11 @@ Sign-off items stand with their figures and causes in the sign-off configuration
      - left out of the flow, since its second detailed route broke the routing check and LVS, and setup repair on the routed top stopped on GRT-0703, so the last misses have no ECO stage
      - 010
    * - Revision B partition
-     - fails sign-off on routing, DRC and LVS (87 router markers), and the scan check fails on chain balance alone
+     - the ECO routes from the flow's global routes and was still in detailed routing when recorded, so its layout is not checked or signed off; an earlier route of the same patch failed sign-off on routing, DRC and LVS (87 router markers)
      - 011
    * - Revision B top
-     - not built, and no views of Revision B's partition are written
-     - none
+     - built once on run 010's top with that earlier partition, and failed sign-off as run 010 did and on the partition's router markers
+     - 010, 011
    * - top abstract
      - the abstract that ``make handoff`` wrote after run 008 obstructs every layer over the whole rectangle, the notch and M8 and M9 included; the flow now cuts the notch and every layer above M7 out of the abstract's obstructions, tried on that abstract, but no hand-off of run 013 has been written with it
      - 008
