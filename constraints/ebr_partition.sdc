@@ -23,6 +23,9 @@ if { ![info exists ::timing_views] } {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 4 [all_outputs]
+# each lane pin drives the top's first leg, up to 27.8 fF (run 013's wire
+# from u_part0 round u_part2)
+set_load 30 [get_ports lane_*]
 
 # port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

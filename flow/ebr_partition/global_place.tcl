@@ -78,3 +78,26 @@ foreach blockage [$block getBlockages] {
 # scan chains by location, in place of the shared scan input ties
 source flow/lib/scan_chains.tcl
 stitch_scan_chains $::env(SCAN_CHAINS) 2.16 $::env(REPORTS_DIR)/3_scan_chains.txt
+
+# Lane drivers sized for the top's wire. Each lane pin drives the top's first
+# leg, up to 100 um and 27.8 fF round u_part2 in run 013, and the port buffer
+# that port buffering puts there (BUFx2) took 431 ps from the clock pin with a
+# 226 ps edge at that load. Every lane port buffer is made a BUFx6f here; the
+# constraints give the lane pins that load, so repair and sign-off see it.
+set lane_driver [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set lane_drivers 0
+foreach bterm [$block getBTerms] {
+  if { ![string match lane_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT" } {
+    continue
+  }
+  set driver [[$bterm getNet] getFirstOutput]
+  if { $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    utl::error FLW 821 "lane pin [$bterm getName] has no port buffer"
+  }
+  [$driver getInst] swapMaster $lane_driver
+  incr lane_drivers
+}
+if { $lane_drivers != 197 } {
+  utl::error FLW 822 "$lane_drivers lane port buffers, expected 197"
+}
+utl::info FLW 823 "$lane_drivers lane port buffers made [$lane_driver getName]"
