@@ -251,6 +251,7 @@ A core of 420 rows would be squarer, but the top keeps its planned rows of parti
 The outline is the die, with pins on its left and bottom edges (orientation N).
 The broadcast, register bus, clock, reset and test pins (397 + 23 + 19 = 439) are on the left edge, and the lanes (197) on the bottom edge.
 Every input and output is registered within about 20 um of its pin, and the placed partition has its farthest pin register 13.4 um from its pin.
+Each lane pin is driven by a BUFx6f port buffer and carries 30 fF in the partition's constraints, since the top's first leg from a lane pin is up to 100 um (27.8 fF in run 013); port buffering's BUFx2 took 431 ps from the clock pin to the lane pin with a 226 ps edge at that load.
 
 The six banks stand in a row along the top edge, their tops 0.15 um under the core edge, in three groups.
 Group k is bank (k, 0) in FN and bank (k, 1) in N, so their pin edges face a shared channel of 15.02 um (433 sites) that holds both banks' write and read registers and hold buffers.
@@ -419,7 +420,7 @@ That repeater is fed through a tap beside the driver of the tree net that brings
 In run 010 the tree builder's net to them ran 186 um under ``u_part3`` and reached their leaves 88 ps after its driver, and those registers stood 55.8 ps after the port registers' mean against the 47.2 ps port skew limit.
 The tree builder adds no dummy loads, and a leaf of ``clk_core`` whose registers see an edge over 50 ps after the tree is halved, with its buffer moved to the middle of the half that it keeps.
 ``clk_cfg`` has its own small tree near the left edge, whose registers stand partly at the register port and partly in the hub.
-Each of its sinks is moved to the nearest leaf buffer after the tree is built, and a leaf with more than 12 sinks is split, since the tree builder's leaves spanned up to 106 um and broke the 60 ps limit on clock edges.
+Each of its sinks is moved to the nearest leaf buffer after the tree is built, and a leaf with more than 8 sinks is split, since the tree builder's leaves spanned up to 106 um and broke the 60 ps limit on clock edges (with 12, four registers still read 61.5 ps at TT in run 013).
 
 The partition's timing views are scalar Liberty tables, one corner a session.
 Their data inputs are taken at the kit's 320 ps slew limit, which each view also sets on its pins so that the top repairs every partition input to it, and the clock pin at a window of 10 to 80 ps.

@@ -152,8 +152,9 @@ foreach leaf $cfg_leaves {
 }
 utl::info FLW 737 "$moved clk_cfg sinks moved to their nearest of [llength $cfg_leaves] leaves"
 
-# A leaf with more than 12 sinks is halved along its longer side, the far half on a copy of its
-# buffer at that half's centre, until every leaf has 12 or fewer.
+# A leaf with more than the limit of sinks is halved along its longer side, the far half on a copy
+# of its buffer at that half's centre, until every leaf has no more. clk_cfg's leaves take 8, since
+# with 12 four of its registers read 61.5 ps at TT against the 60 ps limit (run 013).
 proc split_clock_leaf { net sinks { limit 12 } } {
   if { [llength $sinks] <= $limit } {
     return 0
@@ -198,9 +199,9 @@ foreach leaf $cfg_leaves {
       lappend sinks $iterm
     }
   }
-  incr split [split_clock_leaf $leaf $sinks]
+  incr split [split_clock_leaf $leaf $sinks 8]
 }
-utl::info FLW 736 "$split clk_cfg leaf buffers added for leaves over 12 sinks"
+utl::info FLW 736 "$split clk_cfg leaf buffers added for leaves over 8 sinks"
 
 # muon memories on the register tree, partitions on branches of their own, and supplies of the
 # tree's buffers
