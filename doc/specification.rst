@@ -420,7 +420,7 @@ That repeater is fed through a tap beside the driver of the tree net that brings
 In run 010 the tree builder's net to them ran 186 um under ``u_part3`` and reached their leaves 88 ps after its driver, and those registers stood 55.8 ps after the port registers' mean against the 47.2 ps port skew limit.
 The tree builder adds no dummy loads, and a leaf of ``clk_core`` whose registers see an edge over 50 ps after the tree is halved, with its buffer moved to the middle of the half that it keeps.
 ``clk_cfg`` has its own small tree near the left edge, whose registers stand partly at the register port and partly in the hub.
-Each of its sinks is moved to the nearest leaf buffer after the tree is built, and a leaf with more than 8 sinks is split, since the tree builder's leaves spanned up to 106 um and broke the 60 ps limit on clock edges (with 12, four registers still read 61.5 ps at TT in run 013).
+Each of its sinks is moved to the nearest leaf buffer after the tree is built, and a leaf with more than 12 sinks is split, since the tree builder's leaves spanned up to 106 um and broke the 60 ps limit on clock edges. Each leaf buffer then stands amid its sinks, since the tree builder left the leaf of four registers at the register port's left end 83 um from them, which took their edge to 61.5 ps at TT in run 013.
 
 The partition's timing views are scalar Liberty tables, one corner a session.
 Their data inputs are taken at the kit's 320 ps slew limit, which each view also sets on its pins so that the top repairs every partition input to it, and the clock pin at a window of 10 to 80 ps.

@@ -153,8 +153,7 @@ foreach leaf $cfg_leaves {
 utl::info FLW 737 "$moved clk_cfg sinks moved to their nearest of [llength $cfg_leaves] leaves"
 
 # A leaf with more than the limit of sinks is halved along its longer side, the far half on a copy
-# of its buffer at that half's centre, until every leaf has no more. clk_cfg's leaves take 8, since
-# with 12 four of its registers read 61.5 ps at TT against the 60 ps limit (run 013).
+# of its buffer at that half's centre, until every leaf has no more.
 proc split_clock_leaf { net sinks { limit 12 } } {
   if { [llength $sinks] <= $limit } {
     return 0
@@ -199,9 +198,48 @@ foreach leaf $cfg_leaves {
       lappend sinks $iterm
     }
   }
-  incr split [split_clock_leaf $leaf $sinks 8]
+  incr split [split_clock_leaf $leaf $sinks 12]
 }
-utl::info FLW 736 "$split clk_cfg leaf buffers added for leaves over 8 sinks"
+utl::info FLW 736 "$split clk_cfg leaf buffers added for leaves over 12 sinks"
+
+# Each clk_cfg leaf buffer then stands amid its own sinks. The tree builder left the leaf of the
+# four registers at the register port's left end 83 um away from them, a leaf that no split
+# touches, and its 288 um of routed wire took their edge to 61.5 ps at TT (run 013; the same
+# 61.5 ps with clk_cfg's leaves split at 8 sinks in place of 12).
+proc recentre_clock_leaf { net distance_um } {
+  set driver [[$net getFirstOutput] getInst]
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] || ![[[$iterm getInst] getMaster] isSequential] } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found sink_x sink_y
+    set x [expr { $x + $sink_x }]
+    set y [expr { $y + $sink_y }]
+    incr count
+  }
+  if { $count == 0 } {
+    return 0
+  }
+  set x [expr { int($x / $count) }]
+  set y [expr { int($y / $count) }]
+  lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+  if { abs($driver_x - $x) + abs($driver_y - $y) <= [dbu $distance_um] } {
+    return 0
+  }
+  top_scan_place $driver $x $y
+  return 1
+}
+
+set recentred 0
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getSigType] eq "CLOCK" && [$net getFirstOutput] ne "NULL" && [clock_net_root $net] eq "clk_cfg" } {
+    incr recentred [recentre_clock_leaf $net 10.0]
+  }
+}
+utl::info FLW 824 "$recentred clk_cfg leaf buffers moved amid their sinks"
 
 # muon memories on the register tree, partitions on branches of their own, and supplies of the
 # tree's buffers
