@@ -97,6 +97,10 @@ export CAP_MARGIN = 20
 export POST_GLOBAL_ROUTE_TCL = flow/ebr_partition/global_route.tcl
 export POST_FILLCELL_TCL = flow/ebr_partition/fill.tcl
 
+# Hold buffers on the routed partition where its extracted wires leave an endpoint under 2 ps
+# of hold slack at FF, routed with every other net kept, ahead of the final report
+export PRE_FINAL_REPORT_TCL = flow/ebr_partition/hold_eco.tcl
+
 # project files by the step that reads them first
 stamp_files.1_1_yosys_canonicalize = $(VERILOG_FILES) $(SDC_FILE) flow/ebr_partition/synth_keep.tcl
 stamp_files.1_synth = flow/ebr_partition/synth.tcl flow/lib/scan.tcl flow/ebr_partition/wire_rc.tcl
@@ -108,4 +112,5 @@ stamp_files.3_5_place_dp = flow/ebr_partition/detail_place.tcl
 stamp_files.4_1_cts = flow/ebr_partition/clock_tree.tcl flow/ebr_partition/cts_repair.tcl flow/lib/clock_tree.tcl
 stamp_files.5_1_grt = flow/ebr_partition/global_route.tcl
 stamp_files.5_3_fillcell = flow/ebr_partition/fill.tcl
+stamp_files.6_1_fill = flow/ebr_partition/hold_eco.tcl
 include flow/lib/stamps.mk
