@@ -530,7 +530,7 @@ Timing budgets
    * - broadcast
      - launch register to partition input register, up to about 250 um, in one cycle
    * - partition hold
-     - 6 ps of extra margin, since flat timing read scan hops inside a partition 4.1 ps worse than the partition alone; 10 ps at the bank inputs
+     - 6 ps of extra margin, since flat timing read scan hops inside a partition 4.1 ps worse than the partition alone; 10 ps at the bank inputs. After routing, every endpoint under 2 ps of hold slack at FF on the extracted wires has its launching register swapped from LVT to the RVT cell of the same footprint, ahead of the final report, so that no cell moves and no wire changes (run 015 left one scan hop at -2.2 ps; a hold buffer's route with the other wires kept did not converge)
    * - transition
      - 320 ps at SS
 

@@ -97,8 +97,8 @@ export CAP_MARGIN = 20
 export POST_GLOBAL_ROUTE_TCL = flow/ebr_partition/global_route.tcl
 export POST_FILLCELL_TCL = flow/ebr_partition/fill.tcl
 
-# Hold buffers on the routed partition where its extracted wires leave an endpoint under 2 ps
-# of hold slack at FF, routed with every other net kept, ahead of the final report
+# Hold repair on the routed partition where its extracted wires leave an endpoint under 2 ps
+# of hold slack at FF, by the launching register's flavour, ahead of the final report
 export PRE_FINAL_REPORT_TCL = flow/ebr_partition/hold_eco.tcl
 
 # project files by the step that reads them first
