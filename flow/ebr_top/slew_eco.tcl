@@ -1,0 +1,96 @@
+# Slew repair on the routed top, ahead of its final report, by threshold flavour alone. Each
+# data pin whose slew at SS on the extracted wires is within the margin of the 320 ps limit
+# has its net's driver swapped to the next faster flavour of the same cell (RVT to LVT, LVT to
+# SLVT), which has the same footprint and pins, so no cell moves and no wire changes; the GDS
+# is written after this step. Run 015's routed top left two pins over the limit at SS (a
+# 111 um wire from a BUFx2 and a feed repeater's leg into u_part1), and repair buffers on a
+# routed top had broken its routing before (run 010).
+
+set slew_eco_limit 320.0
+set slew_eco_margin 10.0
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc slew_eco_parasitics { name } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/$name.spef
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  file delete $spef
+}
+
+# pins over the limit at SS, from the checker's own report
+proc slew_eco_violators { } {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -corner slow
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if { [regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> pin slew] } {
+      lappend pins [list $pin $slew]
+    }
+  }
+  return $pins
+}
+
+proc slew_eco_faster { name } {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if { [regsub "${from}\$" $name $to faster] } {
+      return $faster
+    }
+  }
+  return ""
+}
+
+set_propagated_clock [all_clocks]
+slew_eco_parasitics 6_slew_eco
+
+# the margin as a tighter limit for this session only; the final report and sign-off read
+# the constraints as written
+set_max_transition [expr { $slew_eco_limit - $slew_eco_margin }] [current_design]
+set violators [slew_eco_violators]
+utl::info FLW 832 "[llength $violators] pins within $slew_eco_margin ps of the $slew_eco_limit ps slew limit at SS"
+
+set swapped {}
+foreach entry $violators {
+  lassign $entry name slew
+  set pin [get_pins $name]
+  if { [[sta::sta_to_db_net [get_nets -of_objects $pin]] getSigType] eq "CLOCK" } {
+    utl::error FLW 833 "$name: a clock pin at $slew, which a flavour swap does not repair"
+  }
+  set driver ""
+  foreach candidate [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set driver [sta::sta_to_db_inst [$candidate instance]]
+  }
+  if { $driver eq "" || $driver eq "NULL" || [lsearch $swapped $driver] >= 0 } {
+    continue
+  }
+  set master [[$driver getMaster] getName]
+  set faster [slew_eco_faster $master]
+  if { $faster eq "" || [$db findMaster $faster] eq "NULL" } {
+    utl::error FLW 834 "$name: its driver [$driver getName] ($master) has no faster flavour"
+  }
+  $driver swapMaster [$db findMaster $faster]
+  lappend swapped $driver
+  utl::info FLW 835 "$name: $slew at SS, driver [$driver getName] made a $faster"
+}
+
+set left [slew_eco_violators]
+if { [llength $left] > 0 } {
+  utl::error FLW 836 "[llength $left] pins still within the margin of the slew limit at SS: $left"
+}
+# hold through the faster drivers
+foreach inst $swapped {
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+    set path [lindex [find_timing_paths -path_delay min -corner fast -through $pin \
+      -group_path_count 1 -endpoint_path_count 1] 0]
+    if { $path ne "" && [get_property $path slack] < 0 } {
+      utl::error FLW 837 [format "hold through %s reads %.1f ps at FF after its swap" [$inst getName] \
+        [get_property $path slack]]
+    }
+  }
+}
+utl::info FLW 838 "[llength $swapped] drivers swapped to a faster flavour; slew at SS within $slew_eco_margin ps of the limit nowhere"
