@@ -99,7 +99,7 @@ export POST_FILLCELL_TCL = flow/ebr_partition/fill.tcl
 
 # Hold repair on the routed partition where its extracted wires leave an endpoint under 2 ps
 # of hold slack at FF, by the launching register's flavour, ahead of the final report
-export PRE_FINAL_REPORT_TCL = flow/ebr_partition/hold_eco.tcl
+export PRE_FINAL_REPORT_TCL = flow/ebr_partition/final_eco.tcl
 
 # project files by the step that reads them first
 stamp_files.1_1_yosys_canonicalize = $(VERILOG_FILES) $(SDC_FILE) flow/ebr_partition/synth_keep.tcl
@@ -112,5 +112,5 @@ stamp_files.3_5_place_dp = flow/ebr_partition/detail_place.tcl
 stamp_files.4_1_cts = flow/ebr_partition/clock_tree.tcl flow/ebr_partition/cts_repair.tcl flow/lib/clock_tree.tcl
 stamp_files.5_1_grt = flow/ebr_partition/global_route.tcl
 stamp_files.5_3_fillcell = flow/ebr_partition/fill.tcl
-stamp_files.6_1_fill = flow/ebr_partition/hold_eco.tcl
+stamp_files.6_1_fill = flow/ebr_partition/final_eco.tcl flow/lib/flavour_eco.tcl flow/ebr_partition/hold_eco.tcl
 include flow/lib/stamps.mk

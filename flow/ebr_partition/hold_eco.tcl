@@ -1,26 +1,19 @@
-# Hold repair on the routed partition, ahead of its final report, by threshold flavour alone.
-# Each endpoint whose hold slack at FF on the extracted wires is under the margin has its
-# launching register swapped from the LVT cell to the RVT cell of the same name, which has the
-# same footprint and pins, so no cell moves and no wire changes; the flavours differ only in
-# their threshold layers, and the GDS is written after this step. Run 015's routed partition
+# Hold repair on the routed partition by threshold flavour: the analysis that
+# flow/lib/flavour_eco.tcl runs in a session of its own ahead of the final report. Each
+# endpoint whose hold slack at FF on the extracted wires is under the margin has its launching
+# register swapped from the LVT cell to the RVT cell of the same name, which has the same
+# footprint and pins; the swaps are written for the final report's session. Run 015's routed partition
 # left one scan hop at -2.2 ps at FF after the tree stage's repair had met it with 6 ps to
 # spare. A hold buffer there was tried first: its detailed route, with every other wire kept,
 # swept the whole partition and stood at 840,322 violations after half of its first pass.
 
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+source flow/lib/flavour_eco.tcl
+
 set hold_eco_margin 2.0
 set block [ord::get_db_block]
 set db [ord::get_db]
-
-proc hold_eco_parasitics { name } {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/$name.spef
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-  file delete $spef
-}
 
 proc hold_eco_paths { margin } {
   return [find_timing_paths -path_delay min -corner fast -slack_max $margin \
@@ -40,7 +33,7 @@ proc hold_eco_setup { inst } {
 }
 
 set_propagated_clock [all_clocks]
-hold_eco_parasitics 6_hold_eco
+flavour_eco_parasitics 6_hold_eco
 # the endpoints by name, since a swap leaves the paths found before it invalid
 set endpoints [lmap path [hold_eco_paths $hold_eco_margin] { get_full_name [get_property $path endpoint] }]
 utl::info FLW 825 "[llength $endpoints] endpoints under $hold_eco_margin ps of hold slack at FF"
@@ -79,4 +72,5 @@ foreach inst $swapped {
     utl::info FLW 830 [format "setup through %s: %.1f ps at SS" [$inst getName] $worst]
   }
 }
+flavour_eco_write $swapped
 utl::info FLW 831 "[llength $swapped] launching registers swapped to RVT; hold at FF passes on the extracted wires"

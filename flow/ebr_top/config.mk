@@ -100,7 +100,7 @@ export POST_FILLCELL_TCL = flow/ebr_partition/fill.tcl
 
 # Slew repair on the routed top where its extracted wires leave a data pin within 10 ps of the
 # 320 ps limit at SS, by the driver's flavour, ahead of the final report
-export PRE_FINAL_REPORT_TCL = flow/ebr_top/slew_eco.tcl
+export PRE_FINAL_REPORT_TCL = flow/ebr_top/final_eco.tcl
 
 # project files by the step that reads them first; the partition's views, scan chains and
 # layout count by their content like the rest
@@ -114,6 +114,6 @@ stamp_files.3_3_place_gp = flow/ebr_top/place.tcl flow/ebr_top/feed_repeaters.tc
 stamp_files.4_1_cts = flow/ebr_top/clock_tree.tcl flow/ebr_top/cts_repair.tcl flow/lib/clock_tree.tcl
 stamp_files.5_1_grt = flow/ebr_top/band_repeaters.tcl flow/ebr_top/global_route.tcl
 stamp_files.5_3_fillcell = flow/ebr_partition/fill.tcl
-stamp_files.6_1_fill = flow/ebr_top/slew_eco.tcl
+stamp_files.6_1_fill = flow/ebr_top/final_eco.tcl flow/lib/flavour_eco.tcl flow/ebr_top/slew_eco.tcl
 stamp_files.6_1_merged = $(ADDITIONAL_GDS)
 include flow/lib/stamps.mk

@@ -1,26 +1,19 @@
-# Slew repair on the routed top, ahead of its final report, by threshold flavour alone. Each
-# data pin whose slew at SS on the extracted wires is within the margin of the 320 ps limit
-# has its net's driver swapped to the next faster flavour of the same cell (RVT to LVT, LVT to
-# SLVT), which has the same footprint and pins, so no cell moves and no wire changes; the GDS
-# is written after this step. Run 015's routed top left two pins over the limit at SS (a
+# Slew repair on the routed top by threshold flavour: the analysis that flow/lib/flavour_eco.tcl
+# runs in a session of its own ahead of the final report. Each data pin whose slew at SS on the
+# extracted wires is within the margin of the 320 ps limit has its net's driver swapped to the
+# next faster flavour of the same cell (RVT to LVT, LVT to SLVT), which has the same footprint
+# and pins; the swaps are written for the final report's session. Run 015's routed top left two pins over the limit at SS (a
 # 111 um wire from a BUFx2 and a feed repeater's leg into u_part1), and repair buffers on a
 # routed top had broken its routing before (run 010).
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+source flow/lib/flavour_eco.tcl
 
 set slew_eco_limit 320.0
 set slew_eco_margin 10.0
 set block [ord::get_db_block]
 set db [ord::get_db]
-
-proc slew_eco_parasitics { name } {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/$name.spef
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-  file delete $spef
-}
 
 # pins over the limit at SS, from the checker's own report
 proc slew_eco_violators { } {
@@ -46,7 +39,7 @@ proc slew_eco_faster { name } {
 }
 
 set_propagated_clock [all_clocks]
-slew_eco_parasitics 6_slew_eco
+flavour_eco_parasitics 6_slew_eco
 
 # the margin as a tighter limit for this session only; the final report and sign-off read
 # the constraints as written
@@ -93,4 +86,5 @@ foreach inst $swapped {
     }
   }
 }
+flavour_eco_write $swapped
 utl::info FLW 838 "[llength $swapped] drivers swapped to a faster flavour; slew at SS within $slew_eco_margin ps of the limit nowhere"
