@@ -6,8 +6,8 @@ Integration places ``ebr_top`` only, but the partition's outline, pins and views
 The functions of the ports and the register map are given in the Lyttelton-EBR Interface, and the floorplan, clock tree and power grid in the Lyttelton-EBR Specification.
 
 The design is not signed off.
-The partition passes sign-off (run 009), and the top is routed to GDS with the partitions inside it but fails sign-off on the output setup of 15 lanes, one slew and four clock pins' slew (run 013).
-The top's floorplan and pins are the same in runs 010 and 013, so pin positions and the clock figures of run 010 below still describe the block.
+Both levels pass sign-off in run 015, the partition and the top with the four partitions inside it, and the project's flat timing across the hierarchy passes, but two of the project's own targets stay missed: skew across a partition boundary (60.2 ps at SS against 30 ps) and the partition's utilization (58.1% against 50 to 55%).
+Figures below that name runs 009, 010 or 013 were not measured again on run 015; the floorplans and pins of both levels are the same in runs 009 to 015, so pin positions still describe the block.
 Every figure below names the run that measured it, and figures without a run are limits or settings of the design.
 
 Outline
@@ -711,25 +711,25 @@ The rules are given in the Lyttelton-EBR Interface, section Bank arbitration, an
      - as above
      - unchanged
    * - partition layout
-     - routed from RTL (run 009)
+     - routed from RTL (run 015; run 009 before it)
      - ECO on run 009's routed partition: 138 cells added, 18 removed, none moved (run 011)
    * - partition scan chains
      - 8 x 1,257 flops
      - 1,257 to 1,260 flops, each ``owed`` flop after its ``rr_next`` (run 011)
    * - partition setup at SS, hold at FF
-     - +15.4 ps, +0.2 ps (run 009)
+     - +4.3 ps, +3.0 ps (run 015)
      - +12.0 ps, +0.2 ps (run 011)
    * - partition power at TT
-     - 56.16 mW (run 009)
+     - 56.25 mW (run 015)
      - 56.17 mW (run 011)
    * - partition sign-off
-     - SIGNOFF PASS (run 009)
+     - SIGNOFF PASS (run 015)
      - FAIL on routing, DRC and LVS (run 011)
    * - partition views
-     - written (run 009)
+     - written (run 015)
      - not written
    * - top
-     - routed, sign-off FAIL (run 010)
+     - routed, SIGNOFF PASS (run 015)
      - not built
 
 The two revisions grant alike as long as neither FIFO of a pair holds 8 or more entries while the other holds fewer (``make revision-b-arbiter-check``), so the difference shows only under the load that the change is for.
@@ -746,30 +746,18 @@ Sign-off items stand with their figures and causes in the sign-off configuration
    * - item
      - figure
      - run
-   * - top output setup, ``u_part0``'s lanes
-     - -40.7 ps at SS at ``lane0_data[120]``, 15 of 1,085 outputs, after three attempts
-     - 013
-   * - top slew
-     - 355.0 ps at SS against 320 ps at one lane port buffer of ``u_part1`` (``lane1_data_89_port_buffer/A``)
-     - 013
-   * - top clock slew
-     - 61.5 ps at TT against 60 ps at four ``clk_cfg`` pins at the register port
-     - 013
-   * - flat timing across the hierarchy
-     - setup -32.2 ps at SS on 7 of the same lanes, hold passes
-     - 013
    * - skew across a partition boundary
-     - 53.4 ps at SS against 30 ps, between ``u_broadcast.brd_data[96]`` and ``u_part1``'s register of that bit; 21.1 ps at FF passes
-     - 013
+     - 60.2 ps at SS against 30 ps, between ``u_broadcast.brd_data[244]`` and ``u_part3``'s register of that bit; 25.1 ps at FF passes. The top's broadcast registers (502.3 to 533.3 ps at SS) stand after every partition's broadcast input registers (469.5 to 500.7 ps), which the top's flow sees only through the views' single insertion figure
+     - 015
    * - partition utilization
      - 58.1% after routing against 50 to 55%
-     - 009
+     - 015
    * - repair on the extracted routed wires
-     - left out of the flow, since its second detailed route broke the routing check and LVS, and setup repair on the routed top stopped on GRT-0703, so the last misses have no ECO stage
-     - 010
+     - only by threshold flavour: a repair stage on each routed level swaps cells to another flavour of the same footprint (two registers of the partition for hold, three drivers of the top for slew); a hold buffer's route with the other wires kept did not converge, and repair buffers on the routed top broke its routing in run 010
+     - 010, 015
    * - Revision B partition
-     - the ECO routes from the flow's global routes and was still in detailed routing when recorded, so its layout is not checked or signed off; an earlier route of the same patch failed sign-off on routing, DRC and LVS (87 router markers)
-     - 011
+     - the ECO was run again on run 015's partition and had routed without violations when recorded, but its checks, views and sign-off had not run, so its layout is not checked or signed off; an earlier route of the same patch on run 009's partition failed sign-off on routing, DRC and LVS (87 router markers)
+     - 011, 015
    * - Revision B top
      - built once on run 010's top with that earlier partition, and failed sign-off as run 010 did and on the partition's router markers
      - 010, 011

@@ -143,3 +143,21 @@ A record of each run that decided something stands beside this table.
      - not run
      - not run
      - repeaters beside the lane pins in the channel under ``u_part0``; its changes are not in the flow (see the record of run 013)
+   * - 015
+     - ebr_partition
+     - GDS, full sign-off (PASS)
+     - +4.3 ps / 0 at sign-off
+     - +3.0 ps at sign-off (-2.2 ps on one scan hop before the flavour repair)
+     - 0
+     - 0 (router), 0 beyond stock (sign-off)
+     - 5,835.5 of cells, 58.1% routed
+     - lane port buffers BUFx6f with 30 fF on the lane pins; hold repair by the launching register's flavour on the routed partition
+   * - 015
+     - ebr_top
+     - GDS, full sign-off (PASS)
+     - +22.7 ps / 0 at sign-off, lanes +65.1 ps; flat +4.3 ps
+     - +4.6 ps at sign-off; flat +3.8 ps at FF, shift mode passes
+     - 0
+     - 0 (router), 0 beyond stock (sign-off), LVS pass
+     - 54.4% of the L routed
+     - against run 015's partition; ``clk_cfg`` leaves amid their sinks; slew repair by the driver's flavour on the routed top; boundary skew 60.2 ps at SS

@@ -1,30 +1,30 @@
 name,figure,value
 ebr_partition,bench_first_slot_cycles,11
 ebr_partition,bench_objects_per_cycle,6
-ebr_partition,cell_area_um2,5832.67
+ebr_partition,cell_area_um2,5835.53
 ebr_partition,core_area_um2,13053.1
 ebr_partition,die_area_um2,13152.7
 ebr_partition,excepted_endpoints,0
 ebr_partition,exceptions,1
-ebr_partition,hold_slack_ns,0.000172
+ebr_partition,hold_slack_ns,0.002982
 ebr_partition,period_ns,0.943
-ebr_partition,power_mw,56.1565
-ebr_partition,setup_slack_ns,0.015435
+ebr_partition,power_mw,56.2497
+ebr_partition,setup_slack_ns,0.004288
 ebr_partition,synth_cells,24030
 ebr_partition,timed_endpoints,52042
-ebr_partition,wire_length_um,260927
+ebr_partition,wire_length_um,259806
 ebr_top,bench_first_slot_cycles,11
 ebr_top,bench_objects_per_cycle,6
-ebr_top,cell_area_um2,3951.73
+ebr_top,cell_area_um2,3944.2
 ebr_top,core_area_um2,141171
 ebr_top,die_area_um2,142899
 ebr_top,excepted_endpoints,1592
 ebr_top,exceptions,30
-ebr_top,hold_slack_ns,0.005756
+ebr_top,hold_slack_ns,0.004648
 ebr_top,max_delays_ns,1.556
 ebr_top,period_ns,0.943
-ebr_top,power_mw,48.6816
-ebr_top,setup_slack_ns,-0.040687
+ebr_top,power_mw,273.618
+ebr_top,setup_slack_ns,0.022682
 ebr_top,synth_cells,22222
 ebr_top,timed_endpoints,27475
-ebr_top,wire_length_um,500561
+ebr_top,wire_length_um,499620

@@ -4,18 +4,20 @@ Lyttelton-EBR is the event-buffer router of a collider Level-1 correlator chip, 
 It takes six sector streams of 64-bit objects and one muon stream, assigns every object to the eta-phi regions whose programmed bounds it falls in, buffers each region's objects for one event in double-buffered two-port SRAM banks, and sends each region's event on four lanes in a fixed 64-cycle slot.
 The top level `ebr_top` is L-shaped and holds four instances of one hardened partition, `ebr_partition`, each of which owns two of the eight regions.
 
-<img src="runs/images/013_top_routed.png" width="640" alt="routed top level, M2 to M7: four partitions, the hub with the muon memories, and the notch at the top right">
+<img src="runs/images/015_top_routed.png" width="640" alt="routed top level, M2 to M7: four partitions, the hub with the muon memories, and the notch at the top right">
 
-The design is **not signed off**, and release 1.0 has not been declared.
-The partition is routed to GDS and passes every check of `signoff run` (SIGNOFF PASS, run 009).
-The top level is routed to GDS with the partitions inside it (run 013), and its `signoff run` passes 25 checks, among them register setup at SS, hold at FF and in the shift mode, port skew, DRC, LVS, routing, drop, crossings and the gate simulation.
-It misses output setup on 15 lane ports of `u_part0` by up to 40.7 ps, slew at one lane port buffer of `u_part1` (355.0 ps against 320 ps) and clock slew at four `clk_cfg` pins (61.5 ps against 60 ps at TT). Its `levels` check failed only because run 013 was built in a folder without the partition's sign-off of run 009, which that check looks for.
-The project's own flat timing fails on the same lanes (-32.2 ps), and boundary skew at SS (53.4 ps against 30 ps) and partition utilization (58.1%) stay over their targets.
-Each miss stands in `signoff/pending` with its figure, cause and the attempts made.
+Both levels pass `signoff run` in run 015: the partition (SIGNOFF PASS) and the top level with the four partitions inside it (SIGNOFF PASS, 29 checks, among them setup at SS with the lanes, hold at FF and in the shift mode, slew, clock slew, port skew, drop, DRC and LVS).
+The lane misses of run 013 were fixed in the partition, whose lane pins now have drivers sized for the top's wire, and the last hold miss of the partition and the last slew misses of the top by a repair stage on each routed database that changes only the threshold flavour of a few cells.
+The project's own flat timing passes at SS and FF in both modes, and scan shift through every chain and the four-state run pass.
+Two of the project's own targets stay missed, so the design is **not signed off**: registers on the two sides of a partition boundary are up to 60.2 ps apart at SS against 30 ps (25.1 ps at FF passes), and the partition's core is 58.1% used against 50 to 55%.
+Each stands in `signoff/pending` with its figure, cause and the attempts made.
+Release 1.0 has not been declared.
 
-Revision B (the late arbitration change) is an RTL patch, an ECO stage on the routed partition with its equivalence proof, scan check and disturbance check, its own sign-off configurations at both levels and the hand-off of both revisions. Its ECO (run 011) now routes in the database from the flow's global routes and was still in detailed routing when recorded, so no Revision B layout is checked or signed off; Revision B's top was last built and signed off on run 010's top with the ECO's earlier, unclean partition (SIGNOFF FAIL).
+Revision B (the late arbitration change) is an RTL patch, an ECO stage on the routed partition with its equivalence proof, scan check and disturbance check, its own sign-off configurations at both levels and the hand-off of both revisions.
+Its ECO was run again on run 015's partition and had routed without violations when this was written, but its checks, views and sign-off had not run, so no Revision B layout is checked or signed off; Revision B's top was last built and signed off on run 010's top with an earlier, unclean partition (SIGNOFF FAIL).
 
-`make signoff` has not yet been run from a clean checkout in one piece. Runs 009 and 013 were built with the committed flow on 8 threads: the partition from synthesis to GDS in about 75 minutes, the top from its floorplan to GDS in 43 minutes, and `signoff run` took 11 minutes for the partition and 43 minutes for the top on 5 threads.
+`make signoff` has not yet been run from a clean checkout in one piece; it now runs its steps side by side where they do not wait on each other.
+Run 015 was built stage by stage with the committed flow on 8 threads while other runs shared the machine: the partition from synthesis to GDS in about 90 minutes (74 of them in detailed routing), the top from synthesis to GDS in about 60 minutes, and `signoff run` took 18 minutes for the partition on 4 threads and 46 minutes for the top on 6.
 
 ## Targets and measured results
 
@@ -23,29 +25,29 @@ Figures come from the run named in `runs/` at the commit that recorded it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core at SS, 0.63 V, 100 C, 5% OCV | 943 ps, setup slack >= 0 | partition +15.4 ps at sign-off; top +28.8 ps on register paths, -40.7 ps on 15 lane ports of `u_part0` (470 ps output budget); flat -32.2 ps on the same lanes | 009, 013 |
-| hold at FF, 8 ps uncertainty | >= 0 | partition +0.2 ps; top +5.8 ps at FF and +24.3 ps at SS, shift mode passes; flat +0.2 ps | 009, 013 |
+| clk_core at SS, 0.63 V, 100 C, 5% OCV | 943 ps, setup slack >= 0 | partition +4.3 ps at sign-off; top +22.7 ps on register paths and +65.1 ps at the lane ports (470 ps output budget, -40.7 ps in run 013); flat +4.3 ps | 015 |
+| hold at FF, 8 ps uncertainty | >= 0 | partition +3.0 ps; top +4.6 ps at FF and +19.8 ps at SS, shift mode passes; flat +3.8 ps at FF | 015 |
 | throughput | >= 6 objects per cycle | 6.0 (`FIGURE objects_per_cycle`, workload run) | bench |
 | first slot after a marker | <= 20 cycles | 11 (`FIGURE first_slot_cycles`) | bench |
-| SLVT share | <= 25% of cells | 0% at each level and in total (`make check-targets`) | 009, 013 |
-| partition utilization | 52%, 50 to 55% after routing | 52.0% at synthesis, 55% at the tree, 58.1% routed (1,845 hold buffers, from 11,385 in run 007) | 009 |
-| top utilization (L without the notch) | 54% | 54.4% routed | 013 |
-| cells | partition about 24,000, top about 16,000 of its own (corrected to 22,000) | partition 24,030 at synthesis, 28,973 placed; top 22,222 of its own at synthesis, 28,961 placed | 009, 013 |
-| channels between partitions | <= 12 um | 11.868 and 11.982 um | 013 |
-| pin sides | as the specification's floorplan | pass at both levels | 009, 013 |
-| routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6, top on M2 to M7 | 009, 013 |
-| static IR drop | 1.0% partition, 2.0% top | partition VDD 0.920%; top VDD 1.30%, VSS 1.79% | 009, 013 |
-| global-route overflow | 0 | partition 0, top 0 | 009, 013 |
-| clock skew, latency | port skew 47.2 ps; registers on a boundary within 30 ps | partition 43.7 ps skew, 273.5 ps latency; top port skew 17.0 ps at SS; across a partition boundary 53.4 ps at SS and 21.1 ps at FF | 009, 013 |
-| clock slew | 60 ps at TT | partition passes; top 61.5 ps at four `clk_cfg` pins | 009, 013 |
-| testbench | all runs pass | 12 of 12 on RTL and netlists at both levels | 009, 013 |
-| mutants | 26 of 30 and 14 of 20 | pass at each level | 009, 013 |
-| coverage | 90% of lines and branches | partition 100% lines and branches; top 100% lines, 99.5% branches | 009, 013 |
-| DRC, LVS, routing | clean | clean at both levels (DRC: no marker beyond a stock block's) | 009, 013 |
-| scan | every chain shifts | partition 8 x 1,257 flops, top 9 chains (7 x 5,552, 5,551 and 74), `make check-scan-*` | 009, 013 |
-| sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS; top FAIL, every miss listed | 009, 013 |
+| SLVT share | <= 25% of cells | 0% at each level and in total (`make check-targets`) | 015 |
+| partition utilization | 52%, 50 to 55% after routing | 52.0% at synthesis, 55% at the tree, 58.1% routed (1,642 hold buffers, from 11,385 in run 007) | 015 |
+| top utilization (L without the notch) | 54% | 54.4% routed | 015 |
+| cells | partition about 24,000, top about 16,000 of its own (corrected to 22,000) | partition 24,030 at synthesis, 28,844 placed; top 22,222 of its own at synthesis, 28,829 placed | 015 |
+| channels between partitions | <= 12 um | 11.868 and 11.982 um | 015 |
+| pin sides | as the specification's floorplan | pass at both levels | 015 |
+| routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6, top on M2 to M7 | 015 |
+| static IR drop | 1.0% partition, 2.0% top | partition VDD 0.921%, VSS 0.881%; top VDD 1.53%, VSS 1.62% | 015 |
+| global-route overflow | 0 | partition 0, top 0 | 015 |
+| clock skew, latency | port skew 47.2 ps; registers on a boundary within 30 ps | partition 41.5 ps skew, 271.5 ps latency; top port skew 21.1 ps at SS; across a partition boundary 60.2 ps at SS (missed) and 25.1 ps at FF | 015 |
+| clock slew | 60 ps at TT | partition 24.7 ps; top 39.3 ps (61.5 ps at four `clk_cfg` pins in run 013) | 015 |
+| testbench | all runs pass | sign-off's bench check: 15 of 15 items at the partition, 16 of 16 at the top, on RTL and netlists | 015 |
+| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 at each level | 015 |
+| coverage | 90% of lines and branches | partition 100% lines and branches; top 100% lines, 99.5% branches | 015 |
+| DRC, LVS, routing | clean | clean at both levels (DRC: no marker beyond a stock block's) | 015 |
+| scan | every chain shifts | partition 8 x 1,257 flops, top 9 chains (7 x 5,552, 5,551 and 74), `make check-scan-*` | 015 |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at the partition (28 checks) and at the top (29 checks); Revision B not signed off | 015 |
 
-Open items stand with their figures in `signoff/pending`.
+Open items stand with their figures in `signoff/pending`: skew across a partition boundary and the partition's utilization, both the project's own targets, and Revision B's top, last signed off on run 010.
 
 ## RTL freeze
 
