@@ -112,29 +112,80 @@ top-drop-pictures:
 	done
 
 # Every level of both revisions from its sources to GDS, then the sign-off command at each
-# level and the project's own checks, which still run after a failing level. Revision B's
-# partition is the ECO on Revision A's routed partition and runs its own checks and sign-off;
-# its top is Revision A's routed top with Revision B's partition merged in. The hand-off views
-# take the final files as they stand, so that rewriting them never starts a flow again.
+# level and the project's own checks. Steps that do not wait on each other run side by side
+# (make -j 3 inside), and their thread counts keep the three within the 15 cores: after the
+# partition and its views, the top's flow (8 threads) runs beside the partition's sign-off
+# (3) and Revision B's ECO (4), and the top's sign-off (8) beside the rest of Revision B.
+# A layout step that fails stops the steps after it; a check or sign-off that fails is
+# written down and the rest goes on. Each step leaves a file with its exit status in
+# build/signoff_steps, and the target fails when any status is not 0. Revision B's partition
+# is the ECO on Revision A's routed partition; its top is Revision A's routed top with
+# Revision B's partition merged in. The hand-off views take the final files as they stand, so
+# that rewriting them never starts a flow again.
+SIGNOFF_STEPS = build/signoff_steps
+SIGNOFF_CORES = 8
+SIGNOFF_STEP_NAMES = partition top signoff-partition partition-b partition-b-checks partition-b-views \
+	top-b signoff-top signoff-top-b handoff own-checks
+
 signoff:
+	rm -rf $(SIGNOFF_STEPS)
+	mkdir -p $(SIGNOFF_STEPS)
+	-$(MAKE) --no-print-directory -k -j 3 $(addprefix $(SIGNOFF_STEPS)/,$(SIGNOFF_STEP_NAMES))
+	@for step in $(SIGNOFF_STEP_NAMES); do \
+		if [ -f $(SIGNOFF_STEPS)/$$step ]; then echo "step $$step: exit $$(cat $(SIGNOFF_STEPS)/$$step)"; \
+		else echo "step $$step: not run"; fi; \
+	done
+	@for step in $(SIGNOFF_STEP_NAMES); do test "$$(cat $(SIGNOFF_STEPS)/$$step 2>/dev/null)" = 0 || exit 1; done
+
+# layout steps: a failure stops what depends on them
+$(SIGNOFF_STEPS)/partition:
 	$(MAKE) --no-print-directory partition-final
 	$(MAKE) --no-print-directory partition-views
+	echo 0 > $@
+
+$(SIGNOFF_STEPS)/top: $(SIGNOFF_STEPS)/partition
 	$(MAKE) --no-print-directory top-final
-	$(MAKE) --no-print-directory signoff-partition
-	-$(MAKE) --no-print-directory partition-b
+	echo 0 > $@
+
+$(SIGNOFF_STEPS)/partition-b: $(SIGNOFF_STEPS)/partition
+	$(MAKE) --no-print-directory partition-b-layout
+	echo 0 > $@
+
+$(SIGNOFF_STEPS)/partition-b-views: $(SIGNOFF_STEPS)/partition-b
 	$(MAKE) --no-print-directory partition-b-views
+	echo 0 > $@
+
+$(SIGNOFF_STEPS)/top-b: $(SIGNOFF_STEPS)/top $(SIGNOFF_STEPS)/partition-b-views
 	$(MAKE) --no-print-directory top-b
-	$(MAKE) --no-print-directory handoff
-	$(MAKE) --no-print-directory -k signoff-top signoff-top-b own-checks
+	echo 0 > $@
+
+# checks and sign-off: the status is kept and the steps after them go on
+$(SIGNOFF_STEPS)/signoff-partition: $(SIGNOFF_STEPS)/partition
+	$(MAKE) --no-print-directory signoff-partition SIGNOFF_CORES=3; echo $$? > $@
+
+$(SIGNOFF_STEPS)/partition-b-checks: $(SIGNOFF_STEPS)/partition-b
+	$(MAKE) --no-print-directory partition-b-checks; echo $$? > $@
+
+$(SIGNOFF_STEPS)/signoff-top: $(SIGNOFF_STEPS)/top $(SIGNOFF_STEPS)/signoff-partition
+	$(MAKE) --no-print-directory signoff-top; echo $$? > $@
+
+$(SIGNOFF_STEPS)/signoff-top-b: $(SIGNOFF_STEPS)/top-b $(SIGNOFF_STEPS)/partition-b-checks
+	$(MAKE) --no-print-directory signoff-top-b; echo $$? > $@
+
+$(SIGNOFF_STEPS)/handoff: $(SIGNOFF_STEPS)/top-b
+	$(MAKE) --no-print-directory handoff; echo $$? > $@
+
+$(SIGNOFF_STEPS)/own-checks: $(SIGNOFF_STEPS)/signoff-top
+	$(MAKE) --no-print-directory own-checks; echo $$? > $@
 
 $(TOP_RESULTS_DIR)/6_final.odb:
 	$(MAKE) --no-print-directory top-final
 
 signoff-partition:
-	signoff run signoff/ebr_partition.toml -j $(PARTITION_CORES) --record --out build/signoff_partition
+	signoff run signoff/ebr_partition.toml -j $(SIGNOFF_CORES) --record --out build/signoff_partition
 
 signoff-top:
-	signoff run signoff/ebr_top.toml -j $(PARTITION_CORES) --record --out build/signoff_top
+	signoff run signoff/ebr_top.toml -j $(SIGNOFF_CORES) --record --out build/signoff_top
 
 -include flow/ebr_top/rules.mk
 -include scripts/checks.mk

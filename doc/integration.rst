@@ -678,7 +678,7 @@ Runs 009 and 010 were built stage by stage on 8 threads, the partition in about 
    * - ``make signoff-partition``, ``make signoff-top``
      - ``signoff run`` at each level
    * - ``make signoff``
-     - all of the above with the project's own checks
+     - all of the above with the project's own checks, and Revision B; steps that do not wait on each other run side by side, at most three and within 15 threads, and each leaves its exit status in ``build/signoff_steps``
 
 Revision B is built on Revision A's layout.
 ``make revision-b-sources`` writes a copy of the RTL, testbench and model with Revision B's patches under ``build/revision_b``.

@@ -118,7 +118,14 @@ SIGNOFF_B_OUT ?= build/signoff_partition_b
 partition-b-signoff:
 	signoff run signoff/ebr_partition_b.toml -j $(ECO_CORES) -D revision_a=$(abspath $(ECO_START)) --record --out $(SIGNOFF_B_OUT)
 
-partition-b: revision-b-sources
+partition-b: partition-b-layout
+	$(MAKE) --no-print-directory partition-b-checks
+
+# the layout alone, and its checks with the sign-off, which go on past a failing one
+.PHONY: partition-b-layout partition-b-checks
+partition-b-layout: revision-b-sources
 	$(MAKE) --no-print-directory partition-b-synth partition-b-eco
+
+partition-b-checks:
 	$(MAKE) --no-print-directory -k partition-b-equivalence partition-b-scan partition-b-disturbance \
 		partition-b-disturbance-fails partition-b-equivalence-fails partition-b-signoff

@@ -97,7 +97,7 @@ The project's own checks (`make own-checks`) cover what the command does not: sc
 | `make top-power-sources` | the top's supply feed points, written into `signoff/ebr_top.power.toml` |
 | `make handoff` | both revisions of both levels under `build/handoff/revision_a` and `revision_b`, the revision in every file name: database, GDS, netlist, abstract, Liberty and SPEF for each corner, SDC for each mode, and a SHA-256 manifest |
 | `make own-checks` | the project's own checks, each with the damaged input that it must fail on |
-| `make signoff` | every level of both revisions from its sources to GDS, `signoff run` at each level, the hand-off of both revisions, and the own checks |
+| `make signoff` | every level of both revisions from its sources to GDS, `signoff run` at each level, the hand-off of both revisions, and the own checks; steps that do not wait on each other run side by side (at most three, within 15 threads), and each leaves its exit status in `build/signoff_steps` |
 | `make partition-picture`, `make top-picture` | pictures of the routed layouts (M2 to M7) |
 | `make top-drop-pictures` | maps of the top's static drop on VDD and VSS from its last sign-off, with partitions and memories outlined |
 | `make partition-b ECO_START=PATH` | Revision B's partition as an ECO on the routed partition at PATH (by default `build/ebr_partition`'s), under `build/ebr_partition_b`, with its equivalence proof, scan and disturbance checks, the failing cases of the last two, and `signoff run` (the detailed route alone took over 2 hours on 4 threads) |
