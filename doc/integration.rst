@@ -756,7 +756,7 @@ Sign-off items stand with their figures and causes in the sign-off configuration
      - only by threshold flavour: a repair stage on each routed level swaps cells to another flavour of the same footprint (two registers of the partition for hold, three drivers of the top for slew); a hold buffer's route with the other wires kept did not converge, and repair buffers on the routed top broke its routing in run 010
      - 010, 015
    * - Revision B partition
-     - the ECO was run again on run 015's partition and routed without violations, but reads -36.8 ps of setup at SS through the new ``owed`` register (an SDFHx1 at the smallest size, in front of the grant, where Revision A keeps 4.3 ps), and its checks and sign-off had not finished when recorded, so its layout is not signed off; an earlier route of the same patch on run 009's partition failed sign-off on routing, DRC and LVS (87 router markers)
+     - the ECO was run again on run 015's partition and routed without violations, but reads -36.8 ps of setup at SS through the new ``owed`` register (an SDFHx1 at the smallest size, in front of the grant, where Revision A keeps 4.3 ps), and its sign-off fails on that setup alone (20 endpoints, 28 checks passing), so its layout is not signed off; an earlier route of the same patch on run 009's partition failed sign-off on routing, DRC and LVS (87 router markers)
      - 011, 015
    * - Revision B top
      - built once on run 010's top with that earlier partition, and failed sign-off as run 010 did and on the partition's router markers

@@ -127,6 +127,7 @@ What failed or went unchecked
 Revision B's ECO was run again on this partition (6 threads, detailed route about 2 hours with Revision A's top flow beside it) and routed without violations; its flavour repair found no hold endpoint under 2 ps.
 Its final report reads -36.8 ps of setup at SS (-435.3 ps in all), from the new ``owed`` register of ``g_pair[1].g_local[1]``'s arbiter through the patch's three gates into the grant and on to ``write_data_q[61]``, the path that is Revision A's worst at +4.3 ps.
 The ``owed`` register is an SDFHx1 that drives five loads with a 110 ps edge (107.5 ps from its clock); the ECO places the patch's cells at their smallest size and repairs no setup, which the 15.4 ps of run 009 had absorbed (+12.0 ps in run 011).
-Its equivalence, scan and disturbance checks and its sign-off were still running when this was recorded, and Revision B's views and top were not built on run 015.
+Its sign-off (``signoff/ebr_partition_b.toml``, 6 threads, 13 minutes, Revision A's run 015 database as the frozen start) passes 28 checks, among them frozen, routing, DRC, LVS, drop and the gate simulation, and fails only setup: -36.8 ps at SS on 20 of 20,724 endpoints (-435.3 ps in all), the path above.
+Its equivalence, scan and disturbance checks were still running when this was recorded, and Revision B's views and top were not built on run 015.
 Both levels were built stage by stage with the committed flow, not by one ``make signoff`` from an empty build folder, and the partition's final stage ran three times (the failed hold buffer, the in-session analysis, the final version) on the same routed database.
 The top's final stage ran against the partition's GDS as it stood after the third.

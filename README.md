@@ -14,7 +14,7 @@ Each stands in `signoff/pending` with its figure, cause and the attempts made.
 Release 1.0 has not been declared.
 
 Revision B (the late arbitration change) is an RTL patch, an ECO stage on the routed partition with its equivalence proof, scan check and disturbance check, its own sign-off configurations at both levels and the hand-off of both revisions.
-Its ECO was run again on run 015's partition and routed without violations, but its final report reads -36.8 ps of setup at SS through the new `owed` register, a weak SDFHx1 in front of the grant, where Revision A keeps only 4.3 ps; its checks and sign-off had not finished when this was written, so no Revision B layout is signed off, and Revision B's top was last built and signed off on run 010's top with an earlier, unclean partition (SIGNOFF FAIL).
+Its ECO was run again on run 015's partition and routed without violations, but its final report reads -36.8 ps of setup at SS through the new `owed` register, a weak SDFHx1 in front of the grant, where Revision A keeps only 4.3 ps; its sign-off passes 28 checks (frozen, routing, DRC and LVS among them) and fails on that setup alone (20 endpoints), its equivalence, scan and disturbance checks had not finished when this was written, so no Revision B layout is signed off, and Revision B's top was last built and signed off on run 010's top with an earlier, unclean partition (SIGNOFF FAIL).
 
 `make signoff` has not yet been run from a clean checkout in one piece; it now runs its steps side by side where they do not wait on each other.
 Run 015 was built stage by stage with the committed flow on 8 threads while other runs shared the machine: the partition from synthesis to GDS in about 90 minutes (74 of them in detailed routing), the top from synthesis to GDS in about 60 minutes, and `signoff run` took 18 minutes for the partition on 4 threads and 46 minutes for the top on 6.
