@@ -443,7 +443,16 @@ foreach prefix [lsort $arbiters] {
   $scan_load disconnect
   $scan_load connect $owed_net
   set module [$rr_flop getModule]
-  set owed_flop [odb::dbInst_create $block [$rr_flop getMaster] "$prefix/owed\$_SDFFE_PN0P_" 0 $module]
+  # The owed flop leads the grant, the partition's most critical path, and drives the
+  # patch's gates and the next scan input. At rr_next's size (SDFHx1) its output edge was
+  # 110 ps and its clock-to-output 107.5 ps at SS in the ECO on run 015's partition, which
+  # missed setup by 36.8 ps; the largest size of the same flavour read -3.9 ps on the same
+  # wires, the rest left to the final stage's flavour repair.
+  regsub {^SDFHx[0-9]+_} [[$rr_flop getMaster] getName] {SDFHx4_} owed_master
+  if { [$db findMaster $owed_master] eq "NULL" } {
+    utl::error FLW 817 "no master $owed_master for the owed flop"
+  }
+  set owed_flop [odb::dbInst_create $block [$db findMaster $owed_master] "$prefix/owed\$_SDFFE_PN0P_" 0 $module]
   [$owed_flop findITerm CLK] connect $leaf_net
   [$owed_flop findITerm SE] connect $enable_net
   [$owed_flop findITerm SI] connect $neighbour_net
