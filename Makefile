@@ -68,8 +68,13 @@ $(PARTITION_FINAL):
 # are files of their own, since the top's synthesis follows their dates and would start again
 # on every rewrite.
 PARTITION_VIEW_FILES = $(foreach corner,slow fast typical,$(PARTITION_RESULTS)/ebr_partition_$(corner).lib)
+PARTITION_INSERTION_FILES = $(foreach corner,slow fast typical,$(PARTITION_RESULTS)/ebr_partition_$(corner)_insertion.txt)
 
-partition-views: $(PARTITION_VIEW_FILES)
+partition-views: $(PARTITION_VIEW_FILES) $(PARTITION_INSERTION_FILES)
+
+# the clock insertion at the boundary registers comes from the same session as the Liberty view
+$(PARTITION_RESULTS)/ebr_partition_%_insertion.txt: $(PARTITION_RESULTS)/ebr_partition_%.lib
+	@test -f $@ || { echo "$@ is missing: remove $< to write the views again"; exit 1; }
 
 $(PARTITION_RESULTS)/ebr_partition_%.lib: $(PARTITION_FINAL) build/ebr_partition/stamps/base/views.sha
 	$(PARTITION_FLOW) run RUN_SCRIPT=flow/ebr_partition/views.tcl RUN_LOG_NAME_STEM=6_views_$* CORNERS=$*

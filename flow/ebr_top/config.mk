@@ -111,9 +111,11 @@ stamp_files.2_1_floorplan = flow/ebr_top/floorplan.tcl flow/ebr_top/pins.tcl flo
   flow/ebr_top/fastroute.tcl flow/ebr_top/pdn.tcl flow/ebr_top/pdn_trim.tcl
 stamp_files.3_3_place_gp = flow/ebr_top/place.tcl flow/ebr_top/feed_repeaters.tcl flow/lib/scan_enable.tcl flow/ebr_top/lane_registers.tcl \
   flow/ebr_top/global_place.tcl flow/ebr_top/scan_chains.tcl flow/lib/scan_chains.tcl $(PARTITION_SCAN_REPORT)
-stamp_files.4_1_cts = flow/ebr_top/clock_tree.tcl flow/ebr_top/cts_repair.tcl flow/lib/clock_tree.tcl
+stamp_files.4_1_cts = flow/ebr_top/clock_tree.tcl flow/ebr_top/cts_repair.tcl flow/lib/clock_tree.tcl \
+  flow/ebr_top/partition_clocks.tcl $(PARTITION_VIEWS)/ebr_partition_slow_insertion.txt
 stamp_files.5_1_grt = flow/ebr_top/band_repeaters.tcl flow/ebr_top/global_route.tcl
 stamp_files.5_3_fillcell = flow/ebr_partition/fill.tcl
-stamp_files.6_1_fill = flow/ebr_top/final_eco.tcl flow/lib/flavour_eco.tcl flow/ebr_top/slew_eco.tcl
+stamp_files.6_1_fill = flow/ebr_top/final_eco.tcl flow/lib/flavour_eco.tcl flow/ebr_top/slew_eco.tcl \
+  flow/ebr_top/clock_trim.tcl flow/ebr_top/partition_clocks.tcl $(PARTITION_VIEWS)/ebr_partition_slow_insertion.txt
 stamp_files.6_1_merged = $(ADDITIONAL_GDS)
 include flow/lib/stamps.mk

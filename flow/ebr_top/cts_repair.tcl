@@ -523,6 +523,44 @@ if { [llength $round_lanes] > 0 } {
 # input registers, clocked about 50 ps after the mean, missed it by 37.2 ps at SS in run 010.
 set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports scan_en]
 
+# Each partition's clock is aimed at the top's registers across its boundary
+# (flow/ebr_top/partition_clocks.tcl): delay buffers go in at the head of its branch while the
+# delay that centres its boundary skews is over half a buffer's. The routed top's final stage
+# trims the branches by flavour (flow/ebr_top/clock_trim.tcl), which moves each by about 10 ps
+# either way, so the buffers are LVT, in the middle of the flavours.
+source flow/ebr_top/partition_clocks.tcl
+set insertion_table [partition_insertion_table slow]
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+dict for {index inst} [partition_instances] {
+  set registers [partition_boundary_registers $index]
+  lassign [partition_clock_shift $index $registers $insertion_table] shift worst best pairs
+  utl::info FLW 855 [format "u_part%d: %d pairs, worst boundary skew %.1f ps at SS, %.1f ps with a delay of %+.1f ps" \
+    $index $pairs $worst $best $shift]
+  set head [$block findInst partition_clock_buffer_${index}_1]
+  set added 0
+  set step 10.0
+  while { $shift > $step / 2 && $added < 12 } {
+    set source [[$head findITerm A] getNet]
+    set buffer [odb::dbInst_create $block $delay_master "partition_clock_delay_${index}_$added"]
+    set net [odb::dbNet_create $block "partition_clock_delay_${index}_${added}_net"]
+    $net setSigType CLOCK
+    [$head findITerm A] disconnect
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    [$head findITerm A] connect $net
+    lassign [[$head findITerm A] getAvgXY] found x y
+    top_scan_place $buffer $x $y
+    estimate_parasitics -placement
+    set previous $shift
+    lassign [partition_clock_shift $index $registers $insertion_table] shift worst best pairs
+    set step [expr { max(1.0, $previous - $shift) }]
+    incr added
+  }
+  utl::info FLW 856 [format "u_part%d: %d delay buffers, worst boundary skew %.1f ps at SS, %+.1f ps from the centre" \
+    $index $added $worst $shift]
+}
+global_connect
+
 set_max_fanout 24 [current_design]
 repair_design_helper
 detailed_placement

@@ -41,6 +41,10 @@ proc slew_eco_faster { name } {
 set_propagated_clock [all_clocks]
 flavour_eco_parasitics 6_slew_eco
 
+# the partitions' clock branches first, since they change the clock arrival behind every
+# boundary pair (flow/ebr_top/clock_trim.tcl)
+source flow/ebr_top/clock_trim.tcl
+
 # the margin as a tighter limit for this session only; the final report and sign-off read
 # the constraints as written
 set_max_transition [expr { $slew_eco_limit - $slew_eco_margin }] [current_design]
@@ -86,5 +90,5 @@ foreach inst $swapped {
     }
   }
 }
-flavour_eco_write $swapped
+flavour_eco_write [concat $clock_trim_swapped $swapped]
 utl::info FLW 838 "[llength $swapped] drivers swapped to a faster flavour; slew at SS within $slew_eco_margin ps of the limit nowhere"
