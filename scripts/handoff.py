@@ -23,6 +23,8 @@ def level_files(level, results, revision):
     }
     for corner in LIBERTY_CORNERS:
         files[f"{name}_{corner}.lib"] = results / f"{level}_{corner}.lib"
+        # clock insertion at the registers behind each port bus, written with the Liberty view
+        files[f"{name}_{corner}_insertion.txt"] = results / f"{level}_{corner}_insertion.txt"
     # the kit has one extraction model, so every corner gets the flow's one SPEF
     for corner in EXTRACTION_CORNERS:
         files[f"{name}_{corner}.spef"] = results / "6_final.spef"

@@ -524,13 +524,20 @@ if { [llength $round_lanes] > 0 } {
 set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports scan_en]
 
 # Each partition's clock is aimed at the top's registers across its boundary
-# (flow/ebr_top/partition_clocks.tcl): delay buffers go in at the head of its branch while the
-# delay that centres its boundary skews is over half a buffer's. The routed top's final stage
-# trims the branches by flavour (flow/ebr_top/clock_trim.tcl), which moves each by about 10 ps
-# either way, so the buffers are LVT, in the middle of the flavours.
+# (flow/ebr_top/partition_clocks.tcl): a delay buffer goes in at the head of its branch, of the
+# LVT buffer size that centres its boundary skews best, and another while that leaves more than
+# 2 ps to centre and brings it closer. The routed top's final stage trims the branches by flavour
+# (flow/ebr_top/clock_trim.tcl), so the buffers are LVT, in the middle of the flavours.
 source flow/ebr_top/partition_clocks.tcl
 set insertion_table [partition_insertion_table slow]
-set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set delay_masters {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if { [regexp {^BUFx[0-9]+f?_ASAP7_75t_L$} [$master getName]] } {
+      lappend delay_masters $master
+    }
+  }
+}
 dict for {index inst} [partition_instances] {
   set registers [partition_boundary_registers $index]
   lassign [partition_clock_shift $index $registers $insertion_table] shift worst best pairs
@@ -538,10 +545,9 @@ dict for {index inst} [partition_instances] {
     $index $pairs $worst $best $shift]
   set head [$block findInst partition_clock_buffer_${index}_1]
   set added 0
-  set step 10.0
-  while { $shift > $step / 2 && $added < 12 } {
+  while { $shift > 2.0 && $added < 6 } {
     set source [[$head findITerm A] getNet]
-    set buffer [odb::dbInst_create $block $delay_master "partition_clock_delay_${index}_$added"]
+    set buffer [odb::dbInst_create $block [lindex $delay_masters 0] "partition_clock_delay_${index}_$added"]
     set net [odb::dbNet_create $block "partition_clock_delay_${index}_${added}_net"]
     $net setSigType CLOCK
     [$head findITerm A] disconnect
@@ -550,16 +556,38 @@ dict for {index inst} [partition_instances] {
     [$head findITerm A] connect $net
     lassign [[$head findITerm A] getAvgXY] found x y
     top_scan_place $buffer $x $y
+    global_connect
     estimate_parasitics -placement
-    set previous $shift
-    lassign [partition_clock_shift $index $registers $insertion_table] shift worst best pairs
-    set step [expr { max(1.0, $previous - $shift) }]
+    set choice ""
+    foreach master $delay_masters {
+      # a swap leaves the estimate of the buffer's nets out of date
+      $buffer swapMaster $master
+      estimate_parasitics -placement
+      set trial [lindex [partition_clock_shift $index $registers $insertion_table] 0]
+      if { $choice eq "" || abs($trial) < abs([lindex $choice 1]) } {
+        set choice [list $master $trial]
+      }
+    }
+    if { abs([lindex $choice 1]) >= abs($shift) } {
+      # no size brings the branch closer: the buffer goes again
+      [$head findITerm A] disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      [$head findITerm A] connect $source
+      estimate_parasitics -placement
+      break
+    }
+    $buffer swapMaster [lindex $choice 0]
+    estimate_parasitics -placement
     incr added
+    utl::info FLW 861 [format "u_part%d: delay buffer %s a %s, %+.1f ps from the centre" $index [$buffer getName] \
+      [[lindex $choice 0] getName] [lindex $choice 1]]
+    lassign [partition_clock_shift $index $registers $insertion_table] shift worst best pairs
   }
   utl::info FLW 856 [format "u_part%d: %d delay buffers, worst boundary skew %.1f ps at SS, %+.1f ps from the centre" \
     $index $added $worst $shift]
 }
-global_connect
+estimate_parasitics -placement
 
 set_max_fanout 24 [current_design]
 repair_design_helper

@@ -20,6 +20,7 @@ Each revision folder has one folder a level, `ebr_partition` and `ebr_top`, with
 | `ebr_partition_revb.gds` | layout; the top's GDS contains the partition's layout |
 | `ebr_partition_revb.lef` | abstract, with every routing layer that the level uses blocked over its outline |
 | `ebr_partition_revb_slow.lib`, `_fast.lib`, `_typical.lib` | timing model for each corner |
+| `ebr_partition_revb_slow_insertion.txt`, `_fast_`, `_typical_` | late clock arrival from the clock pin at the registers behind each port bus (minimum, mean, maximum) at clock pin edges of 10, 45 and 80 ps, for each corner: the level above aims its clock pin with these |
 | `ebr_partition_revb.v` | final netlist |
 | `ebr_partition_revb_ss.spef`, `_ff.spef`, `_tt.spef` | parasitics for each corner (see below) |
 | `ebr_partition_revb_func.sdc`, `_shift.sdc` | constraints of the functional and the scan shift mode |
