@@ -119,8 +119,10 @@ top-drop-pictures:
 # Every level of both revisions from its sources to GDS, then the sign-off command at each
 # level and the project's own checks. Steps that do not wait on each other run side by side
 # (make -j 3 inside), and their thread counts keep the three within the 15 cores: after the
-# partition and its views, the top's flow (8 threads) runs beside the partition's sign-off
-# (3) and Revision B's ECO (4), and the top's sign-off (8) beside the rest of Revision B.
+# partition and its views (8 threads), the top's flow (6) runs beside Revision B's ECO (8) and
+# the partition's sign-off (1), and the top's sign-off (6) beside the rest of Revision B. Each
+# layout's thread count is the one that its flow pins, since a run repeats exactly only at the
+# same count.
 # A layout step that fails stops the steps after it; a check or sign-off that fails is
 # written down and the rest goes on. Each step leaves a file with its exit status in
 # build/signoff_steps, and the target fails when any status is not 0. Revision B's partition
@@ -166,13 +168,13 @@ $(SIGNOFF_STEPS)/top-b: $(SIGNOFF_STEPS)/top $(SIGNOFF_STEPS)/partition-b-views
 
 # checks and sign-off: the status is kept and the steps after them go on
 $(SIGNOFF_STEPS)/signoff-partition: $(SIGNOFF_STEPS)/partition
-	$(MAKE) --no-print-directory signoff-partition SIGNOFF_CORES=3; echo $$? > $@
+	$(MAKE) --no-print-directory signoff-partition SIGNOFF_CORES=1; echo $$? > $@
 
 $(SIGNOFF_STEPS)/partition-b-checks: $(SIGNOFF_STEPS)/partition-b
 	$(MAKE) --no-print-directory partition-b-checks; echo $$? > $@
 
 $(SIGNOFF_STEPS)/signoff-top: $(SIGNOFF_STEPS)/top $(SIGNOFF_STEPS)/signoff-partition
-	$(MAKE) --no-print-directory signoff-top; echo $$? > $@
+	$(MAKE) --no-print-directory signoff-top SIGNOFF_CORES=6; echo $$? > $@
 
 $(SIGNOFF_STEPS)/signoff-top-b: $(SIGNOFF_STEPS)/top-b $(SIGNOFF_STEPS)/partition-b-checks
 	$(MAKE) --no-print-directory signoff-top-b; echo $$? > $@

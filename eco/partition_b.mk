@@ -2,7 +2,8 @@
 
 ECO_START ?= $(PARTITION_FINAL)
 ECO_START_SDC ?= $(basename $(ECO_START)).sdc
-ECO_CORES = 4
+ECO_CORES = 8
+SIGNOFF_B_CORES = 4
 
 ECO_WORK = build/ebr_partition_b
 ECO_RESULTS = $(ECO_WORK)/results/asap7/ebr_partition/base
@@ -116,7 +117,7 @@ partition-b-disturbance-fails:
 SIGNOFF_B_OUT ?= build/signoff_partition_b
 
 partition-b-signoff:
-	signoff run signoff/ebr_partition_b.toml -j $(ECO_CORES) -D revision_a=$(abspath $(ECO_START)) --record --out $(SIGNOFF_B_OUT)
+	signoff run signoff/ebr_partition_b.toml -j $(SIGNOFF_B_CORES) -D revision_a=$(abspath $(ECO_START)) --record --out $(SIGNOFF_B_OUT)
 
 partition-b: partition-b-layout
 	$(MAKE) --no-print-directory partition-b-checks

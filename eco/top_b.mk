@@ -4,7 +4,7 @@ PARTITION_B_RESULTS ?= build/ebr_partition_b/results/asap7/ebr_partition/base
 TOP_A_RESULTS ?= build/ebr_top/results/asap7/ebr_top/base
 TOP_B_WORK = build/ebr_top_b
 TOP_B_RESULTS = $(TOP_B_WORK)/results/asap7/ebr_top/base
-TOP_B_CORES = 3
+TOP_B_CORES = 6
 
 # partition views
 # Each session times on one thread, so that three side by side stay within the cores.

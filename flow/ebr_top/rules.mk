@@ -1,4 +1,4 @@
-TOP_NUM_CORES = 8
+TOP_NUM_CORES = 6
 TOP_REPORTS = build/ebr_top/reports/asap7/ebr_top/base
 
 # the platform sets its own DONT_USE_CELLS, so the full list goes on the command line
