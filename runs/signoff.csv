@@ -15,18 +15,18 @@ ebr_partition,timed_endpoints,52042
 ebr_partition,wire_length_um,259806
 ebr_partition_b,bench_first_slot_cycles,11
 ebr_partition_b,bench_objects_per_cycle,6
-ebr_partition_b,cell_area_um2,5849.26
+ebr_partition_b,cell_area_um2,5849.79
 ebr_partition_b,core_area_um2,13053.1
 ebr_partition_b,die_area_um2,13152.7
 ebr_partition_b,excepted_endpoints,0
 ebr_partition_b,exceptions,1
-ebr_partition_b,hold_slack_ns,0.002659
+ebr_partition_b,hold_slack_ns,0.00322
 ebr_partition_b,period_ns,0.943
-ebr_partition_b,power_mw,56.2681
-ebr_partition_b,setup_slack_ns,-0.036817
+ebr_partition_b,power_mw,56.2725
+ebr_partition_b,setup_slack_ns,0.004124
 ebr_partition_b,synth_cells,24101
 ebr_partition_b,timed_endpoints,52072
-ebr_partition_b,wire_length_um,260474
+ebr_partition_b,wire_length_um,260530
 ebr_top,bench_first_slot_cycles,11
 ebr_top,bench_objects_per_cycle,6
 ebr_top,cell_area_um2,3944.2
