@@ -414,7 +414,10 @@ Clock tree
 Each partition builds its own tree from its clock pin, to its flops, its FIFO entry clock gates and the read and write clocks of its banks, and its insertion delay is part of its timing view.
 The top tree drives the top registers, the clock pins of the muon stores (hung on the register tree, not on a macro tree) and the four partition clock pins.
 Each partition clock pin has a branch of its own from the root of the tree's macro side, two BUFx12 about 50 um apart with the last one beside the pin, so that the pin sees a short wire and an edge well inside the window of its view.
-The tree builder balances that side against the register tree with the insertion that the partition's view gives (``max_clock_tree_path``), so that registers on both sides of a partition boundary are within about 30 ps in flat timing.
+Registers on the two sides of a partition boundary must stand within 30 ps of each other.
+The view's one insertion figure (``max_clock_tree_path``, 254.2 ps at SS in run 015) stands for every register of the partition, while the registers behind its ports see about 225 ps, and aimed with it the four branches left the partitions' broadcast input registers 12 to 37 ps before the top's broadcast registers (60.2 ps at SS in run 015).
+Each view therefore comes with a table of the clock arrival at the registers behind each port bus, at the pin's edge of 10, 45 and 80 ps, and after the tree each branch gets a delay buffer at its head, of the LVT size that centres the skews of the partition's boundary pairs, as the top's registers and the table give them on estimated wires.
+The estimates ordered run 015's four branches unlike the routed ones (the wire between a branch's buffers took 8.1 to 14.2 ps routed where the estimate gave 5.8 to 9.7 ps), so the routed top's final stage trims each branch by the threshold flavour of its cells on the extracted wires, which changes no footprint and no wire.
 The clock leaves right of ``u_part3``, which clock the muon lane registers of group 3, hang on one BUFx12 under ``u_part3``, halfway along it.
 That repeater is fed through a tap beside the driver of the tree net that brings those registers nearest the mean clock arrival of the port registers, and the tap's wire is kept from repair.
 In run 010 the tree builder's net to them ran 186 um under ``u_part3`` and reached their leaves 88 ps after its driver, and those registers stood 55.8 ps after the port registers' mean against the 47.2 ps port skew limit.
