@@ -684,9 +684,8 @@ Revision B is built on Revision A's layout.
 ``make revision-b-sources`` writes a copy of the RTL, testbench and model with Revision B's patches under ``build/revision_b``.
 ``make partition-b`` then makes Revision B's partition from Revision A's routed partition (``ECO_START`` names another routed database) under ``build/ebr_partition_b``.
 It synthesizes the patched RTL for comparison, applies the ECO, proves the result equal to Revision B's RTL, runs the scan and disturbance checks, shows that the proof and the disturbance check fail on damaged copies, and signs the partition off with Revision A's routed partition as the frozen start.
-In run 011 the ECO took 30 minutes and its sign-off 14 minutes on 4 threads.
-Revision B's top is made from Revision A's routed top with Revision B's partition GDS and views in place of Revision A's, since the partition keeps its outline, pins and clock tree.
-No target builds it yet, and Revision B's partition views are not written either.
+In run 016 the ECO took 80 minutes on 8 threads, most of it in detailed routing, since the router takes every signal net of the partition again from its global route (see Open items), and its sign-off 13 minutes on 4 threads.
+``make partition-b-views`` writes Revision B's partition views, and ``make top-b`` makes Revision B's top from Revision A's routed top with Revision B's partition GDS merged in its place, since the partition keeps its outline, pins, abstract and clock tree; ``make signoff-top-b`` signs it off against Revision B's views.
 
 Revision A and Revision B
 -------------------------
@@ -711,23 +710,23 @@ The rules are given in the Lyttelton-EBR Interface, section Bank arbitration, an
      - as above
      - unchanged
    * - partition layout
-     - routed from RTL (run 015; run 009 before it)
-     - ECO on run 009's routed partition: 138 cells added, 18 removed, none moved (run 011)
+     - routed from RTL (run 015)
+     - ECO on run 015's routed partition: 138 cells added, 18 removed, none moved or resized, each ``owed`` flop an SDFHx4 (run 016)
    * - partition scan chains
      - 8 x 1,257 flops
-     - 1,257 to 1,260 flops, each ``owed`` flop after its ``rr_next`` (run 011)
+     - six chains of 1,258 flops and two of 1,257, each ``owed`` flop after a neighbour on the neighbour's clock leaf (run 016)
    * - partition setup at SS, hold at FF
      - +4.3 ps, +3.0 ps (run 015)
-     - +12.0 ps, +0.2 ps (run 011)
+     - +4.1 ps, +3.2 ps (run 016)
    * - partition power at TT
      - 56.25 mW (run 015)
-     - 56.17 mW (run 011)
+     - 56.27 mW (run 016)
    * - partition sign-off
      - SIGNOFF PASS (run 015)
-     - FAIL on routing, DRC and LVS (run 011)
+     - SIGNOFF PASS, 29 checks, among them frozen against Revision A (run 016)
    * - partition views
      - written (run 015)
-     - not written
+     - written (run 016)
    * - top
      - routed, SIGNOFF PASS (run 015)
      - not built

@@ -418,6 +418,7 @@ Registers on the two sides of a partition boundary must stand within 30 ps of ea
 The view's one insertion figure (``max_clock_tree_path``, 254.2 ps at SS in run 015) stands for every register of the partition, while the registers behind its ports see about 225 ps, and aimed with it the four branches left the partitions' broadcast input registers 12 to 37 ps before the top's broadcast registers (60.2 ps at SS in run 015).
 Each view therefore comes with a table of the clock arrival at the registers behind each port bus, at the pin's edge of 10, 45 and 80 ps, and after the tree each branch gets a delay buffer at its head, of the LVT size that centres the skews of the partition's boundary pairs, as the top's registers and the table give them on estimated wires.
 The estimates ordered run 015's four branches unlike the routed ones (the wire between a branch's buffers took 8.1 to 14.2 ps routed where the estimate gave 5.8 to 9.7 ps), so the routed top's final stage trims each branch by the threshold flavour of its cells on the extracted wires, which changes no footprint and no wire.
+With LVT and RVT alone that trim moves a branch only later, by 9 to 12 ps a cell, so a branch that routes later than its aim stays as it is: in run 016 the branches came 4.8 to 13.2 ps later than estimated, and ``u_part0`` ended 0.4 ps over the limit.
 The clock leaves right of ``u_part3``, which clock the muon lane registers of group 3, hang on one BUFx12 under ``u_part3``, halfway along it.
 That repeater is fed through a tap beside the driver of the tree net that brings those registers nearest the mean clock arrival of the port registers, and the tap's wire is kept from repair.
 In run 010 the tree builder's net to them ran 186 um under ``u_part3`` and reached their leaves 88 ps after its driver, and those registers stood 55.8 ps after the port registers' mean against the 47.2 ps port skew limit.
@@ -627,7 +628,7 @@ Revision B's top is Revision A's routed top as it stands, because the ECO keeps 
 ``make partition-b-views`` writes the abstract and the slow, fast and typical Liberty views from the ECO's routed database and its SPEF with the partition's view script, one corner a session, into the ECO's results folder (``PARTITION_B_RESULTS``, by default ``build/ebr_partition_b/results/asap7/ebr_partition/base``).
 ``make top-b`` copies Revision A's final top into ``build/ebr_top_b``, stops if the two abstracts differ, and runs the flow's GDS merge there with Revision B's partition GDS.
 The top is not placed or routed again, so its database, netlist and SPEF are Revision A's, and only its GDS and its timing views change.
-``signoff/ebr_top_b.toml`` judges that layout against Revision B's views and GDS, and its level check reads Revision B's partition sign-off in ``build/signoff_b``.
+``signoff/ebr_top_b.toml`` judges that layout against Revision B's views and GDS, and its level check reads Revision B's partition sign-off in ``build/signoff_partition_b``.
 ``make check-flat-timing-b`` times the top with Revision B's partition netlist and SPEF in every copy.
 
 ``make handoff`` copies both revisions of both levels into ``build/handoff/revision_a`` and ``build/handoff/revision_b`` with the revision in every file name (``ebr_partition_revb_slow.lib``), and writes a SHA-256 manifest of every file.

@@ -24,7 +24,7 @@ sdc = ["constraints/ebr_top_shift.sdc"]
 name = "ebr_partition"
 lef = "$partition_views/ebr_partition.lef"
 gds = "$partition_views/6_final.gds"
-report = "build/signoff_b/report.json"
+report = "build/signoff_partition_b/report.json"
 lib = { slow = "$partition_views/ebr_partition_slow.lib", fast = "$partition_views/ebr_partition_fast.lib", typical = "$partition_views/ebr_partition_typical.lib" }
 
 [[macro]]

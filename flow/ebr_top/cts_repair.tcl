@@ -525,12 +525,9 @@ set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports scan_en]
 
 # Each partition's clock is aimed at the top's registers across its boundary
 # (flow/ebr_top/partition_clocks.tcl): a delay buffer goes in at the head of its branch, of the
-# LVT buffer size that brings its boundary skews nearest the aim, and another while that leaves
-# more than 2 ps and brings it closer. The routed top's final stage trims the branches by
-# flavour (flow/ebr_top/clock_trim.tcl), and with LVT and RVT alone only towards a later clock,
-# so the aim leaves each partition early by what routing added to the branches in run 016's
-# first top: 4.8 to 13.2 ps over these estimates, which left u_part0 8.2 ps too late for the trim.
-set partition_clock_aim 13.0
+# LVT buffer size that centres its boundary skews best, and another while that leaves more than
+# 2 ps to centre and brings it closer. The routed top's final stage trims the branches by flavour
+# (flow/ebr_top/clock_trim.tcl), so the buffers are LVT, in the middle of the flavours.
 source flow/ebr_top/partition_clocks.tcl
 set insertion_table [partition_insertion_table slow]
 set delay_masters {}
@@ -548,7 +545,7 @@ dict for {index inst} [partition_instances] {
     $index $pairs $worst $best $shift]
   set head [$block findInst partition_clock_buffer_${index}_1]
   set added 0
-  while { $shift - $partition_clock_aim > 2.0 && $added < 6 } {
+  while { $shift > 2.0 && $added < 6 } {
     set source [[$head findITerm A] getNet]
     set buffer [odb::dbInst_create $block [lindex $delay_masters 0] "partition_clock_delay_${index}_$added"]
     set net [odb::dbNet_create $block "partition_clock_delay_${index}_${added}_net"]
@@ -567,11 +564,11 @@ dict for {index inst} [partition_instances] {
       $buffer swapMaster $master
       estimate_parasitics -placement
       set trial [lindex [partition_clock_shift $index $registers $insertion_table] 0]
-      if { $choice eq "" || abs($trial - $partition_clock_aim) < abs([lindex $choice 1] - $partition_clock_aim) } {
+      if { $choice eq "" || abs($trial) < abs([lindex $choice 1]) } {
         set choice [list $master $trial]
       }
     }
-    if { abs([lindex $choice 1] - $partition_clock_aim) >= abs($shift - $partition_clock_aim) } {
+    if { abs([lindex $choice 1]) >= abs($shift) } {
       # no size brings the branch closer: the buffer goes again
       [$head findITerm A] disconnect
       odb::dbInst_destroy $buffer
@@ -583,8 +580,8 @@ dict for {index inst} [partition_instances] {
     $buffer swapMaster [lindex $choice 0]
     estimate_parasitics -placement
     incr added
-    utl::info FLW 861 [format "u_part%d: delay buffer %s a %s, %+.1f ps from the centre (aim %+.1f ps)" $index [$buffer getName] \
-      [[lindex $choice 0] getName] [lindex $choice 1] $partition_clock_aim]
+    utl::info FLW 861 [format "u_part%d: delay buffer %s a %s, %+.1f ps from the centre" $index [$buffer getName] \
+      [[lindex $choice 0] getName] [lindex $choice 1]]
     lassign [partition_clock_shift $index $registers $insertion_table] shift worst best pairs
   }
   utl::info FLW 856 [format "u_part%d: %d delay buffers, worst boundary skew %.1f ps at SS, %+.1f ps from the centre" \
