@@ -283,6 +283,37 @@ The clock pin has a ``max_transition`` of 80 ps in every view.
 The mean at sign-off is measured from the pin driven by a BUFx2 with the partition alone.
 Within the partition the sign-off reads 43.7 ps of clock skew and 23.9 ps of clock slew at TT against a limit of 60 ps (run 009).
 
+The registers behind the partition's ports see less than the view's one figure, and registers on the two sides of a partition boundary must stand within 30 ps.
+Each view therefore comes with a table, ``ebr_partition_<corner>_insertion.txt``, of the late clock arrival from the clock pin at the registers behind each port bus (minimum, mean and maximum), at the pin's edge of 10, 45 and 80 ps, and the top's tree aims each partition's clock pin with it.
+At a 45 ps edge (run 015's partition, tables written in run 016):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - registers behind
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``brd_data`` (384 inputs)
+     - 223.4 to 242.2, mean 231.7
+     - 172.7 to 188.2, mean 179.2
+     - 142.6 to 156.7, mean 148.5
+   * - ``rst_n``
+     - 228.5
+     - 176.6
+     - 146.2
+   * - ``lane*_data`` (outputs)
+     - 218.1 to 232.9, mean 226.0
+     - 168.6 to 179.4, mean 174.3
+     - 139.1 to 148.2, mean 143.9
+   * - ``reg_rdata`` (outputs)
+     - 226.2 to 231.5, mean 230.8
+     - 174.7 to 179.1, mean 178.5
+     - 144.6 to 148.4, mean 147.8
+
+The tables hold every data bus of the partition; Revision B's give figures up to 1.5 ps later (224.9 to 243.5 ps for ``brd_data`` at SS), since its ECO keeps the clock tree's cells but routes the partition's wires again, the clock's among them.
+
 Insertion at the top's ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -306,11 +337,10 @@ The mean arrival below is the one that the port budgets count from (see Port bud
      - 126.5 ps
      - 103.0 ps
 
-The partition clock pins see edges of 25 to 43 ps.
-At the tree stage of run 010 the flow's report gives 299.6 ps from the port to ``u_part0/clk_core`` and 300.9 ps to ``u_part3/clk_core`` at SS (late), and with the view's 257.8 ps inside, 557.3 and 558.7 ps to their registers.
-The pin arrivals of ``u_part1`` and ``u_part2`` were not recorded, and none was recorded at sign-off.
-In flat timing of the routed top at SS the partitions' registers arrive on average 3.7 ps (``u_part0``), 5.1 ps (``u_part1``), 23.2 ps (``u_part2``) and 10.1 ps (``u_part3``) before the top's, and at FF ``u_part0``'s arrive 3.9 ps after them (run 010).
-Registers on the two sides of a partition boundary are planned within 30 ps, and the worst pair reads 50.3 ps at SS and 20.6 ps at FF (run 010).
+The partition clock pins see edges of 25 to 43 ps (32 ps at TT at most in run 016).
+Each partition's clock branch has a delay buffer at its head (a BUFx24 in run 016), sized at the tree stage so that the partition's registers behind its ports stand with the top's registers across its boundary, by the views' insertion tables (see Insertion at the partition pins).
+In flat timing of run 016's routed top at SS the partitions' registers arrive on average 19.0 ps (``u_part0``), 11.6 ps (``u_part1``), 10.5 ps (``u_part2``) and 10.6 ps (``u_part3``) after the top's, and at FF 8.4 to 14.5 ps after them.
+Registers on the two sides of a partition boundary are planned within 30 ps, and the worst pair reads 30.4 ps at SS and 28.4 ps at FF (run 016; 60.2 ps at SS in run 015).
 
 Port budgets
 ------------
@@ -657,7 +687,7 @@ Rebuilding
 ----------
 
 A stage runs again when the content of what it reads has changed, and not for a newer file date alone.
-Runs 009 and 010 were built stage by stage on 8 threads, the partition in about 75 minutes and the top in about 45 minutes, and ``make signoff`` has not yet been run in one piece from a clean checkout.
+Run 015 was built stage by stage, the partition from RTL to GDS in about 90 minutes on 8 threads and the top in about 60; run 016 took the top from its clock tree stage on 6 threads in about 60 minutes and Revision B's ECO on 8 in about 90. ``make signoff`` has not yet been run in one piece from a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -728,8 +758,8 @@ The rules are given in the Lyttelton-EBR Interface, section Bank arbitration, an
      - written (run 015)
      - written (run 016)
    * - top
-     - routed, SIGNOFF PASS (run 015)
-     - not built
+     - routed, SIGNOFF PASS (run 016)
+     - run 016's top with Revision B's partition merged in, SIGNOFF PASS (run 016)
 
 The two revisions grant alike as long as neither FIFO of a pair holds 8 or more entries while the other holds fewer (``make revision-b-arbiter-check``), so the difference shows only under the load that the change is for.
 
@@ -746,8 +776,8 @@ Sign-off items stand with their figures and causes in the sign-off configuration
      - figure
      - run
    * - skew across a partition boundary
-     - 60.2 ps at SS against 30 ps, between ``u_broadcast.brd_data[244]`` and ``u_part3``'s register of that bit; 25.1 ps at FF passes. The top's broadcast registers (502.3 to 533.3 ps at SS) stand after every partition's broadcast input registers (469.5 to 500.7 ps), which the top's flow sees only through the views' single insertion figure
-     - 015
+     - 30.4 ps at SS against 30 ps, between ``u_broadcast.brd_data[358]`` and ``u_part0``'s register of that bit; 28.4 ps at FF passes. The top aims each partition's clock branch with the views' tables of the clock arrival at the port registers and trims it by flavour once routed, but ``u_part0``'s branch routed 8.2 ps later than its aim, and with LVT and RVT alone the trim only makes a branch later (60.2 ps in run 015)
+     - 016
    * - partition utilization
      - 58.1% after routing against 50 to 55%
      - 015
@@ -755,17 +785,11 @@ Sign-off items stand with their figures and causes in the sign-off configuration
      - only by threshold flavour: a repair stage on each routed level swaps cells to another flavour of the same footprint (two registers of the partition for hold, three drivers of the top for slew); a hold buffer's route with the other wires kept did not converge, and repair buffers on the routed top broke its routing in run 010
      - 010, 015
    * - Revision B partition
-     - the ECO was run again on run 015's partition and routed without violations, but reads -36.8 ps of setup at SS through the new ``owed`` register (an SDFHx1 at the smallest size, in front of the grant, where Revision A keeps 4.3 ps), and its sign-off fails on that setup alone (20 endpoints, 28 checks passing), so its layout is not signed off; an earlier route of the same patch on run 009's partition failed sign-off on routing, DRC and LVS (87 router markers)
-     - 011, 015
-   * - Revision B top
-     - built once on run 010's top with that earlier partition, and failed sign-off as run 010 did and on the partition's router markers
-     - 010, 011
-   * - top abstract
-     - the abstract that ``make handoff`` wrote after run 008 obstructs every layer over the whole rectangle, the notch and M8 and M9 included; the flow now cuts the notch and every layer above M7 out of the abstract's obstructions, tried on that abstract, but no hand-off of run 013 has been written with it
-     - 008
-   * - hand-off files
-     - ``build/handoff`` holds files written before runs 009 and 010
-     - none
+     - signed off (run 016); its ECO routes every signal net of the partition again from its global route, since the router stopped on a pin without access point of an untouched net when the other wires were kept (run 011), so of the 18,587 nets whose wires differ from Revision A's, 228 are the patch's and the rest the router's (the disturbance check lists them); its clock cells, macros and grid stay as in Revision A
+     - 011, 016
+   * - hand-off
+     - written from runs 015 and 016 (``make handoff``, 61 files, HANDOFF PASS), with the top's abstract cut at the notch and with no layer above M7 (22 obstruction rectangles on 11 layers); no clean ``make signoff`` has built it yet
+     - 016
    * - full run
      - ``make signoff`` has not been run in one piece from a clean checkout
      - none

@@ -580,6 +580,8 @@ The update logic reads each head and occupancy net through a buffer of its own, 
 Yosys maps the rest to the flow's flavors, and the script places the same cells at each of the six arbiters.
 
 For each arbiter the script removes the frozen next-state gates of ``rr_next`` (three cells), moves the two grant gates' ``rr_next`` pin to favoured, and adds the ``owed`` flop on the scan enable of ``rr_next``.
+The ``owed`` flop is the SDFHx4 of ``rr_next``'s flavour, since it leads the grant and drives the patch's gates and the next scan input: at ``rr_next``'s SDFHx1 its edge was 110 ps and the grant missed setup by 36.8 ps at SS (run 015).
+The partition's final stage then repairs any setup and hold miss left by flavour alone, as it does for Revision A.
 The 23 new cells are spread with even gaps over the arbiter's free rows (the placement blockage that global placement left above it), which the script then removes, and every other cell stays locked while detailed placement checks them.
 
 Each owed flop enters a scan chain directly after a neighbour and takes the neighbour's clock leaf, so that the new scan hop stays on one leaf.

@@ -161,3 +161,39 @@ A record of each run that decided something stands beside this table.
      - 0 (router), 0 beyond stock (sign-off), LVS pass
      - 54.4% of the L routed
      - against run 015's partition; ``clk_cfg`` leaves amid their sinks; slew repair by the driver's flavour on the routed top; boundary skew 60.2 ps at SS
+   * - 016
+     - ebr_partition_b
+     - GDS, full sign-off (PASS)
+     - +4.1 ps / 0 at sign-off
+     - +3.2 ps at sign-off
+     - 0 (incremental)
+     - 0 (router), 0 beyond stock (sign-off), LVS pass
+     - 5,849.8 of cells, 138 added, 18 removed, none moved
+     - Revision B's ECO on run 015's partition with each ``owed`` flop an SDFHx4 (-36.8 ps with SDFHx1 in run 015); setup repair by flavour in the final stage, which found nothing to repair
+   * - 016
+     - ebr_top
+     - GDS, full sign-off (PASS)
+     - +32.4 ps / 0 at sign-off, lanes +43.5 ps; flat +4.3 ps
+     - +4.6 ps at sign-off; flat +3.9 ps at FF, shift mode passes
+     - 0
+     - 0 (router), 0 beyond stock (sign-off), LVS pass
+     - 54.4% of the L routed
+     - from run 015's placement: each partition's clock branch aimed at its boundary registers with the views' insertion tables (one delay buffer each), flavour trim once routed (no swap); boundary skew 30.4 ps at SS, from 60.2
+   * - 016
+     - ebr_top
+     - final stage (stopped in the slew repair)
+     - +10.8 ps in the repair's analysis
+     - +4.4 ps in the repair's analysis
+     - 0
+     - 0 (router)
+     - not measured
+     - second top, each branch aimed 13 ps early; the trim made two branch buffers RVT (27.1 to 29.2 ps by the tables), and ``u_part1/brd_data[282]`` read 364.7 ps of slew at SS behind a feed repeater 103 um away; not taken
+   * - 016
+     - ebr_top_b
+     - GDS, full sign-off (PASS)
+     - +32.4 ps / 0 at sign-off, lanes +43.2 ps
+     - +4.6 ps at sign-off
+     - 0
+     - 0 (router), 0 beyond stock (sign-off), LVS pass
+     - as run 016's top
+     - run 016's top with Revision B's partition GDS and views
