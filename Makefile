@@ -132,7 +132,7 @@ top-drop-pictures:
 SIGNOFF_STEPS = build/signoff_steps
 SIGNOFF_CORES = 8
 SIGNOFF_STEP_NAMES = partition top signoff-partition partition-b partition-b-checks partition-b-views \
-	top-b signoff-top signoff-top-b handoff own-checks
+	top-b signoff-top signoff-top-b handoff own-checks own-checks-b
 
 signoff:
 	rm -rf $(SIGNOFF_STEPS)
@@ -184,6 +184,9 @@ $(SIGNOFF_STEPS)/handoff: $(SIGNOFF_STEPS)/top-b
 
 $(SIGNOFF_STEPS)/own-checks: $(SIGNOFF_STEPS)/signoff-top
 	$(MAKE) --no-print-directory own-checks; echo $$? > $@
+
+$(SIGNOFF_STEPS)/own-checks-b: $(SIGNOFF_STEPS)/signoff-top-b $(SIGNOFF_STEPS)/own-checks
+	$(MAKE) --no-print-directory own-checks-b; echo $$? > $@
 
 $(TOP_RESULTS_DIR)/6_final.odb:
 	$(MAKE) --no-print-directory top-final

@@ -17,7 +17,7 @@ PARTITION_B_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 PARTITION_B_VIEW_FILES = $(foreach corner,slow fast typical,$(PARTITION_B_RESULTS)/ebr_partition_$(corner).lib)
 
-.PHONY: partition-b-views top-b signoff-top-b check-flat-timing-b
+.PHONY: partition-b-views top-b signoff-top-b check-flat-timing-b check-targets-b own-checks-b
 
 partition-b-views: $(PARTITION_B_VIEW_FILES)
 
@@ -66,3 +66,18 @@ check-flat-timing-b:
 		FLAT_PARTITION_NETLIST=$(PARTITION_B_RESULTS)/6_final.v FLAT_PARTITION_SPEF=$(PARTITION_B_RESULTS)/6_final.spef \
 		$(FLAT_B_FACTS)
 	python3 scripts/flat/summary.py $(FLAT_B_DIR) $(FLAT_SESSIONS)
+
+# the targets of Revision B's layouts (utilization, floorplan, SLVT share, clock insertion across
+# the boundaries), the clock figures from its flat timing
+TARGETS_B_DIR = build/check_targets_b
+
+check-targets-b:
+	@mkdir -p $(TARGETS_B_DIR)
+	openroad -python -exit scripts/check_targets.py --top $(TOP_B_RESULTS)/6_final.odb \
+		--partition $(PARTITION_B_RESULTS)/6_final.odb --flat $(FLAT_B_DIR) > $(TARGETS_B_DIR)/targets.log 2>&1; \
+		status=$$?; cat $(TARGETS_B_DIR)/targets.log; exit $$status
+
+# Revision B's own checks after its top: flat timing, then the targets that read its arrivals
+own-checks-b:
+	$(MAKE) --no-print-directory check-flat-timing-b
+	$(MAKE) --no-print-directory check-targets-b

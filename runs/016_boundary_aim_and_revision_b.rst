@@ -193,3 +193,16 @@ Its final stage's slew repair made three drivers LVT (``_20551_/B`` 332.9 ps, ``
 The lanes lose 21.6 ps of output setup, as the partitions' clocks now come about 30 ps later.
 Revision B's top first failed its sign-off on run 015's top, where its configuration named its partition's sign-off report in a folder that the partition's sign-off no longer writes (``build/signoff_b``), so power, drop and the level check could not run, and on its open items of run 010, under which nothing failed; both were corrected before these runs.
 Pictures: ``images/016_top_routed.png``, ``images/016_top_congestion.png`` (global route, before the tree's repair), ``images/016_top_drop_vdd.png`` and ``images/016_top_drop_vss.png``.
+
+Revision B's own checks on its top (``make own-checks-b``, new in this run: flat timing with Revision B's partition netlist and SPEF in every copy, then the targets):
+
+.. code-block:: text
+
+   func   slow   setup +4.1 ps    hold +19.0 ps
+   func   fast                    hold  +3.5 ps
+   FLAT TIMING PASS
+   FAIL ebr_partition/utilization: 58.2% of 13053 um2, planned 50.0 to 55.0%
+   FAIL clock/ss/boundary: 31.7 ps between u_broadcast.brd_data[358]$_DFF_P_/QN and u_part0/brd_data_q[358]$_DFF_P_/D, over 1684 register pairs across the boundaries, at most 30.0 ps (late)
+   PASS clock/ff/boundary: 29.4 ps between u_broadcast.brd_data[358]$_DFF_P_/QN and u_part0/brd_data_q[358]$_DFF_P_/D, over 1684 register pairs across the boundaries, at most 30.0 ps (early)
+
+Revision B's partition routes its clock wires again, and its registers stand 0.8 to 1.3 ps later than Revision A's, which takes the worst pair from 30.4 to 31.7 ps.

@@ -94,6 +94,7 @@ The project's own checks (`make own-checks`) cover what the command does not: sc
 | `make top-b` | Revision B's top in `build/ebr_top_b`: Revision A's routed top with its GDS merged again with Revision B's partition |
 | `make signoff-top-b` | `signoff run` of Revision B's top (`signoff/ebr_top_b.toml`) into `build/signoff_top_b` |
 | `make check-flat-timing-b` | flat timing of Revision B's top with Revision B's partition netlist and SPEF, in `build/check_flat_b` |
+| `make own-checks-b` | Revision B's own checks: its flat timing, then its targets (utilization, floorplan, SLVT share, skew across the boundaries) in `build/check_targets_b` |
 | `make top-views` | abstract LEF and Liberty views of Revision A's routed top, one corner a session |
 | `make top-b-views` | the same views of Revision B's top, whose arcs pass through Revision B's partition views |
 | `make top-power-sources` | the top's supply feed points, written into `signoff/ebr_top.power.toml` |
