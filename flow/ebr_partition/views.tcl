@@ -160,67 +160,71 @@ if { $corner eq "slow" } {
 # registers that talk to it across the boundary, so for each data port bus this writes the
 # clock arrival at the registers that capture from it (inputs) or launch into it (outputs),
 # late at this corner, at both ends and the middle of the clock pin's slew window.
-proc boundary_clock_pins { port direction } {
-  if { $direction eq "input" } {
-    set paths [find_timing_paths -from $port -path_delay max -group_path_count 1000 -endpoint_path_count 1]
-  } else {
-    set paths [find_timing_paths -to $port -path_delay max -group_path_count 1000 -endpoint_path_count 1000]
+# The table is written for the routed layout only, which the level above aims at; the early
+# views of a placed layout, which CI writes, go without it (it takes about 6 minutes a corner).
+if { $stage eq "6_final" } {
+  proc boundary_clock_pins { port direction } {
+    if { $direction eq "input" } {
+      set paths [find_timing_paths -from $port -path_delay max -group_path_count 1000 -endpoint_path_count 1]
+    } else {
+      set paths [find_timing_paths -to $port -path_delay max -group_path_count 1000 -endpoint_path_count 1000]
+    }
+    set clock_pins {}
+    foreach path $paths {
+      set pin [get_property $path [expr { $direction eq "input" ? "endpoint" : "startpoint" }]]
+      if { [get_property $pin is_port] } {
+        continue
+      }
+      foreach candidate [get_pins -of_objects [$pin instance]] {
+        if { [get_property $candidate is_register_clock] } {
+          lappend clock_pins $candidate
+        }
+      }
+    }
+    return [lsort -unique $clock_pins]
   }
-  set clock_pins {}
-  foreach path $paths {
-    set pin [get_property $path [expr { $direction eq "input" ? "endpoint" : "startpoint" }]]
-    if { [get_property $pin is_port] } {
+
+  proc boundary_arrival { pin } {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if { $path eq "NULL" } {
+      return ""
+    }
+    return [sta::time_sta_ui [$path arrival]]
+  }
+
+  set skipped {scan_in scan_out scan_en}
+  set buses [dict create]
+  foreach port [concat $data_inputs [all_outputs]] {
+    regsub {\[[0-9]+\]$} [get_full_name $port] {} bus
+    if { $bus in $skipped } {
       continue
     }
-    foreach candidate [get_pins -of_objects [$pin instance]] {
-      if { [get_property $candidate is_register_clock] } {
-        lappend clock_pins $candidate
+    set direction [get_property $port direction]
+    foreach pin [boundary_clock_pins $port $direction] {
+      dict set buses "$bus $direction" [get_full_name $pin] $pin
+    }
+  }
+  set insertion $views/$::env(DESIGN_NAME)_${corner}_insertion.txt
+  set channel [open $insertion w]
+  puts $channel "# bus direction registers clock_pin_slew_ps min_ps mean_ps max_ps: late clock arrival at the\n# registers behind each data port bus at the $corner corner, from the clock pin, written by flow/ebr_partition/views.tcl"
+  foreach slew [list $clock_slew_min [expr { ($clock_slew_min + $clock_slew_max) / 2 }] $clock_slew_max] {
+    set_input_transition $slew $clock_ports
+    sta::worst_slack_cmd max
+    dict for {key pins} $buses {
+      set arrivals {}
+      foreach pin [dict values $pins] {
+        set arrival [boundary_arrival $pin]
+        if { $arrival ne "" } {
+          lappend arrivals $arrival
+        }
       }
-    }
-  }
-  return [lsort -unique $clock_pins]
-}
-
-proc boundary_arrival { pin } {
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-  if { $path eq "NULL" } {
-    return ""
-  }
-  return [sta::time_sta_ui [$path arrival]]
-}
-
-set skipped {scan_in scan_out scan_en}
-set buses [dict create]
-foreach port [concat $data_inputs [all_outputs]] {
-  regsub {\[[0-9]+\]$} [get_full_name $port] {} bus
-  if { $bus in $skipped } {
-    continue
-  }
-  set direction [get_property $port direction]
-  foreach pin [boundary_clock_pins $port $direction] {
-    dict set buses "$bus $direction" [get_full_name $pin] $pin
-  }
-}
-set insertion $views/$::env(DESIGN_NAME)_${corner}_insertion.txt
-set channel [open $insertion w]
-puts $channel "# bus direction registers clock_pin_slew_ps min_ps mean_ps max_ps: late clock arrival at the\n# registers behind each data port bus at the $corner corner, from the clock pin, written by flow/ebr_partition/views.tcl"
-foreach slew [list $clock_slew_min [expr { ($clock_slew_min + $clock_slew_max) / 2 }] $clock_slew_max] {
-  set_input_transition $slew $clock_ports
-  sta::worst_slack_cmd max
-  dict for {key pins} $buses {
-    set arrivals {}
-    foreach pin [dict values $pins] {
-      set arrival [boundary_arrival $pin]
-      if { $arrival ne "" } {
-        lappend arrivals $arrival
+      if { [llength $arrivals] == 0 } {
+        utl::error FLW 849 "no clock arrival at the registers behind $key"
       }
+      puts $channel [format "%s %d %d %.1f %.1f %.1f" $key [llength $arrivals] $slew [tcl::mathfunc::min {*}$arrivals] \
+        [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }] [tcl::mathfunc::max {*}$arrivals]]
     }
-    if { [llength $arrivals] == 0 } {
-      utl::error FLW 849 "no clock arrival at the registers behind $key"
-    }
-    puts $channel [format "%s %d %d %.1f %.1f %.1f" $key [llength $arrivals] $slew [tcl::mathfunc::min {*}$arrivals] \
-      [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }] [tcl::mathfunc::max {*}$arrivals]]
   }
+  close $channel
+  utl::info FLW 850 "clock insertion at the registers of [dict size $buses] port buses written to $insertion"
 }
-close $channel
-utl::info FLW 850 "clock insertion at the registers of [dict size $buses] port buses written to $insertion"
