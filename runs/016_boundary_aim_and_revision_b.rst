@@ -206,3 +206,15 @@ Revision B's own checks on its top (``make own-checks-b``, new in this run: flat
    PASS clock/ff/boundary: 29.4 ps between u_broadcast.brd_data[358]$_DFF_P_/QN and u_part0/brd_data_q[358]$_DFF_P_/D, over 1684 register pairs across the boundaries, at most 30.0 ps (early)
 
 Revision B's partition routes its clock wires again, and its registers stand 0.8 to 1.3 ps later than Revision A's, which takes the worst pair from 30.4 to 31.7 ps.
+
+The project's own checks on run 016's top (``make own-checks``, with ``make check-targets-faults`` run after it, since ``own-checks`` stops at the first failing target): scan shift passes on the partition's 8 chains and the top's 9 (898 s), the four-state run passes, flat timing passes at SS and FF in both modes (setup +4.3 ps, hold +3.9 ps), and the targets miss the partition's utilization (58.1%) and the skew across a partition boundary at SS (30.4 ps; 28.4 ps at FF passes); the top's utilization is 54.4%, the SLVT share 0%, and every damaged input fails as it should.
+CI (``.ci/run`` on a clean clone of this work, empty HOME) passed in 15.0 minutes with the own checks running beside it.
+
+What failed or went unchecked
+-----------------------------
+
+* The second top (aim 13 ps early) stopped in its final stage on the slew of one feed and was not signed off; its boundary figures come from the tables on its extracted wires, not from flat timing.
+* Both tops and Revision B's ECO were built stage by stage with other runs on the machine, not by one ``make signoff`` from an empty build folder. Run 016's top takes run 015's placement, made on 8 threads, while the committed top flow now pins 6, so a clean run will place the top again.
+* The trim's figures are the top's view of the boundary (clock pin plus the table) and read 4.2 ps worse than flat timing for ``u_part0`` in the first top; only flat timing judges the target.
+* Revision B's ECO routes every signal net of the partition again from its global route, not only the nets that the patch touches (see the specification's Revision B section); the disturbance check lists the 18,587 nets whose wires differ, 228 of them the patch's.
+* The views of both levels were written before the insertion table was limited to routed layouts; the files that the change leaves are the same.

@@ -83,7 +83,7 @@ The project's own checks (`make own-checks`) cover what the command does not: sc
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (about 13 minutes from a clean checkout): documents, sign-off of design, bench, mutants and coverage at both levels, the four-state check, the partition's flow through placement with its own checks, and `signoff run --early` at both levels |
+| `make ci` | the test command (15 minutes from a clean checkout in run 016's CI, with other runs on the machine): documents, sign-off of design, bench, mutants and coverage at both levels, the four-state check, the partition's flow through placement with its own checks, and `signoff run --early` at both levels |
 | `make partition-place` | the partition from RTL to a placed database under `build/ebr_partition` |
 | `make partition-final` | the partition on from placement through scan stitching, clock tree, routing and fill to GDS (about 75 minutes on 8 threads, most of it detailed routing) |
 | `make partition-views` | abstract LEF and Liberty views of the routed partition, one corner a session, each with a table of the clock arrival at the registers behind each port bus, which the top's tree aims at |
