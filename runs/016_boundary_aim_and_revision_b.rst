@@ -216,5 +216,5 @@ What failed or went unchecked
 * The second top (aim 13 ps early) stopped in its final stage on the slew of one feed and was not signed off; its boundary figures come from the tables on its extracted wires, not from flat timing.
 * Both tops and Revision B's ECO were built stage by stage with other runs on the machine, not by one ``make signoff`` from an empty build folder. Run 016's top takes run 015's placement, made on 8 threads, while the committed top flow now pins 6, so a clean run will place the top again.
 * The trim's figures are the top's view of the boundary (clock pin plus the table) and read 4.2 ps worse than flat timing for ``u_part0`` in the first top; only flat timing judges the target.
-* Revision B's ECO routes every signal net of the partition again from its global route, not only the nets that the patch touches (see the specification's Revision B section); the disturbance check lists the 18,587 nets whose wires differ, 228 of them the patch's.
+* Revision B's ECO routes every signal net of the partition again from its global route, not only the nets that the patch touches (Lyttelton-EBR Specification, section Revision B); the disturbance check lists the 18,587 nets whose wires differ, 228 of them the patch's.
 * The views of both levels were written before the insertion table was limited to routed layouts; the files that the change leaves are the same.
