@@ -142,7 +142,8 @@ Flat timing of the first top, the project's own check:
 
 The table's figure for ``u_part0`` (34.6 ps) was 4.2 ps worse than flat timing's.
 The second top therefore aimed each branch 13 ps early, and its trim brought every partition within 29.2 ps by the table, but its final stage stopped in the slew repair: ``u_part1/brd_data[282]`` read 364.7 ps at SS, 346.3 ps with its feed repeater (a BUFx4f 103 um from the pin) made LVT, against 320 ps.
-That feed repeater stands where placement put it in every top of runs 015 and 016, and its wire routed longer in the second top; no flavour reaches the limit there, so the feed repeaters' spacing is the next fix, and the second top has no final database.
+That feed repeater and its load stand where placement put them in every top of runs 015 and 016, so only the net's routing differs between the two tops; no flavour reaches the limit there, and the second top has no final database.
+A third run took the second top's tree stage and repaired slew and capacitance once more on the final global routes: that repair found no net to repair (30,456 nets), so the miss arises in detailed routing or is not seen on the global routes, and the run was stopped in detailed routing since it would repeat the second top; the next fix is a shorter leg from the feed repeaters to the partition pins, with the net's global and detailed routes compared first.
 The first top is the one taken: the committed tree stage is its flow (the aim at the centre), and the second aim stands in this record only.
 
 Sign-off of the tops
