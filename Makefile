@@ -10,7 +10,13 @@ PARTITION_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # to it as old and only the stamps decide (flow/lib/stamps.mk)
 stamped_files = $(addprefix --assume-old=,$(sort $(shell cat /dev/null $(wildcard $(1)/stamps/*/*.sha) | sed -n 's/^file [0-9a-f]* //p')))
 
-PARTITION_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's own makefile is not safe in parallel (with a job server it wants 2_floorplan.sdc
+# before the floorplan step has written the file it copies), and it must stop at its first
+# failing step: it runs on one job and without -k whatever the make that calls it was given.
+# Its tools take their threads from NUM_CORES.
+ORFS_MAKE = $(MAKE) --no-print-directory -j1 --no-keep-going -f $(FLOW_HOME)/Makefile
+
+PARTITION_FLOW = $(ORFS_MAKE) \
 	DESIGN_CONFIG=flow/ebr_partition/config.mk \
 	WORK_HOME=build/ebr_partition \
 	NUM_CORES=$(PARTITION_CORES) \

@@ -9,7 +9,7 @@ ECO_WORK = build/ebr_partition_b
 ECO_RESULTS = $(ECO_WORK)/results/asap7/ebr_partition/base
 ECO_PATCH = $(ECO_WORK)/arbiter_patch.v
 
-ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ECO_FLOW = $(ORFS_MAKE) \
 	DESIGN_CONFIG=flow/ebr_partition/config.mk \
 	WORK_HOME=$(ECO_WORK) \
 	NUM_CORES=$(ECO_CORES) \

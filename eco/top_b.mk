@@ -8,7 +8,7 @@ TOP_B_CORES = 6
 
 # partition views
 # Each session times on one thread, so that three side by side stay within the cores.
-PARTITION_B_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+PARTITION_B_FLOW = $(ORFS_MAKE) \
 	DESIGN_CONFIG=flow/ebr_partition/config.mk \
 	WORK_HOME=build/ebr_partition_b \
 	RESULTS_DIR=$(PARTITION_B_RESULTS) \
@@ -32,7 +32,7 @@ $(PARTITION_B_RESULTS)/ebr_partition.lef: $(PARTITION_B_RESULTS)/ebr_partition_s
 # top
 # B's top is A's routed top as it stands, since the partition keeps its abstract. Only the
 # GDS is merged again, with B's partition in place of A's.
-TOP_B_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_B_FLOW = $(ORFS_MAKE) \
 	DESIGN_CONFIG=flow/ebr_top/config.mk \
 	WORK_HOME=$(TOP_B_WORK) \
 	NUM_CORES=$(TOP_B_CORES) \
