@@ -143,7 +143,10 @@ Flat timing of the first top, the project's own check:
 The table's figure for ``u_part0`` (34.6 ps) was 4.2 ps worse than flat timing's.
 The second top therefore aimed each branch 13 ps early, and its trim brought every partition within 29.2 ps by the table, but its final stage stopped in the slew repair: ``u_part1/brd_data[282]`` read 364.7 ps at SS, 346.3 ps with its feed repeater (a BUFx4f 103 um from the pin) made LVT, against 320 ps.
 That feed repeater and its load stand where placement put them in every top of runs 015 and 016, so only the net's routing differs between the two tops; no flavour reaches the limit there, and the second top has no final database.
-A third run took the second top's tree stage and repaired slew and capacitance once more on the final global routes: that repair found no net to repair (30,456 nets), so the miss arises in detailed routing or is not seen on the global routes, and the run was stopped in detailed routing since it would repeat the second top; the next fix is a shorter leg from the feed repeaters to the partition pins, with the net's global and detailed routes compared first.
+A third run took the second top's tree stage and repaired slew and capacitance once more on the final global routes: that repair found no net to repair (30,456 nets), and the run was stopped in detailed routing since it would repeat the second top.
+That finding says nothing of the feed legs, since each is held from repair (do-not-touch), and this record first read it as a sign that the miss arises in detailed routing.
+The net's routes, compared after the run (route guides of the third run, wires of the second top), show that the global route already takes it round: down to y = 115 um, along to x = 265 um and up the strip beside ``u_part1`` (guides over about 240 um), and the routed wire runs 205.7 um (M5 114.0, M4 44.3, M3 27.9, M2 19.6 um) for 102.9 um between the pins.
+In the first top, 156 of ``u_part1``'s 397 feed legs run over 1.3 times the distance between their pins (39.9 mm of wire for 29.7 mm, the longest 206.6 um for 112.2 um), against 9 of ``u_part0``'s, whose repeaters have 44 um of rows under their channel where ``u_part1``'s have 18, since the notch cuts their area.
 The first top is the one taken: the committed tree stage is its flow (the aim at the centre), and the second aim stands in this record only.
 
 Sign-off of the tops
