@@ -5,9 +5,10 @@ Lyttelton-EBR is handed to chip integration as one hard block, ``ebr_top``, whic
 Integration places ``ebr_top`` only, but the partition's outline, pins and views are given as well, since the partition is a block of its own that can be used again.
 The functions of the ports and the register map are given in the Lyttelton-EBR Interface, and the floorplan, clock tree and power grid in the Lyttelton-EBR Specification.
 
+This is release 1.0: the design that run 017 built with ``make signoff`` from a clean checkout of commit ``46d5f7d``, which rebuilt the layouts of runs 015 and 016 unchanged.
 The design is not signed off.
-Both levels pass sign-off in run 015, the partition and the top with the four partitions inside it, and the project's flat timing across the hierarchy passes, but two of the project's own targets stay missed: skew across a partition boundary (60.2 ps at SS against 30 ps) and the partition's utilization (58.1% against 50 to 55%).
-Figures below that name runs 009, 010 or 013 were not measured again on run 015; the floorplans and pins of both levels are the same in runs 009 to 015, so pin positions still describe the block.
+Every level of both revisions passes sign-off in run 017, and the project's flat timing across the hierarchy passes, but two of the project's own targets stay missed: skew across a partition boundary (30.4 ps at SS against 30 ps) and the partition's utilization (58.1% against 50 to 55%).
+Figures below that name runs 009, 010 or 013 were not measured again on runs 015 to 017; the floorplans and pins of both levels are the same in runs 009 to 017, so pin positions still describe the block.
 Every figure below names the run that measured it, and figures without a run are limits or settings of the design.
 
 Outline
@@ -687,7 +688,7 @@ Rebuilding
 ----------
 
 A stage runs again when the content of what it reads has changed, and not for a newer file date alone.
-Run 015 was built stage by stage, the partition from RTL to GDS in about 90 minutes on 8 threads and the top in about 60; run 016 took the top from its clock tree stage on 6 threads in about 60 minutes and Revision B's ECO on 8 in about 90. ``make signoff`` has not yet been run in one piece from a clean checkout.
+Run 015 was built stage by stage, the partition from RTL to GDS in about 90 minutes on 8 threads and the top in about 60; run 016 took the top from its clock tree stage on 6 threads in about 60 minutes and Revision B's ECO on 8 in about 90. Run 017 ran ``make signoff`` in one piece from a clean checkout in 225.5 minutes, with the same thread counts, and rebuilt the same layouts.
 
 .. list-table::
    :header-rows: 1
@@ -776,11 +777,11 @@ Sign-off items stand with their figures and causes in the sign-off configuration
      - figure
      - run
    * - skew across a partition boundary
-     - 30.4 ps at SS against 30 ps, between ``u_broadcast.brd_data[358]`` and ``u_part0``'s register of that bit; 28.4 ps at FF passes. The top aims each partition's clock branch with the views' tables of the clock arrival at the port registers and trims it by flavour once routed, but ``u_part0``'s branch routed 8.2 ps later than its aim, and with LVT and RVT alone the trim only makes a branch later (60.2 ps in run 015)
-     - 016
+     - 30.4 ps at SS against 30 ps, between ``u_broadcast.brd_data[358]`` and ``u_part0``'s register of that bit; 28.4 ps at FF passes. The top aims each partition's clock branch with the views' tables of the clock arrival at the port registers and trims it by flavour once routed, but ``u_part0``'s branch routed 8.2 ps later than its aim, and with LVT and RVT alone the trim only makes a branch later (60.2 ps in run 015). No aim can bring a partition under 26.4 ps by the tables, since the 384 broadcast registers are clocked over 34.0 ps at SS and the partition's registers behind the broadcast bus over 18.8 ps; two trials in run 017 that narrowed the feed legs' detours and the broadcast registers' spread were not taken
+     - 016, 017
    * - partition utilization
      - 58.1% after routing against 50 to 55%
-     - 015
+     - 015, 017
    * - repair on the extracted routed wires
      - only by threshold flavour: a repair stage on each routed level swaps cells to another flavour of the same footprint (two registers of the partition for hold, three drivers of the top for slew); a hold buffer's route with the other wires kept did not converge, and repair buffers on the routed top broke its routing in run 010
      - 010, 015
@@ -788,8 +789,8 @@ Sign-off items stand with their figures and causes in the sign-off configuration
      - signed off (run 016); its ECO routes every signal net of the partition again from its global route, since the router stopped on a pin without access point of an untouched net when the other wires were kept (run 011), so of the 18,587 nets whose wires differ from Revision A's, 228 are the patch's and the rest the router's (the disturbance check lists them); its clock cells, macros and grid stay as in Revision A
      - 011, 016
    * - hand-off
-     - written from runs 015 and 016 (``make handoff``, 61 files, HANDOFF PASS), with the top's abstract cut at the notch and with no layer above M7 (22 obstruction rectangles on 11 layers); no clean ``make signoff`` has built it yet
-     - 016
-   * - full run
-     - ``make signoff`` has not been run in one piece from a clean checkout
-     - none
+     - written by run 017's ``make signoff`` from a clean checkout (``make handoff``, HANDOFF PASS), with the top's abstract cut at the notch and with no layer above M7 (22 obstruction rectangles on 11 layers)
+     - 017
+   * - release bars
+     - ``signoff run --release`` has not been run at any level, since items are open
+     - 017

@@ -1,5 +1,5 @@
 Run 016: partition clocks aimed at the boundary registers, Revision B signed off
-==============================================================================
+================================================================================
 
 Run 016 keeps run 015's partition and works on two things: the skew across a partition boundary at the top (run 015: 60.2 ps at SS against 30 ps), and Revision B's partition, whose ECO missed setup through its new ``owed`` register (run 015: -36.8 ps at SS).
 The top was rebuilt from the clock tree stage on 6 threads, twice, against run 015's partition views; Revision B's ECO ran on run 015's routed partition on 8 threads.

@@ -197,3 +197,57 @@ A record of each run that decided something stands beside this table.
      - 0 (router), 0 beyond stock (sign-off), LVS pass
      - as run 016's top
      - run 016's top with Revision B's partition GDS and views
+   * - 017
+     - ebr_partition
+     - GDS, full sign-off (PASS)
+     - +4.3 ps / 0 at sign-off
+     - +3.0 ps at sign-off
+     - 0
+     - 0 (router), 0 beyond stock (sign-off), LVS pass
+     - 58.1% of the core routed
+     - ``make signoff`` from a clean checkout of ``46d5f7d`` (flow on 8 threads, 84 minutes to GDS and views); the same DEF and netlist as run 015
+   * - 017
+     - ebr_top
+     - GDS, full sign-off (PASS)
+     - +32.4 ps / 0 at sign-off, lanes +43.5 ps; flat +4.3 ps
+     - +4.6 ps at sign-off; flat +3.9 ps at FF, shift mode passes
+     - 0
+     - 0 (router), 0 beyond stock (sign-off), LVS pass
+     - 54.4% of the L routed
+     - the same clean run (flow on 6 threads, 63 minutes from RTL to GDS); the same DEF and netlist as run 016's top; boundary skew 30.4 ps at SS
+   * - 017
+     - ebr_partition_b
+     - GDS, full sign-off (PASS)
+     - +4.1 ps / 0 at sign-off
+     - +3.2 ps at sign-off
+     - 0 (incremental)
+     - 0 (router), 0 beyond stock (sign-off), LVS pass
+     - 58.2% of the core routed
+     - the same clean run (ECO on 8 threads, 78 minutes); the same DEF and netlist as run 016's ECO
+   * - 017
+     - ebr_top_b
+     - GDS, full sign-off (PASS)
+     - +32.4 ps / 0 at sign-off, lanes +43.2 ps
+     - +4.6 ps at sign-off
+     - 0
+     - 0 (router), 0 beyond stock (sign-off), LVS pass
+     - as run 017's top
+     - the same clean run
+   * - 017
+     - ebr_top
+     - GDS (trial, no sign-off)
+     - -7.5 ps after the trim in the flow's analysis
+     - -4.1 ps after the trim in the flow's analysis
+     - 0
+     - 0 (router)
+     - not measured
+     - trial 1: ``u_part1``'s feed repeaters on 50 um of rows, each branch aimed 13 ps early; worst feed slew 275.5 ps (298.6 ps in run 016), floor of the boundary skew 31.4 ps by the tables; not taken
+   * - 017
+     - ebr_top
+     - GDS (trial, no sign-off)
+     - -20.2 ps at ``lane0_data[121]`` in the flow's final report
+     - -6.5 ps after the trim in the flow's analysis
+     - 0
+     - 0 (router)
+     - not measured
+     - trial 2: trial 1's placement, 111 early clock leaves of the top's boundary registers delayed (spread 38.4 to 11.6 ps estimated); floor 22.8 ps routed, but two branches 9 to 15 ps past their aim and the later partition clocks cost the lanes; not taken

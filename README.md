@@ -6,46 +6,48 @@ The top level `ebr_top` is L-shaped and holds four instances of one hardened par
 
 <img src="runs/images/016_top_routed.png" width="640" alt="routed top level, M2 to M7: four partitions, the hub with the muon memories, and the notch at the top right">
 
-Run 016 rebuilt the top from its clock tree stage with each partition's clock aimed at the registers across its boundary, and ran Revision B's ECO again on run 015's partition with a stronger `owed` flop.
-The partition (run 015), the top (run 016), Revision B's partition (run 016) and Revision B's top (run 016) each pass `signoff run` (SIGNOFF PASS, 28 or 29 checks), and `make handoff` has written both revisions of both levels.
+Run 017 is the first `make signoff` from a clean checkout in one piece: commit `46d5f7d`, an empty `build/`, the committed thread counts (partition flow 8, top flow 6, Revision B's ECO 8), 225.5 minutes from the first step to the last.
+It rebuilt the partition, the top and Revision B's partition to the same layouts as runs 015 and 016, and every level of both revisions passes `signoff run` (SIGNOFF PASS): the partition (28 checks), the top (29), Revision B's partition and Revision B's top.
+`make handoff` wrote both revisions of both levels (HANDOFF PASS).
 The project's own flat timing passes at SS and FF in both modes, and scan shift through every chain and the four-state run pass.
-Two of the project's own targets stay missed, so the design is **not signed off**: registers on the two sides of a partition boundary are up to 30.4 ps apart at SS against 30 ps (60.2 ps in run 015; 28.4 ps at FF passes), and the partition's core is 58.1% used against 50 to 55%.
-Each stands in `signoff/pending` with its figure, cause and the attempts made.
-Release 1.0 has not been declared.
+Two of the project's own targets stay missed, so the design is **not signed off**: registers on the two sides of a partition boundary are up to 30.4 ps apart at SS against 30 ps (28.4 ps at FF passes), and the partition's core is 58.1% used against 50 to 55%.
+Each stands in `signoff/pending` with its figure, cause and the attempts made; run 017's record adds what the boundary skew is made of and two trials on it that were not taken.
+
+**Release 1.0** is the design that run 017 built from commit `46d5f7d`: the layouts, sign-off reports and hand-off views of both revisions that `make signoff` writes from that commit.
+The commits after it change records and documents only.
+Release 1.0 is **not signed off**, for the two misses above, and `signoff run --release` has not been run, since items are open.
 
 Revision B (the late arbitration change) is an RTL patch, an ECO stage on the routed partition with its equivalence proof, scan check and disturbance check, its own sign-off configurations at both levels and the hand-off of both revisions.
-Its ECO on run 015's partition now places each `owed` flop as an SDFHx4 (run 015's SDFHx1 missed setup by 36.8 ps): it routed without violations and passes sign-off with +4.1 ps of setup at SS and +3.2 ps of hold at FF, and its equivalence proof, scan shift and disturbance check (138 cells added, none moved) pass.
-
-`make signoff` has not yet been run from a clean checkout in one piece; it now runs its steps side by side where they do not wait on each other, at the thread counts that each flow pins.
-Run 016 was built stage by stage with the committed flow while other runs shared the machine: the top from its clock tree stage to GDS in about 60 minutes on 6 threads, Revision B's ECO in about 90 minutes on 8 (80 of them in detailed routing), and `signoff run` took 13 minutes for Revision B's partition on 4 threads and about 45 minutes for each top on 6.
+Its ECO places each `owed` flop as an SDFHx4: it routes without violations and passes sign-off with +4.1 ps of setup at SS and +3.2 ps of hold at FF, and its equivalence proof, scan shift and disturbance check (138 cells added, none moved) pass.
 
 ## Targets and measured results
 
 Figures come from the run named in `runs/` at the commit that recorded it.
+Run 017 rebuilt the layouts of runs 015 and 016 unchanged from a clean checkout, and the figures marked 017 are its own readings.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core at SS, 0.63 V, 100 C, 5% OCV | 943 ps, setup slack >= 0 | partition +4.3 ps at sign-off (015); top +32.4 ps on register paths and +43.5 ps at the lane ports (470 ps output budget); flat +4.3 ps (016); Revision B partition +4.1 ps, top +32.4 ps (016) | 015, 016 |
-| hold at FF, 8 ps uncertainty | >= 0 | partition +3.0 ps (015); top +4.6 ps, shift mode passes; flat +3.9 ps (016); Revision B partition +3.2 ps, top +4.6 ps (016) | 015, 016 |
-| throughput | >= 6 objects per cycle | 6.0 (`FIGURE objects_per_cycle`, workload run) | bench |
-| first slot after a marker | <= 20 cycles | 11 (`FIGURE first_slot_cycles`) | bench |
-| SLVT share | <= 25% of cells | 0% at each level and in total (`make check-targets`) | 016 |
-| partition utilization | 52%, 50 to 55% after routing | 52.0% at synthesis, 55% at the tree, 58.1% routed (1,642 hold buffers, from 11,385 in run 007) | 015 |
-| top utilization (L without the notch) | 54% | 54.4% routed | 016 |
-| cells | partition about 24,000, top about 16,000 of its own (corrected to 22,000) | partition 24,030 at synthesis, 28,844 placed; top 22,222 of its own at synthesis, 28,829 placed | 015 |
-| channels between partitions | <= 12 um | 11.868 and 11.982 um | 015 |
-| pin sides | as the specification's floorplan | pass at both levels | 015 |
-| routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6, top on M2 to M7 | 015 |
-| static IR drop | 1.0% partition, 2.0% top | partition VDD 0.921%, VSS 0.881% (015); top VDD 1.53%, VSS 1.65% (016) | 015, 016 |
-| global-route overflow | 0 | partition 0, top 0 | 015 |
-| clock skew, latency | port skew 47.2 ps; registers on a boundary within 30 ps | partition 41.5 ps skew, 271.5 ps latency (015); top port skew 26.2 ps at SS; across a partition boundary 30.4 ps at SS (missed; 60.2 ps in run 015) and 28.4 ps at FF (016) | 015, 016 |
-| clock slew | 60 ps at TT | partition 24.7 ps (015); top 25.3 ps (016) | 015, 016 |
+| clk_core at SS, 0.63 V, 100 C, 5% OCV | 943 ps, setup slack >= 0 | partition +4.3 ps at sign-off; top +32.4 ps on register paths and +43.5 ps at the lane ports (470 ps output budget); flat +4.3 ps; Revision B partition +4.1 ps, top +32.4 ps (lanes +43.2 ps) | 017 |
+| hold at FF, 8 ps uncertainty | >= 0 | partition +3.0 ps; top +4.6 ps, shift mode passes; flat +3.9 ps; Revision B partition +3.2 ps, top +4.6 ps | 017 |
+| throughput | >= 6 objects per cycle | 6.0 (`FIGURE objects_per_cycle`, workload run) | 017 (sign-off's bench) |
+| first slot after a marker | <= 20 cycles | 11 (`FIGURE first_slot_cycles`) | 017 (sign-off's bench) |
+| SLVT share | <= 25% of cells | 0% at each level and in total (`make check-targets`) | 017 |
+| partition utilization | 52%, 50 to 55% after routing | 52.0% at synthesis, 55% at the tree, 58.1% routed (1,642 hold buffers, from 11,385 in run 007); missed | 015, 017 |
+| top utilization (L without the notch) | 54%, 52 to 56% | 54.4% routed | 017 |
+| cells | partition about 24,000, top about 16,000 of its own (corrected to 22,000) | partition 24,030 at synthesis, 28,844 placed; top 22,222 of its own at synthesis, 28,805 routed | 015, 017 |
+| channels between partitions | <= 12 um | 11.868 and 11.982 um | 017 |
+| pin sides | as the specification's floorplan | pass at both levels | 017 |
+| routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6, top on M2 to M7 | 017 |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.921%; top 1.65% | 017 |
+| global-route overflow | 0 | partition 0, top 0 | 017 |
+| clock skew, latency | port skew 47.2 ps; registers on a boundary within 30 ps | partition 41.5 ps skew, 271.5 ps latency; top port skew 26.2 ps at SS (38.7 ps at FF); across a partition boundary 30.4 ps at SS (missed) and 28.4 ps at FF | 017 |
+| clock slew | 60 ps at TT | partition 24.7 ps; top 25.3 ps | 017 |
 | testbench | all runs pass | sign-off's bench check: 15 of 15 items at the partition, 16 of 16 at the top, on RTL and netlists | 015 |
-| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 at each level | 015 |
-| coverage | 90% of lines and branches | partition 100% lines and branches; top 100% lines, 99.5% branches | 015 |
-| DRC, LVS, routing | clean | clean at both levels (DRC: no marker beyond a stock block's) | 015 |
-| scan | every chain shifts | partition 8 x 1,257 flops, top 9 chains (7 x 5,552, 5,551 and 74), `make check-scan-*` | 015 |
-| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at the partition (28 checks, 015), the top (29 checks, 016), Revision B's partition (29 checks, 016) and Revision B's top (29 checks, 016) | 015, 016 |
+| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 at each level | 017 |
+| coverage | 90% of lines and branches | partition 100% lines and branches; top 100% lines, 99.5% branches | 017 |
+| DRC, LVS, routing | clean | clean at both levels (DRC: no marker beyond a stock block's) | 017 |
+| scan | every chain shifts | partition 8 x 1,257 flops, top 9 chains (7 x 5,552, 5,551 and 74), `make check-scan-*` | 017 |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at the partition (28 checks), the top (29 checks), Revision B's partition and Revision B's top | 017 |
 
 Open items stand with their figures in `signoff/pending`: skew across a partition boundary and the partition's utilization, both the project's own targets.
 
@@ -100,7 +102,7 @@ The project's own checks (`make own-checks`) cover what the command does not: sc
 | `make top-power-sources` | the top's supply feed points, written into `signoff/ebr_top.power.toml` |
 | `make handoff` | both revisions of both levels under `build/handoff/revision_a` and `revision_b`, the revision in every file name: database, GDS, netlist, abstract, Liberty and SPEF for each corner with the table of clock insertion at the port registers, SDC for each mode, and a SHA-256 manifest |
 | `make own-checks` | the project's own checks, each with the damaged input that it must fail on |
-| `make signoff` | every level of both revisions from its sources to GDS, `signoff run` at each level, the hand-off of both revisions, and the own checks; steps that do not wait on each other run side by side (at most three, within 15 threads), and each leaves its exit status in `build/signoff_steps` |
+| `make signoff` | every level of both revisions from its sources to GDS, `signoff run` at each level, the hand-off of both revisions, and the own checks; steps that do not wait on each other run side by side (at most three, within 15 threads), and each leaves its exit status in `build/signoff_steps` (225.5 minutes from a clean checkout in run 017) |
 | `make partition-picture`, `make top-picture` | pictures of the routed layouts (M2 to M7) |
 | `make top-drop-pictures` | maps of the top's static drop on VDD and VSS from its last sign-off, with partitions and memories outlined |
 | `make partition-b ECO_START=PATH` | Revision B's partition as an ECO on the routed partition at PATH (by default `build/ebr_partition`'s), under `build/ebr_partition_b`, with its equivalence proof, scan and disturbance checks, the failing cases of the last two, and `signoff run` (the detailed route took 80 minutes on 8 threads in run 016) |
