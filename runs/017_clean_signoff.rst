@@ -178,10 +178,11 @@ On trial 1's placement, the tree stage first brought the top's registers across 
 
 On estimated wires that took the best figure from 28.6 to 13.3 ps, and the branches, with two LVT delay buffers each (one for ``u_part3``), to 18.4 to 21.5 ps (33.0 ps for ``u_part3``).
 Routed (6 threads, niced beside the clean run, 45 minutes from the tree stage to GDS, no violation), the best figure was 22.8 ps, but ``u_part0`` and ``u_part2`` routed 14.8 and 9.4 ps later than their centres, past the 13 ps aim, and stayed at 37.6 and 32.2 ps; the trim took ``u_part3`` to 23.8 ps and left ``u_part1`` at 23.6 ps.
+Read pair by pair on the routed trial with the same script as above, the 384 broadcast data registers spread over 18.2 ps at SS (532.0 to 550.2 ps), against 34.0 ps in run 016, but the broadcast event and region registers stood at 523.0 to 526.3 ps, and the event register's pair (37.6 ps by the tables) set ``u_part0``'s figure: the leaves came out of routing up to 27 ps apart where the estimates had them within 11.6 ps.
 The partitions' clocks, now about 50 ps later behind their delay buffers, took the lanes out of their 470 ps output budget: -20.2 ps at ``lane0_data[121]`` in the flow's final report, against +43.5 ps at sign-off in run 016.
 Not taken.
 
-What follows from the trials: the top's boundary registers can be brought within about 12 ps on estimated wires, and that lowers the floor of the boundary skew once routed (22.8 ps against 26.4 ps), but not by delaying the early leaves, which moves the partitions' clocks later and costs the lanes their margin, and not while the branches are aimed on estimated wires that route up to 28 ps away.
+What follows from the trials: the top's boundary registers can be brought within about 12 ps on estimated wires (27 ps once routed), and that lowers the floor of the boundary skew once routed (22.8 ps against 26.4 ps), but not by delaying the early leaves, which moves the partitions' clocks later and costs the lanes their margin, and not while the branches are aimed on estimated wires that route up to 28 ps away.
 The next attempt would move the late leaves earlier (onto earlier nets of the tree, as the leaves right of ``u_part3`` are fed) and aim the branches on the global routes.
 
 What was not run or checked
