@@ -190,4 +190,5 @@ What was not run or checked
 
 * The trials' sign-off, flat timing and own checks were not run; their figures come from the flow's own reports and the scripts named above.
 * ``signoff run --release`` was not run (items are open).
+* The trials' flow changes and the scripts that read their pairs, legs and slews are not in the repository, since neither trial was taken; each change is described above.
 * The clean run is one run on one machine, and its times include the trials beside it: trial 1 on 6 threads from 15:36 to 16:33 and trial 2's tree stage and global route from 16:36 to 16:56, both beside the partition's 8, and trial 2's routing on 6 niced threads from 18:02 to 18:47, when the clean run's own steps used up to 15.
