@@ -109,7 +109,8 @@ stamp_files.2_1_floorplan = flow/ebr_partition/pins.tcl flow/lib/pins.tcl flow/e
 stamp_files.3_3_place_gp = flow/ebr_partition/pin_registers.tcl flow/lib/pin_registers.tcl \
   flow/ebr_partition/global_place.tcl flow/lib/scan_chains.tcl
 stamp_files.3_5_place_dp = flow/ebr_partition/detail_place.tcl
-stamp_files.4_1_cts = flow/ebr_partition/clock_tree.tcl flow/ebr_partition/cts_repair.tcl flow/lib/clock_tree.tcl
+stamp_files.4_1_cts = flow/ebr_partition/clock_tree.tcl flow/ebr_partition/cts_repair.tcl flow/lib/clock_tree.tcl \
+  flow/lib/fanout_tree.tcl
 stamp_files.5_1_grt = flow/ebr_partition/global_route.tcl
 stamp_files.5_3_fillcell = flow/ebr_partition/fill.tcl
 stamp_files.6_1_fill = flow/ebr_partition/final_eco.tcl flow/lib/flavour_eco.tcl flow/ebr_partition/timing_eco.tcl

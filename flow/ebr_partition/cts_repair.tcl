@@ -1,5 +1,6 @@
 source flow/lib/clock_tree.tcl
 source flow/lib/scan_chains.tcl
+source flow/lib/fanout_tree.tcl
 
 # banks on the register tree, and supplies of the tree's buffers
 hang_bank_clocks $::bank_clock_pins BUFx12_ASAP7_75t_L
@@ -21,13 +22,17 @@ estimate_parasitics -placement
 report_clock_tree
 report_timing_corners "after the tree"
 
-# Electrical repair ahead of timing repair. In run 005 one scan-enable buffer
-# drove 85 SE pins, and the routed wires took its slowest edge to 387.5 ps
-# against the 320 ps limit, although repair on estimated wires had met it.
-# Fanout is held to 24 here (the constraints set no fanout limit), and the
-# flow's SLEW_MARGIN and CAP_MARGIN keep the estimated edges a fifth inside the
-# limits, here and again at global route.
-set_max_fanout 24 [current_design]
+# The scan enable's 10,176 loads get a tree planned by location: 512 BUFx3 of
+# at most 24 loads each, 32 BUFx6f and 2 BUFx12. Grown by repair_design with
+# a fanout limit of 24, it took 1,282 buffers (179.7 um2, run 017); in run 005,
+# one buffer had driven 85 SE pins to a 387.5 ps edge once routed.
+plan_fanout_tree [[[[ord::get_db_block] findBTerm scan_en] getNet] getName] scan_enable_tree \
+  {{24 BUFx3_ASAP7_75t_R} {16 BUFx6f_ASAP7_75t_R} {16 BUFx12_ASAP7_75t_R}}
+estimate_parasitics -placement
+
+# Electrical repair ahead of timing repair. The flow's SLEW_MARGIN and
+# CAP_MARGIN keep the estimated edges a fifth inside the limits, here and again
+# at global route. No fanout limit is set, as in the constraints.
 repair_design_helper
 detailed_placement
 global_connect
