@@ -59,10 +59,10 @@
       "+test=r4_drain",
       "+test=r5_snapshot",
       "+test=resets",
-      "+test=reset_cfg_transfer",
       "+test=markers",
       "+test=full_fifo",
       "+test=full_half",
+      "+test=full_refusal",
       "+test=saturation"
     ]
   },

@@ -74,7 +74,7 @@
       "+test=markers",
       "+test=full_fifo",
       "+test=full_half",
-      "+test=saturation"
+      "+test=full_refusal"
     ]
   },
   "spec": "doc/interface.rst",

@@ -43,8 +43,18 @@ Runs
      - Bursts into three banks of one partition per event over 10 events, so that FIFOs run full and drop, also in cycles in which an entry leaves. Both sectors of every pair send in every cycle from 5 to 33 cycles after each marker, so both FIFOs of every pair fill. Each partition takes part in events of both parities and in both regions of every bank. Slots and 38 drop counters match the model.
    * - ``full_half``
      - More than 64 objects for one bank and more than 16 muons for one region in one event, for each partition. Then two events for each partition with overlap objects from all six sectors, in which the even or the odd sector of every pair stops 28 cycles before the marker. Both halves overflow, and after the swap every draining head is dropped while the other FIFO of its pair is empty. The excess is dropped and counted, and the stored objects and muons all go out unchanged.
+   * - ``full_refusal``
+     - Ten swaps in partition 0, in each of which one FIFO of a pair in every bank stops 8 cycles before the marker while its partner sends on and is full. After the swap the late FIFO's new heads wait while its partner drains, until it is full and refuses objects. Lone objects between swaps move its write pointer on by one entry, so the ten swaps find it full and waiting at each of its entries. The refused objects are dropped and counted, and the entries that waited go out unchanged. The FIFO full and bank overflow counters of the three pairs are read after two snapshots five swaps apart, so the second reads count from zero.
    * - ``saturation``
      - Counters driven past 0xFFFF stay at 0xFFFF, and a snapshot of a saturated counter restarts the count.
+
+The sign-off command takes at most twelve runs at each level.
+The partition's design file leaves out ``reset_cfg_transfer``, which tests the top's register port, and the top's leaves out ``saturation``, which the partition's list keeps.
+Both benches simulate the whole top, so each run is made by the sign-off of one level or the other.
+
+In ``full_refusal`` the late FIFOs are (1, 1), (3, 0) and (4, 1), and their partners (0, 1), (2, 0) and (5, 1).
+Each late FIFO takes 31 objects an event, 16 before the swap, 10 after it and 5 lone ones, one more than a multiple of ``FIFO_DEPTH``.
+The case generator checks on the model that every late FIFO takes exactly that many in each event and refuses at least one after each swap.
 
 In ``reset_cfg_transfer`` the reset falls 1.3 ns after edge E(d-1) for d = 0 to 19, where E0 is the edge that first samples ``cfg_req`` high.
 The expected answer depends on d as follows.
@@ -124,8 +134,9 @@ Runs on Revision B
 
 Every run of the frozen revision is written again in Revision B, and ``r8_owed_grant`` exists in Revision B only.
 Only ``full_fifo`` and ``r4_drain`` expect other lanes in Revision B, and the other runs expect the same words as in the frozen revision.
-The sign-off command takes at most twelve runs, so the Revision B design files leave out ``saturation``, which moves only counters.
-It is run by hand from the same build with ``+test=saturation +cases=build/revision_b/tests/cases``.
+The Revision B design files take each level's list of the frozen revision and put ``r8_owed_grant`` in place of its last run.
+The partition then leaves out ``saturation``, which moves only counters, and the top leaves out ``full_refusal``, which the partition keeps.
+``saturation``, which neither level lists in Revision B, is run by hand from the same build with ``+test=saturation +cases=build/revision_b/tests/cases``.
 ``workload`` never takes a FIFO to three quarters, so on Revision B it shows that the figures hold, not that the new rules do.
 
 ``r8_owed_grant`` has one part in each partition, each in events of its own, so that the partition of a failure names the part.
@@ -175,7 +186,7 @@ The unit tests of the model (``python3 -m pytest model``, in the copy for Revisi
    * - run
      - frozen RTL
      - Revision B RTL
-   * - the ten runs whose expected results do not depend on the revision
+   * - the eleven runs whose expected results do not depend on the revision
      - pass
      - pass (``saturation`` by hand)
    * - ``full_fifo`` in Revision B
@@ -220,6 +231,50 @@ The partition RTL carries three SystemVerilog assertions, which Verilator checks
 * The reader never reads a bank entry at or beyond the fill count of its half.
 * The reader never reads the entry that is written in the same cycle.
 * No draining head waits while its bank writes an entry of the new event.
+
+Surviving mutants
+-----------------
+
+The mutation check of run 017 left three mutants alive at each level.
+The numbers are those of the check's own draw at each level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 42 40
+
+   * - level
+     - mutant
+     - what it changes
+     - caught by
+   * - partition
+     - 16
+     - Entry 4 of FIFO (1, 1) loads whenever the write pointer names it, also when the push is refused (``push_accepted`` stuck at 1 in ``entry_load``). A full FIFO that is not granted overwrites its head.
+     - ``full_refusal``, with a wrong lane word of partition 0 after the swap that finds the late FIFO full at entry 4.
+   * - partition
+     - 94
+     - A snapshot restarts drop counter 4, the full counter of FIFO (2, 0), at 0x8000 rather than 0.
+     - ``full_refusal``, whose read after the second snapshot returns 0x800F where 0x000F is expected.
+   * - partition
+     - 8
+     - The write clock of bank (0, 1) is inverted, so each write lands half a cycle early.
+     - None. Only a read of the entry written at the same edge could see it, which never occurs (Lyttelton-EBR Interface, section Contention and ordering), and the bank's assertion holds in every run.
+   * - top
+     - 16
+     - The write clock of muon list 0's memory is inverted.
+     - None. A muon store is read in its old half while it is written in its new half (Lyttelton-EBR Interface, section Contention and ordering).
+   * - top
+     - 29
+     - A core reset no longer clears ``remaining`` of muon list 1.
+     - None. The list holds at most 16 entries and drops one a cycle, while the reset holds its read registers at 0, so it is empty before any core reset of the minimum length ends.
+   * - top
+     - 108
+     - A core reset no longer clears ``read_wait``, the core side's wait for a partition read.
+     - None. ``read_wait`` is two stages behind ``reg_read``, which the reset clears, so it is empty two cycles into the reset.
+
+Only a core reset shorter than 16 core cycles could show mutant 29, and one of one or two cycles mutant 108, while the Lyttelton-EBR Interface, section Resets, requires 40 ns.
+A case written to check this, with eleven core resets of the minimum length in list 1's readout and forty partition counter reads each cut by a core reset and followed by a read in the next ``clk_cfg`` cycle, passes with either mutant, and it is not kept as a run.
+With ``full_refusal`` in both lists, the partition's check catches 29 of 30 mutants and 20 of 20 in control logic, and the top's 28 of 30 and 19 of 20 as before.
+Coverage is unchanged, 100% of lines and branches at the partition and 100% of lines and 189 of 190 branches at the top.
 
 Project checks
 --------------

@@ -6,6 +6,7 @@ copy = pathlib.Path(sys.argv[1])
 root = pathlib.Path(sys.argv[2]) if len(sys.argv) > 2 else copy
 
 RUNS = 12
+FROZEN_CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 
 
 # Signoff reads every path from the project root, so the sources that the copy holds
@@ -26,10 +27,12 @@ for name in ("ebr_partition", "ebr_top"):
     bench["data"] = [moved(path) for path in bench["data"]]
 
     # The bench takes twelve runs at most, so runs that only Revision B's generator
-    # writes take the place of the last frozen ones.
+    # writes take the place of the last frozen ones. A level's list may leave out a
+    # frozen run that the other level keeps, so the added runs are those with no
+    # file in the frozen cases.
     frozen = [entry.removeprefix("+test=") for entry in bench["plusargs"]]
     written = sorted(path.name.removesuffix(".stim.hex") for path in (copy / "tests" / "cases").glob("*.stim.hex"))
-    added = [test for test in written if test not in frozen]
+    added = [test for test in written if not (FROZEN_CASES / f"{test}.stim.hex").exists()]
     tests = frozen[:RUNS - len(added)] + added
     for test in frozen[RUNS - len(added):]:
         print(f"{name}: run {test} left out for {', '.join(added)}")

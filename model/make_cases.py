@@ -36,6 +36,13 @@ STALE_EVENTS = 6
 STALE_BURST = 5
 STALE_PAIRS = ((1, 2, 0), (0, 0, 1), (3, 1, 1))
 
+# pairs (bank, local, late sector) of partition 0 in full_refusal, and the late FIFO's objects around each swap
+REFUSAL_PAIRS = ((0, 1, 1), (1, 0, 3), (2, 1, 4))
+REFUSAL_SWAPS = 10
+REFUSAL_FILL = 16
+REFUSAL_STOP = 8
+REFUSAL_AFTER = 13
+
 # a reset during a transfer, by the clk_cfg cycle in which it falls
 CORE_REFUSED_BELOW = 3
 CFG_REFUSED_BELOW = 2
@@ -1143,8 +1150,60 @@ def saturation():
     return case
 
 
+def full_refusal():
+    case = Case("full_refusal", 14)
+    case.log = True
+    case.program(None, tiling_one())
+    rng = case.random
+    half = REFUSAL_SWAPS // 2
+    swaps = every(180, 160, half) + every(180 + 160 * half + 170, 160, half)
+    markers = [20] + swaps + [swaps[-1] + 330]
+    for marker in markers:
+        case.marker(marker)
+
+    # The late FIFO stops before each swap with a few old entries. After the swap its new heads wait while its partner
+    # drains, until it is full and refuses. Lone objects move its write pointer on by one entry an event, so the ten
+    # swaps find it full at each of its entries.
+    lone = (1 - REFUSAL_FILL) % ebr.FIFO_DEPTH
+    for swap in swaps:
+        first = swap - REFUSAL_STOP - REFUSAL_FILL
+        for _, local, late in REFUSAL_PAIRS:
+            for cycle in range(first, swap - REFUSAL_STOP):
+                case.put(cycle, late, *core_point(rng, local))
+            for cycle in range(first, swap):
+                case.put(cycle, late ^ 1, *core_point(rng, local))
+            for cycle in range(swap, swap + REFUSAL_AFTER):
+                case.put(cycle, late, *core_point(rng, local))
+            for position in range(lone):
+                case.put(swap + 70 + 2 * position, late, *core_point(rng, local))
+    check_refusals(case, swaps, REFUSAL_FILL + ebr.FIFO_DEPTH + lone)
+
+    # drop counters of the three pairs, over two snapshots
+    addresses = [ebr.ADDR_PART_COUNTER + 2 * sector + local
+                 for _, local, late in REFUSAL_PAIRS for sector in (late, late ^ 1)]
+    addresses += [ebr.ADDR_PART_COUNTER + 12 + 2 * bank + local for bank, local, _ in REFUSAL_PAIRS]
+    start = case.snapshot_and_read(swaps[half - 1] + 130, addresses)
+    start = case.snapshot_and_read(max(start, markers[-1] + 150), addresses)
+    case.at(start)
+    return case
+
+
+def check_refusals(case, swaps, taken):
+    """Each late FIFO takes the planned count of objects in every event and refuses some after each swap."""
+    model = simulate(case, EFFECT_EARLY)
+    events = [swap - REFUSAL_STOP - REFUSAL_FILL for swap in swaps] + [len(case.pins)]
+    for _, local, late in REFUSAL_PAIRS:
+        drops = model.partitions[0].fifo_full[2 * late + local].log
+        for first, last in zip(events, events[1:]):
+            sent = sum(1 for cycle in range(first, last) if case.pins[cycle].valid >> late & 1)
+            refused = count_between(drops, first + ebr.PARTITION_INPUT, last + ebr.PARTITION_INPUT)
+            if refused == 0 or sent - refused != taken:
+                raise SystemExit(f"{case.name}: FIFO ({late}, {local}) takes {sent - refused} objects and refuses "
+                                 f"{refused} from cycle {first}, {taken} planned")
+
+
 RUNS = [workload, r1_muon_overlap, r2_commit, r3_core_reset, r4_drain, r5_snapshot, resets,
-        reset_cfg_transfer, markers, full_fifo, full_half, saturation]
+        reset_cfg_transfer, markers, full_fifo, full_half, full_refusal, saturation]
 
 
 def main():
