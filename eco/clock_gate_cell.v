@@ -6,3 +6,12 @@ module ICGx1_ASAP7_75t_R (
   output GCLK
 );
 endmodule
+
+(* blackbox *)
+module ICGx4_ASAP7_75t_R (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+endmodule

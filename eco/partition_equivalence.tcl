@@ -19,7 +19,7 @@ proc read_list { path } {
 # sides, registers keep their RTL names, and every other internal name is
 # hidden, so that only these and the ports are compared.
 proc cut_instances {} {
-  expose -evert t:ICGx1_ASAP7_75t_R t:fakeregfile_128x64
+  expose -evert t:ICGx1_ASAP7_75t_R t:ICGx4_ASAP7_75t_R t:fakeregfile_128x64
 }
 
 # functional mode: scan_en held low, and the scan outputs left out
