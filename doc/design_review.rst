@@ -5,6 +5,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
 Rows R1 to R7 come from that review, and rows R8 to R11 from a second reading of the plan with Revision B.
 Rows R12 to R15 come from a reading of the lane port buffers and the raised ``u_part3`` by a reviewer who had no part in that change, with the trial placement of the changed top.
 Rows R16 to R18 come from a reading of the feed repeaters, the lanes of ``u_part0`` and the clock repeater under ``u_part3`` by a reviewer who had no part in them, with the global route of the changed top.
+Rows R19 to R21 come from a reading of the partition's planned entry clocks, scan enable tree and widened inverters by a reviewer who had no part in them, with the global route of the changed partition.
 Every fault was fixed in the plan, and no requirement was eased.
 The fixes are part of the Lyttelton-EBR Specification and the Lyttelton-EBR Interface.
 
@@ -108,8 +109,24 @@ The fixes are part of the Lyttelton-EBR Specification and the Lyttelton-EBR Inte
      - medium
      - The repeater is fed through a tap beside the trunk net's driver, so that the trunk keeps its load and the tap alone drives the long wire.
      - The tree stage of run 012 (top registers within 67.6 ps, group 3's muon lane registers at the port registers' mean), sign-off in run 013 (port skew 17.0 ps)
+   * - R19
+     - One BUFx16f clocked all 65 registers of a FIFO entry. The placer keeps an entry's registers within up to 29 x 54 um, and the global router put the 120 leaves on M2 and M3, so at global route the worst register clock edge at TT was 170.5 ps, 4,241 entry registers stood over the 60 ps limit, and nothing in the flow measured it. Routed, run 018 read 159 ps.
+     - high
+     - Each entry's registers are split into four leaves of at most 17, each with a BUFx4f at its centre, driven by the gate, made an ICGx4 so that the tree is not held later to match it.
+     - Sign-off's clock edge check (worst 41.3 ps at TT at global route on run 018's placement, and the routed figure in run 019)
+   * - R20
+     - The commit that planned the entry clocks quoted the tree stage's skew, estimated on M5 wire. At global route the skew was 62.3 ps at SS and 51.6 ps at FF, the entries stood after the ungated registers, and 312 hold buffers were added there, against 77 in run 017.
+     - medium
+     - As R19. The skew and the hold buffers are read at global route and once routed, not at the tree.
+     - Global route of the four-leaf entries (45.6 ps at SS, 23.2 ps at FF, 35 hold buffers added), run 019
+   * - R21
+     - Without the fanout limit of 24, which the commit held to be for the scan enable alone, 234 signal nets have more than 24 loads at global route, the worst a BUFx6f with 80 loads and a 222 ps edge at SS. Run 007 had put 713 buffers on 447 nets under that limit.
+     - low
+     - None needed. Neither Liberty nor the constraints limit fanout, repair keeps the slew a fifth inside the 320 ps limit, and even run 005's 21% from estimate to routed leaves 269 ps.
+     - Sign-off's electrical check on the routed partition, run 019
 
 These cases were worked through and held: an object in the overlap of two regions of one partition, the last object one cycle before a marker, markers exactly 150 cycles apart, the slot alignment of the four lane groups, a bank whose sector pair sends every cycle, the port, SRAM, arbiter and broadcast timing budgets, the pin counts per edge, and the first-slot latency.
 For rows R16 to R18 these held at global route: hold at FF on the lanes (+134.0 ps), the feed of 439 nets against 770 tracks with no overflow, room for 397 repeaters at each foot, setup into group 3's muon lane registers (+308.5 ps) and hold beside them at FF (+10.1 ps), and the lane port buffers under ``u_part3``, none of which the clock repeater moved.
+For rows R19 to R21 these held: the three changes leave the function unchanged in every mode, the equivalence proof, the scan check and Revision B's ECO read the new nets and cells as before, and the planned scan enable tree met shift-mode setup by several ns and hold at FF by +60.9 ps at global route, with edges up to 188.0 ps at SS.
 The split of the IR-drop limit could not be judged from the plan, which did not give the top's feed spacing.
 The Lyttelton-EBR Specification now states it, and the sign-off run measures the drop.

@@ -161,7 +161,7 @@ Clocks, modes and resets
      - the ``clk_cfg`` side of the register port
 
 The clocks are asynchronous, and only the register port and the resets cross between them, each bit through ``ebr_sync``.
-Mode ``func`` holds ``scan_en`` at 0 at both levels. Mode ``shift`` runs both clocks at 10 ns and times ``scan_en`` as a ``clk_core`` input with that mode's budget, so its tree and the clock gates' test enables are checked there. The flow leaves ``scan_en`` free, so that its net gets slew and hold repair, and at the top it repairs hold on ``scan_en`` against the shift mode's minimum input delay of 0, which the functional constraints do not give.
+Mode ``func`` holds ``scan_en`` at 0 at both levels. Mode ``shift`` runs both clocks at 10 ns and times ``scan_en`` as a ``clk_core`` input with that mode's budget, so its tree and the clock gates' test enables are checked there. The flow leaves ``scan_en`` free, so that its net gets slew and hold repair (in the partition it first gets a buffer tree planned by location, 512 BUFx3 of at most 24 loads, 32 BUFx6f and 2 BUFx12, in place of the 1,282 buffers that repair grew on it in run 017), and at the top it repairs hold on ``scan_en`` against the shift mode's minimum input delay of 0, which the functional constraints do not give.
 The top flow also keeps 10 ps more hold margin at the muon memories' inputs than elsewhere, because one of their address pins lost 10.8 ps from the flow's estimate to the routed top in run 010.
 
 Every flop is a scan flop without an asynchronous reset.
@@ -412,6 +412,11 @@ Clock tree
 
 ``clk_core`` enters on the left edge of the top.
 Each partition builds its own tree from its clock pin, to its flops, its FIFO entry clock gates and the read and write clocks of its banks, and its insertion delay is part of its timing view.
+Below each of the 120 FIFO entry clock gates the partition's flow builds the tree itself before the tree builder runs.
+The entry's 65 registers are split by location into four groups of at most 17, each group is clocked by a BUFx4f at its centre, and the gate, an ICGx4, stands at the centre of the four and drives them.
+The tree builder skips the gate's net and the four leaves, takes the gates as sinks and balances them against the ungated registers.
+Left to the tree builder, each entry had nine BUFx12 (1,080 of the partition's 1,394 clock buffers, 252 um2 in run 017).
+A single BUFx16f for all 65 registers (run 018) gave leaves up to 53 um long, which the global router puts on M2 and M3, and clock edges of 159 ps at TT, and an ICGx1 driving the four leaves held the whole tree 50 ps later.
 The top tree drives the top registers, the clock pins of the muon stores (hung on the register tree, not on a macro tree) and the four partition clock pins.
 Each partition clock pin has a branch of its own from the root of the tree's macro side, two BUFx12 about 50 um apart with the last one beside the pin, so that the pin sees a short wire and an edge well inside the window of its view.
 Registers on the two sides of a partition boundary must stand within 30 ps of each other.
@@ -496,7 +501,7 @@ A lockup latch is placed wherever a chain passes between clock branches.
 The RTL ties the scan outputs to 0, and the flow inserts the chains.
 
 The partition stitches its chains by location after global placement, 1,257 flops each.
-Once its clock tree is built, each chain is reordered so that the flops of one clock leaf follow each other, which keeps four of five hops inside a leaf, where they need no hold buffer.
+Once its clock tree is built, each chain is reordered so that the flops of one clock leaf follow each other, which keeps seven of eight hops inside a leaf (8,771 of 10,048 in run 019), where they need no hold buffer.
 The top stitches its own after global placement too: each ``clk_core`` chain passes through one chain of every partition, with a ``DLLx1`` lockup latch (``scan_lockup_*``) at every entry into and exit from a partition, five a chain.
 Every top chain starts and ends on the free top flops nearest its own scan pins, because the scan ports carry the functional port budgets.
 The partition order of each chain is the one with the least wire.
