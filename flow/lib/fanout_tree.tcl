@@ -36,8 +36,9 @@ proc plan_fanout_tree { net_name prefix levels } {
     set inputs {}
     set index 0
     foreach group [split_by_location $pins $limit] {
+      # a net and a cell of one name make the netlist unreadable
       set name "${prefix}_${level}_$index"
-      set buffer [odb::dbInst_create $block $master $name]
+      set buffer [odb::dbInst_create $block $master "${name}_buffer"]
       set driven [odb::dbNet_create $block $name]
       set sum_x 0
       set sum_y 0
