@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
 Rows R1 to R7 come from that review, and rows R8 to R11 from a second reading of the plan with Revision B.
 Rows R12 to R15 come from a reading of the lane port buffers and the raised ``u_part3`` by a reviewer who had no part in that change, with the trial placement of the changed top.
 Rows R16 to R18 come from a reading of the feed repeaters, the lanes of ``u_part0`` and the clock repeater under ``u_part3`` by a reviewer who had no part in them, with the global route of the changed top.
-Rows R19 to R21 come from a reading of the partition's planned entry clocks, scan enable tree and widened inverters by a reviewer who had no part in them, with the global route of the changed partition.
+Rows R19 to R22 come from a reading of the partition's planned entry clocks, scan enable tree and widened inverters by a reviewer who had no part in them, with the global route and the routed layout of the changed partition.
 Every fault was fixed in the plan, and no requirement was eased.
 The fixes are part of the Lyttelton-EBR Specification and the Lyttelton-EBR Interface.
 
@@ -124,9 +124,14 @@ The fixes are part of the Lyttelton-EBR Specification and the Lyttelton-EBR Inte
      - low
      - None needed. Neither Liberty nor the constraints limit fanout, repair keeps the slew a fifth inside the 320 ps limit, and even run 005's 21% from estimate to routed leaves 269 ps.
      - Sign-off's electrical check on the routed partition, run 019
+   * - R22
+     - The planned scan enable tree gave each of its 546 buffers the name of the net it drives. Verilog allows no net and cell of one name in a module, so sign-off could not read the routed netlist ("Cannot add cell '\\scan_enable_tree_0_0' because a signal with the same name was already created"), and every read of the SPEF left these nets' pins unannotated, which read the scan enable pins at 105.3 ps at SS where they are at 154.4 ps.
+     - high
+     - Each buffer is named after its net with ``_buffer`` added.
+     - Sign-off's netlist and gate simulation checks, and the scan check, in run 019
 
 These cases were worked through and held: an object in the overlap of two regions of one partition, the last object one cycle before a marker, markers exactly 150 cycles apart, the slot alignment of the four lane groups, a bank whose sector pair sends every cycle, the port, SRAM, arbiter and broadcast timing budgets, the pin counts per edge, and the first-slot latency.
 For rows R16 to R18 these held at global route: hold at FF on the lanes (+134.0 ps), the feed of 439 nets against 770 tracks with no overflow, room for 397 repeaters at each foot, setup into group 3's muon lane registers (+308.5 ps) and hold beside them at FF (+10.1 ps), and the lane port buffers under ``u_part3``, none of which the clock repeater moved.
-For rows R19 to R21 these held: the three changes leave the function unchanged in every mode, the equivalence proof, the scan check and Revision B's ECO read the new nets and cells as before, and the planned scan enable tree met shift-mode setup by several ns and hold at FF by +60.9 ps at global route, with edges up to 188.0 ps at SS.
+For rows R19 to R22 these held: the three changes leave the function unchanged in every mode, the equivalence proof, the scan check and Revision B's ECO read the new nets and cells as before, and the planned scan enable tree met shift-mode setup by several ns and hold at FF by +60.9 ps at global route, with edges up to 188.0 ps at SS.
 The split of the IR-drop limit could not be judged from the plan, which did not give the top's feed spacing.
 The Lyttelton-EBR Specification now states it, and the sign-off run measures the drop.

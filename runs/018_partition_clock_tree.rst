@@ -1,5 +1,5 @@
 Run 018: the partition's entry clocks, scan enable and broadcast inverters planned in the flow
-=============================================================================================
+==============================================================================================
 
 Release 1.0's routed partition (run 017) used 58.1% of its core against the 50 to 55% that the floorplan targets allow.
 Run 018 is ``make signoff`` of commit ``8d59415``, which plans three structures that the tools had grown on their own, and it was stopped once the routed partition showed a clock edge fault.
@@ -173,6 +173,8 @@ The partition reached its views at 00:44 (global route 4.8 minutes, detailed rou
 A reading of the change by a reviewer who had no part in it found the fault at global route (design review, rows R19 to R21): the global router puts the 120 entry leaves, up to 29 by 54 um, on M2 and M3, and nothing in the flow measures a register's clock edge.
 The routed partition confirmed it with the extracted wires of sign-off's parasitics at TT: 159.0 ps at ``g_sector[2].g_local[0].u_fifo.g_entry[9].stored[40]``.
 The run was stopped at 00:50, before the partition's sign-off had ended, and the top, which had started to place, was not judged.
+The same reading found that the planned scan enable tree named each buffer after the net it drives, which no Verilog reader accepts: the partition's sign-off had already stopped reading the routed netlist on it (``Cannot add cell '\\scan_enable_tree_0_0' because a signal with the same name was already created``), and every read of the SPEF left those nets unannotated (design review, row R22).
+Commit ``6838615`` names the buffers apart.
 
 The fix, judged at global route
 -------------------------------
@@ -206,7 +208,8 @@ The fix, judged at global route
      - 5,417.0 (54.9%)
 
 In F2 the ICGx1 took 80 to 97 ps at SS to drive its four leaves, with edges up to 174 ps, and the tree builder held every register about 50 ps later to match, which cost 570 more hold buffers at the tree.
-Commit ``eb50d8c`` takes F3, and run 019 builds it.
+Commit ``eb50d8c`` takes F3.
+A first start of run 019 at 01:12 on it was stopped at 01:21, at global route, for the naming fault above, and run 019 started again at 01:21 on ``6838615``.
 
 Not checked
 -----------
