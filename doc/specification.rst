@@ -423,7 +423,9 @@ Registers on the two sides of a partition boundary must stand within 30 ps of ea
 The view's one insertion figure (``max_clock_tree_path``, 254.2 ps at SS in run 015) stands for every register of the partition, while the registers behind its ports see about 225 ps, and aimed with it the four branches left the partitions' broadcast input registers 12 to 37 ps before the top's broadcast registers (60.2 ps at SS in run 015).
 Each view therefore comes with a table of the clock arrival at the registers behind each port bus, at the pin's edge of 10, 45 and 80 ps, and after the tree each branch gets a delay buffer at its head, of the LVT size that centres the skews of the partition's boundary pairs, as the top's registers and the table give them on estimated wires.
 The estimates ordered run 015's four branches unlike the routed ones (the wire between a branch's buffers took 8.1 to 14.2 ps routed where the estimate gave 5.8 to 9.7 ps), so the routed top's final stage trims each branch by the threshold flavour of its cells on the extracted wires, which changes no footprint and no wire.
-With LVT and RVT alone that trim moves a branch only later, by 9 to 12 ps a cell, so a branch that routes later than its aim stays as it is: in run 016 the branches came 4.8 to 13.2 ps later than estimated, and ``u_part0`` ended 0.4 ps over the limit.
+With LVT and RVT alone that trim moves a branch only later, by 9 to 12 ps a cell, so a branch that routes later than its aim stayed as it was: in run 016 the branches came 4.8 to 13.2 ps later than estimated, and ``u_part0`` ended 0.4 ps over the limit, and in run 017 it stood 8.2 ps later than its centre (30.4 ps at SS).
+The top's database and repair corners therefore also hold the kit's SLVT cells, which the don't-use list bars from synthesis and every repair, so that the trim can move a branch earlier too, by about 7 ps a cell.
+On run 017's routed top that trim takes one branch buffer of ``u_part0`` to SLVT and its worst boundary skew by the tables from 34.6 to 27.7 ps.
 The clock leaves right of ``u_part3``, which clock the muon lane registers of group 3, hang on one BUFx12 under ``u_part3``, halfway along it.
 That repeater is fed through a tap beside the driver of the tree net that brings those registers nearest the mean clock arrival of the port registers, and the tap's wire is kept from repair.
 In run 010 the tree builder's net to them ran 186 um under ``u_part3`` and reached their leaves 88 ps after its driver, and those registers stood 55.8 ps after the port registers' mean against the 47.2 ps port skew limit.

@@ -38,7 +38,7 @@ TOP_B_FLOW = $(ORFS_MAKE) \
 	NUM_CORES=$(TOP_B_CORES) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)' \
 	PARTITION_VIEWS=$(PARTITION_B_RESULTS) \
-	ADDITIONAL_GDS=$(PARTITION_B_RESULTS)/6_final.gds
+	ADDITIONAL_GDS='$(PARTITION_B_RESULTS)/6_final.gds $$(TRIM_FLAVOUR_GDS)'
 
 TOP_B_INPUTS = 1_synth.v 6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.sdc
 

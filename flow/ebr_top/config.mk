@@ -35,18 +35,27 @@ export ASAP7_USE_VT = LVT RVT
 # over the core period, so ABC maps the adders for delay instead
 export ADDER_MAP_FILE =
 export CORNER = WC
-export ADDITIONAL_LEFS = $(PARTITION_LEF) $(MUON_RAM_LEF)
+# The routed top's boundary skew trim needs a faster flavour than LVT for the partitions' clock
+# branches, so the SLVT cells are in the database, the repair corners and the GDS, and barred
+# from synthesis and repair by the don't-use list. Without them run 017 left u_part0 8.2 ps
+# later than its centre (30.4 ps of boundary skew at SS).
+export TRIM_FLAVOUR_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+export TRIM_FLAVOUR_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+export ADDITIONAL_LEFS = $(PARTITION_LEF) $(MUON_RAM_LEF) $(TRIM_FLAVOUR_LEF)
 export ADDITIONAL_LIBS = $(PARTITION_SLOW_LIB) $(MUON_RAM_LIB)
 export GDS_ALLOW_EMPTY = fake.*
-export ADDITIONAL_GDS = build/ebr_partition/results/asap7/ebr_partition/base/6_final.gds
+export ADDITIONAL_GDS = build/ebr_partition/results/asap7/ebr_partition/base/6_final.gds $(TRIM_FLAVOUR_GDS)
 export POST_SYNTH_TCL = flow/ebr_top/synth.tcl
 export SDC_FILE = constraints/ebr_top.sdc
 
 # repair corners; the muon memory has its typical view in both
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_SLOW_LIB) $(MUON_RAM_LIB)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_FAST_LIB) $(MUON_RAM_LIB)
-export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PARTITION_TYPICAL_LIB) $(MUON_RAM_LIB)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(subst PLACEHOLDER,SL,$(WC_NLDM_LIB_FILES_T)) \
+  $(PARTITION_SLOW_LIB) $(MUON_RAM_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(subst PLACEHOLDER,SL,$(BC_NLDM_LIB_FILES_T)) \
+  $(PARTITION_FAST_LIB) $(MUON_RAM_LIB)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(subst PLACEHOLDER,SL,$(TC_NLDM_LIB_FILES_T)) \
+  $(PARTITION_TYPICAL_LIB) $(MUON_RAM_LIB)
 
 # floorplan
 export DIE_AREA = 0 0 534.6 267.3

@@ -2,7 +2,7 @@ TOP_NUM_CORES = 6
 TOP_REPORTS = build/ebr_top/reports/asap7/ebr_top/base
 
 # the platform sets its own DONT_USE_CELLS, so the full list goes on the command line
-TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL
 
 TOP_FLOW = $(ORFS_MAKE) \
 	DESIGN_CONFIG=flow/ebr_top/config.mk \
