@@ -251,3 +251,39 @@ A record of each run that decided something stands beside this table.
      - 0 (router)
      - not measured
      - trial 2: trial 1's placement, 111 early clock leaves of the top's boundary registers delayed (spread 38.4 to 11.6 ps estimated); floor 22.8 ps routed, but two branches 9 to 15 ps past their aim and the later partition clocks cost the lanes; not taken
+   * - 018
+     - ebr_partition
+     - GDS and views (stopped before its sign-off ended)
+     - +50.6 ps / 0 in the flow's final report
+     - +2.8 ps in the flow's final report
+     - 0
+     - not judged
+     - 54.8% of the core routed
+     - ``make signoff`` of ``8d59415``: one BUFx16f under each entry clock gate, a planned scan enable tree, INVx3 behind the broadcast registers; register clock edges up to 159.0 ps at TT (limit 60 ps), and the scan enable buffers named as their nets, which no netlist reader takes; stopped
+   * - 019
+     - ebr_partition
+     - GDS, full sign-off (PASS)
+     - +46.9 ps / 0 at sign-off
+     - +2.3 ps at sign-off
+     - 0
+     - 0 (router), 0 beyond stock (sign-off), LVS pass
+     - 54.9% of the core routed
+     - ``make signoff`` of ``6838615`` on run 018's build: four BUFx4f leaves under an ICGx4 for each entry; 801 clock buffers (1,404), clock edge 46.6 ps at TT, latency 266.1 ps
+   * - 019
+     - ebr_partition_b
+     - GDS, full sign-off (PASS)
+     - +48.2 ps / 0 at sign-off
+     - +4.2 ps at sign-off
+     - 0 (incremental)
+     - 0 (router), 0 beyond stock (sign-off), LVS pass
+     - 55.004% of the core routed (over 55% by 0.5 um2)
+     - the same run; equivalence, scan and disturbance checks pass
+   * - 019
+     - ebr_top
+     - detailed route; final stage stopped in the slew repair
+     - -0.1 ps after the trim in the flow's analysis
+     - +1.0 ps after the trim in the flow's analysis
+     - 0
+     - 0 (router)
+     - not measured
+     - the same run with SLVT cells for the routed trim (``4c9f2a6``): branches 15 to 28 ps later than estimated at the tree, trimmed to 36.5, 23.2, 28.0 and 27.5 ps by the tables; two muon read-data pins at 372.0 and 379.6 ps at SS that no flavour swap repairs

@@ -4,18 +4,44 @@ Lyttelton-EBR is the event-buffer router of a collider Level-1 correlator chip, 
 It takes six sector streams of 64-bit objects and one muon stream, assigns every object to the eta-phi regions whose programmed bounds it falls in, buffers each region's objects for one event in double-buffered two-port SRAM banks, and sends each region's event on four lanes in a fixed 64-cycle slot.
 The top level `ebr_top` is L-shaped and holds four instances of one hardened partition, `ebr_partition`, each of which owns two of the eight regions.
 
-<img src="runs/images/016_top_routed.png" width="640" alt="routed top level, M2 to M7: four partitions, the hub with the muon memories, and the notch at the top right">
+<img src="runs/images/016_top_routed.png" width="640" alt="routed top level of release 1.0, M2 to M7: four partitions, the hub with the muon memories, and the notch at the top right">
+
+## Release 1.1 (in progress)
+
+Release 1.1 plans in the partition's flow three structures that the tools had grown on their own, and adds a testbench run for two mutants that survived release 1.0.
+Each FIFO entry's 65 registers are split by location into four leaves of at most 17 registers, each with a BUFx4f at its centre, under the entry's clock gate made an ICGx4, in place of the nine BUFx12 that the tree builder gave each entry.
+The scan enable gets a buffer tree planned by location (512 BUFx3, 32 BUFx6f, 2 BUFx12), and the inverters behind the broadcast registers are made INVx3 before placement.
+The top keeps the kit's SLVT cells in its database, barred from synthesis and repair, so that its routed trim can also move a partition's clock branch earlier.
+
+Run 019 (`make signoff` of commit `6838615`, and `4c9f2a6` from the top's steps on) built the partition and Revision B's partition, and both pass `signoff run` (SIGNOFF PASS).
+The top's final stage stopped: two pins behind muon list 3's memory came out at 372.0 and 379.6 ps at SS after routing, which the top's slew repair by threshold flavour cannot bring under the 320 ps limit.
+So neither revision's top was built, and the own checks and the hand-off were not run.
+Release 1.1 is therefore **not built and not signed off**, and `signoff run --release` has not been run.
+Run 019 kept run 018's synthesis, floorplan and placement, so it is not a run from a clean checkout.
+
+| figure (partition, sign-off) | release 1.0 (run 017) | run 019 |
+|---|---|---|
+| utilization of the core, cells and banks | 58.1% (5,835.5 um2 of cells) | 54.9% (5,417.1 um2); Revision B 55.004%, over the target by 0.5 um2 |
+| clock buffers | 1,404 BUFx12, 327.5 um2 | 801 (480 BUFx4f, 321 BUFx12), 130.9 um2 |
+| scan enable buffers | 1,253, 177.7 um2 | 545, 49.8 um2 |
+| repair buffers | 1,732, 145.2 um2 | 921, 81.9 um2 |
+| hold buffers | 1,719, 173.2 um2 | 1,237, 125.2 um2 |
+| clock latency, skew, port skew | 271.5 ps, 41.5 ps, 24.0 ps | 266.1 ps, 43.6 ps, 22.7 ps |
+| clock edge at TT (limit 60 ps) | 24.7 ps | 46.6 ps |
+| setup at SS, hold at FF | +4.3 ps, +3.0 ps | +46.9 ps, +2.3 ps |
+| power at TT (clock buffers) | 56.25 mW (3.60 mW) | 56.03 mW (3.53 mW) |
+| mutants | 28 of 30, 19 of 20 | 29 of 30, 20 of 20 |
+| skew across a partition boundary at SS | 30.4 ps (flat) | not measured; 23.2 to 36.5 ps by the routed trim's tables |
+
+Run 019's record in `runs/` gives the figures of the unfinished top and what the boundary skew trim did with SLVT at hand.
+
+## Release 1.0
 
 Run 017 is the first `make signoff` from a clean checkout in one piece: commit `46d5f7d`, an empty `build/`, the committed thread counts (partition flow 8, top flow 6, Revision B's ECO 8), 225.5 minutes from the first step to the last.
-It rebuilt the partition, the top and Revision B's partition to the same layouts as runs 015 and 016, and every level of both revisions passes `signoff run` (SIGNOFF PASS): the partition (28 checks), the top (29), Revision B's partition and Revision B's top.
-`make handoff` wrote both revisions of both levels (HANDOFF PASS).
-The project's own flat timing passes at SS and FF in both modes, and scan shift through every chain and the four-state run pass.
-Two of the project's own targets stay missed, so the design is **not signed off**: registers on the two sides of a partition boundary are up to 30.4 ps apart at SS against 30 ps (28.4 ps at FF passes), and the partition's core is 58.1% used against 50 to 55%.
-Each stands in `signoff/pending` with its figure, cause and the attempts made; run 017's record adds what the boundary skew is made of and two trials on it that were not taken.
-
-**Release 1.0** is the design that run 017 built from commit `46d5f7d`: the layouts, sign-off reports and hand-off views of both revisions that `make signoff` writes from that commit.
-The commits after it change records and documents only.
-Release 1.0 is **not signed off**, for the two misses above, and `signoff run --release` has not been run, since items are open.
+Every level of both revisions passes `signoff run` (SIGNOFF PASS): the partition (28 checks), the top (29), Revision B's partition and Revision B's top, `make handoff` wrote both revisions of both levels (HANDOFF PASS), and the flat timing, scan shift and four-state checks pass.
+**Release 1.0** is the design that run 017 built from commit `46d5f7d`: the layouts, sign-off reports and hand-off views of both revisions that `make signoff` writes from that commit, which rebuilds them.
+It is **not signed off**: registers on the two sides of a partition boundary are up to 30.4 ps apart at SS against 30 ps (28.4 ps at FF passes), and the partition's core is 58.1% used against 50 to 55%.
+`signoff run --release` has not been run for it.
 
 Revision B (the late arbitration change) is an RTL patch, an ECO stage on the routed partition with its equivalence proof, scan check and disturbance check, its own sign-off configurations at both levels and the hand-off of both revisions.
 Its ECO places each `owed` flop as an SDFHx4: it routes without violations and passes sign-off with +4.1 ps of setup at SS and +3.2 ps of hold at FF, and its equivalence proof, scan shift and disturbance check (138 cells added, none moved) pass.
@@ -24,6 +50,7 @@ Its ECO places each `owed` flop as an SDFHx4: it routes without violations and p
 
 Figures come from the run named in `runs/` at the commit that recorded it.
 Run 017 rebuilt the layouts of runs 015 and 016 unchanged from a clean checkout, and the figures marked 017 are its own readings.
+The table describes release 1.0; run 019's partition figures stand in the table of release 1.1 above, and its top has none.
 
 | target | specification | measured | run |
 |---|---|---|---|
