@@ -93,6 +93,7 @@ Its final stage stopped in the slew repair that runs after the trim::
     [ERROR FLW-0836] 2 pins still within the margin of the slew limit at SS: {_20544_/B 342.90} {_20581_/B 335.41}
 
 The two pins are AND2 inputs among muon lane group 3's registers, at x = 396 um, fed by BUFx2 repair buffers beside muon list 3's memory at x = 279 um, 117 um of wire that a flavour swap cannot drive within the limit.
+At global route the same pins read 180.8 and 174.5 ps at SS with the route guides (an own session on ``5_1_grt.odb``), so no margin of the repair at global route would have caught them: detailed routing doubled their edges, and the cure is a planned repeater on these legs of muon list 3's read data, as the feeds have, which was not tried.
 Run 017's top had three pins of the same kind (up to 332.9 ps at SS, ``_20551_/B`` behind ``place10838``), which the swap to LVT brought within the limit; here two came out at 372.0 and 379.6 ps.
 So the top, Revision B's top, their sign-off, the hand-off and the own checks were not run (``make signoff`` exit 2).
 
