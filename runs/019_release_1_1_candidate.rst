@@ -132,6 +132,14 @@ The floor, half the spread of the pairs, was 33.0 ps at the tree and 23.2 ps rou
 Routed, every branch came 15 to 28 ps later than the tree stage had estimated it, which an LVT and RVT trim could not have moved at all; with SLVT at hand it brought three partitions under 30 ps by the tables, and ``u_part0`` ran out of cells to swap at 36.5 ps.
 The top's registers after the tree stood over 57.4 ps (542.3 to 599.8 ps, mean 564.0 ps at SS, estimated), against 43.4 ps in run 017, and its tree stage added 2,733 hold buffers (2,725).
 
+A trial on the top
+------------------
+
+A trial on run 019's top, in a build of its own and not committed, made every BUFx2 and BUFx3 that drives more than 100 um of net a BUFx6f at global route (265 buffers), and routed the top again from there (04:24 UTC at GDS).
+The slew repair then found nothing to do (``0 pins within 10.0 ps of the 320.0 ps slew limit at SS``), and the boundary skew trim came out as in run 019: 36.5, 24.1, 27.7 and 27.1 ps by the tables, ``u_part0`` again with all four branch cells in SLVT.
+The final report read -3.03 ps of setup at SS, and the project's flat timing failed in shift mode at SS (-454.4 ps, 175 endpoints, among them paths from ``scan_en`` and from ``u_cfg_port.request_address`` into the register block), which was not looked into.
+The trial is not taken, and no sign-off ran on it.
+
 Not checked
 -----------
 

@@ -287,3 +287,12 @@ A record of each run that decided something stands beside this table.
      - 0 (router)
      - not measured
      - the same run with SLVT cells for the routed trim (``4c9f2a6``): branches 15 to 28 ps later than estimated at the tree, trimmed to 36.5, 23.2, 28.0 and 27.5 ps by the tables; two muon read-data pins at 372.0 and 379.6 ps at SS that no flavour swap repairs
+   * - 019
+     - ebr_top
+     - GDS (trial, no sign-off)
+     - -3.03 ps in the flow's final report; flat timing fails in shift mode at SS (-454.4 ps)
+     - -0.0 ps after the trim in the flow's analysis
+     - 0
+     - 0 (router)
+     - not measured
+     - run 019's top with 265 small buffers on nets over 100 um made BUFx6f at global route: no slew miss left; boundary skew by the tables 36.5, 24.1, 27.7 and 27.1 ps; not taken
