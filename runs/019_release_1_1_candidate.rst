@@ -140,6 +140,10 @@ The slew repair then found nothing to do (``0 pins within 10.0 ps of the 320.0 p
 The final report read -3.03 ps of setup at SS, and the project's flat timing failed in shift mode at SS (-454.4 ps, 175 endpoints, among them paths from ``scan_en`` and from ``u_cfg_port.request_address`` into the register block), which was not looked into.
 The trial is not taken, and no sign-off ran on it.
 
+Two shorter trials on the boundary skew ran at the tree stage and were not taken either.
+A tree of their own for the partition's 618 port registers (64 BUFx6f leaves of at most 12 and three levels of BUFx12, placed by halving the registers by location, on run 018's placement) clocked them over 18.6 ps (370.2 to 388.8 ps at SS, estimated), no tighter than the tree builder's 15.7 ps, since the halves of the L-shaped row of port registers lie at unequal distances from their parents.
+On run 017's top, making each late leaf of the top's boundary registers stronger (BUFx16f or BUFx24) or hanging it one level higher gained only 4 to 7 ps a leaf (the level above overshot), and each leaf took about 30 s of timing, so the trial was stopped after 54 of its 110 leaves.
+
 Not checked
 -----------
 
