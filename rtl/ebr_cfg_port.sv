@@ -55,14 +55,15 @@ module ebr_cfg_port (
     .q(ready_sync)
   );
 
-  // input registers, frozen while request is high so that the core can sample them, and only the
-  // write data bits that some register uses
+  // input registers, and only the write data bits that some register uses; the fields hold from
+  // the edge that first samples cfg_req high until the transfer has ended, so that the request
+  // decided and forwarded is the one sampled with cfg_req high
   always_ff @(posedge clk) begin
     host_request <= cfg_req;
   end
 
   always_ff @(posedge clk) begin
-    if (!request) begin
+    if (!host_request && !request) begin
       request_write <= cfg_write;
       request_address <= cfg_addr;
       request_low <= cfg_wdata[9:0];

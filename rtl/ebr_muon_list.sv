@@ -158,9 +158,9 @@ module ebr_muon_list
     read_address_q <= {~write_half, lowest_index};
   end
 
-  // lane register beside the pins
+  // lane register beside the pins, cleared in reset like its valid flag
   always_ff @(posedge clk) begin
-    lane_data <= read_data & {64{read_valid_q}};
+    lane_data <= read_data & {64{read_valid_q & rst_n}};
   end
 
 endmodule

@@ -14,6 +14,7 @@ module ebr_tb;
   localparam int RESET_DURING = 3;
   localparam int RESET_AROUND = 4;
   localparam int HELD = 5;
+  localparam int RESET_DROPPED = 6;
   localparam int RACES = 256;
 
   // result checks
@@ -388,6 +389,19 @@ module ebr_tb;
       before_timeline++;
   end
 
+  // a lane that is not valid carries 0 in every cycle, also while a reset leaves the lanes unsettled
+  always @(negedge clk_core) begin
+    if (timeline_on) begin
+      for (int partition = 0; partition < 4; partition++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          if (lane_valid[partition][lane] !== 1'b1 && lane_data[partition][64 * lane +: 64] !== '0)
+            fail($sformatf("lane %0d of partition %0d is not valid but carries %h", lane, partition,
+                           lane_data[partition][64 * lane +: 64]));
+        end
+      end
+    end
+  end
+
   // register port
   bit last_ok = 1'b0;
   longint unsigned accumulator [16];
@@ -625,6 +639,32 @@ module ebr_tb;
         join
         if (finished)
           check_result(number, err, rdata);
+      end
+      RESET_DROPPED: begin
+        // The host is reset with rst_cfg_n and abandons the request. It takes the reset at the first
+        // clk_cfg edge that samples it low, and then lowers cfg_req and returns its address to 0,
+        // while its write flag and data keep their values. No answer is taken.
+        @(posedge clk_cfg);
+        #(drive_ns);
+        cfg_req = 1'b1;
+        cfg_write = word[50];
+        cfg_addr = word[49:40];
+        cfg_wdata = data;
+        fork
+          begin
+            repeat (delay) @(posedge clk_cfg);
+            #1.3;
+            apply_reset(which, length_ns);
+          end
+          if (which[1]) begin
+            do
+              @(posedge clk_cfg);
+            while (rst_cfg_n !== 1'b0);
+            #(drive_ns);
+            cfg_req = 1'b0;
+            cfg_addr = '0;
+          end
+        join
       end
       RESET_AROUND: begin
         @(posedge clk_core);
