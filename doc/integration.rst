@@ -353,7 +353,9 @@ The outside share is set as an input or output delay that counts from the mean c
 The constraints take that arrival from the register closest to the mean (``at_mean_arrival``, from the sign-off command's ``sdc.tcl``).
 The budgets therefore hold for a chip register that is clocked when the block's registers are on average, 496.4 ps after the ``clk_core`` port at SS in run 010, and any difference comes off one side.
 Every minimum delay is 0, so an input may change from that arrival on, and an output holds until then.
-Ports are driven by a ``BUFx2_ASAP7_75t_R`` and load outputs with 4 fF.
+Inputs are driven by a ``BUFx2_ASAP7_75t_R``, and outputs carry 4 fF.
+The partition's functional constraints load its lane outputs (``lane_*``) with 30 fF instead, since the top's first leg from a lane pin is up to 100 um (27.8 fF in run 013).
+Its shift constraints keep 4 fF on them.
 
 ebr_top, func mode
 ~~~~~~~~~~~~~~~~~~
@@ -441,7 +443,7 @@ The same budgets apply in the shift mode at 10 ns.
 
 Inside ``ebr_top`` the partitions are timed by their views, not by these budgets, and the outside share is the top's.
 The top owns the broadcast from its launch register to the partition pins, which has no retiming stage, and the lane wires from the partition pins to the top's pins.
-The partition's lane drivers are sized for the 4 fF of its budget.
+After global placement the partition's flow makes each of its 197 lane port buffers a ``BUFx6f_ASAP7_75t_L``, sized for the 30 fF of the top's first leg.
 A block that uses the partition elsewhere must meet the same 330 ps and 470 ps at SS from the partition's mean register clock arrival.
 
 Results at the ports
@@ -449,44 +451,32 @@ Results at the ports
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 40 25 35
 
-   * - check at sign-off
-     - SS
-     - TT
-     - FF
-   * - ``ebr_partition`` output setup (run 009)
-     - +225.4 ps
-     - +288.8 ps
-     - +326.2 ps
-   * - ``ebr_partition`` output hold (run 009)
-     - +80.2 ps
-     - +51.0 ps
-     - +36.0 ps
-   * - ``ebr_top`` output setup (run 013)
-     - -40.7 ps, ``lane0_data[120]``, 15 of 1,085 outputs
-     - +80.0 ps
-     - +146.7 ps
-   * - ``ebr_top`` output hold (run 013)
-     - +89.4 ps
-     - +60.0 ps
-     - +40.1 ps
-   * - ``ebr_top`` setup into the partitions' broadcast pins (run 013)
-     - passes
-     - passes
-     - passes
-   * - ``ebr_top`` port register clock skew, ``clk_core`` (run 013), limit 47.2 ps
-     - 17.0 ps
-     - 26.0 ps
-     - 30.4 ps
-
-The worst outputs are ``u_part0``'s lanes, which go round ``u_part2`` with two repeaters each, and whose partition drivers take up to 431 ps to drive the first leg.
+   * - check (run 017)
+     - ``ebr_partition``
+     - ``ebr_top``
+   * - setup at SS
+     - +4.3 ps
+     - +32.4 ps
+   * - hold at FF
+     - +3.0 ps
+     - +4.6 ps
+   * - lane output setup at SS
+     -
+     - +43.5 ps (run 016, on the layout that run 017 rebuilt), +43.2 ps with Revision B's partition
+   * - port register clock skew, ``clk_core``, limit 47.2 ps
+     -
+     - 26.2 ps at SS, 38.7 ps at FF
+   * - flat timing across the hierarchy, both modes
+     -
+     - setup +4.3 ps at SS, hold +3.9 ps at FF
 
 Resets
 ------
 
 Both resets are active low and asynchronous at the pins, and each passes a two-flop synchronizer on its own clock, so every register sees a synchronous reset.
-Each must be held low for at least 40 ns (4 ``clk_cfg`` periods or 43 ``clk_core`` periods) with both clocks running, alone or together.
+Each must be held low for at least 40 ns (4 ``clk_cfg`` periods) with both clocks running, alone or together.
 The partition's ``rst_n`` is a synchronous input, driven in ``ebr_top`` by one register per partition and registered once more at the partition pin.
 
 At power-up the chip should:

@@ -23,7 +23,7 @@ Ports of ebr_top
      - in
      - 1
      -
-     - Core clock, 943 ps in mode ``func``, 10 ns in mode ``shift``.
+     - Core clock, 943 ps in mode ``func``, 10 ns in mode ``shift``. The function is specified at 943 ps, and the 10 ns period serves scan shift only.
    * - ``clk_cfg``
      - in
      - 1
@@ -445,7 +445,7 @@ The bounds below hold with both clocks at their ``func`` periods.
    * - ``cfg_ack`` rises with ``cfg_err`` when the core domain enters reset during a forwarded request
      - from E2 to E5
    * - core cycle in which a forwarded request takes effect
-     - after E1, before ``cfg_ack`` rises
+     - after E1 and before ``cfg_ack`` rises, in the same core cycle for every kind of request at one phase of the clocks. The counters take a SNAPSHOT 2 cycles later.
    * - ``cfg_ack`` falls
      - at F1
 
@@ -552,7 +552,7 @@ Resets
 ------
 
 Both resets are asynchronous at the pins and synchronized inside, so their effect is synchronous.
-Each must be held low for at least 40 ns (4 ``clk_cfg`` periods or 43 ``clk_core`` periods) with both clocks running, alone or together.
+Each must be held low for at least 40 ns (4 ``clk_cfg`` periods) with both clocks running, alone or together.
 
 Let Cf be the first ``clk_core`` edge that samples ``rst_core_n`` low and Cr the first that samples it high again.
 Top registers take their reset state at Cf+3 and leave it at Cr+3, and partition registers at Cf+4 and Cr+4.
@@ -569,12 +569,12 @@ In silicon a synchronizer can add one edge to each of these.
    * - ``rst_core_n`` alone
      - Every ``clk_core`` register returns to its reset state: bounds (shadow and active), ``pending``, ``loaded``, counters and holding registers, FIFOs, fill counts, parity, ``rr_next``, muon stores and event timing. Traffic in flight is lost, and sector and muon inputs sampled from Cf on are ignored. The first input taken is the one sampled at Cr+3. The lanes may carry part of a slot until Cf+4, and are 0 from then on. Every slot stays empty until the first accepted boundary after the first COMMIT. The ``clk_cfg`` side answers requests with ``cfg_err`` while the synchronized ``core_ready`` is 0 and sets ``core_reset_seen``. A forwarded request in flight is answered with ``cfg_err``.
    * - ``rst_cfg_n`` alone
-     - Only the ``clk_cfg`` side resets: its state machine, its hold and output registers and STATUS. ``core_reset_seen`` resets to 1, since a core reset cannot be ruled out. ``cfg_ack``, ``cfg_err`` and ``cfg_rdata`` are 0 from Gf+3 until the next answer. Bounds, counters and traffic are unaffected. After the reset the ``clk_cfg`` side waits until the synchronized acknowledge from the core is 0 before it takes a request.
+     - Only the ``clk_cfg`` side resets: its state machine, its hold and output registers and STATUS. ``core_reset_seen`` resets to 1, since a core reset cannot be ruled out. ``cfg_ack``, ``cfg_err`` and ``cfg_rdata`` are 0 from Gf+3 until the next answer. Bounds, counters and traffic are unaffected. After the reset the ``clk_cfg`` side waits until the synchronized acknowledge from the core is 0 before it takes a request. The host may be reset with it, and may lower ``cfg_req`` and change its fields at any edge. A request sampled before Gf+3 may still be forwarded, as sampled at its E0, and take effect.
    * - both
      - Both of the above. ``core_reset_seen`` is 1 afterwards.
 
 A request whose ``cfg_req`` is sampled high at Gr+2 is a held request.
-It is answered with ``cfg_err`` and not forwarded.
+It is answered with ``cfg_err`` at Gr+4 and not forwarded.
 A request first sampled high at Gr+3 or later is carried out with the bounds of the register port handshake, since after a reset of the minimum length the acknowledge from the core is already 0.
 
 No port accepts a transfer while the logic behind it is in reset.

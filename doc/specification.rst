@@ -53,7 +53,7 @@ In a region's slot the reader takes, one a cycle, the lowest remaining entry of 
 The ``clk_cfg`` side of the register port holds the handshake state machine, the STATUS register and the hold registers of the request.
 Its request crosses to the core through a two-flop synchronizer, with address, data and write flag held stable, and the core acknowledge returns the same way.
 The register block in the core domain holds the shadow and active bounds, ``pending``, ``loaded``, the top's 17 counters and the register bus to the partitions.
-It answers every forwarded request 4 core cycles after it sees the request rise, which covers a partition read (``reg_read`` out, registered at the partition pin, ``reg_rdata`` loaded, captured at the top).
+It answers an access to its own registers in the cycle after it sees the request rise, and a partition counter read 4 cycles after, the time that ``reg_read`` takes to go out and be registered at the partition pin and ``reg_rdata`` to be loaded and captured at the top.
 Counters are ``ebr_drop_counter`` instances with a holding register each.
 A SNAPSHOT write drives ``reg_snapshot`` from a register, and the top's own counters take the same pulse one cycle later, so every counter of the block snapshots in one core cycle.
 
@@ -169,7 +169,7 @@ Every flop is a scan flop without an asynchronous reset.
 ``rst_cfg_n`` passes an ``ebr_sync`` on ``clk_cfg`` and one register to the ``clk_cfg`` side.
 Data registers qualified by a valid flag have no reset.
 
-Both resets must be held low for at least 4 ``clk_cfg`` periods (40 ns, 43 ``clk_core`` periods) with both clocks running.
+Both resets must be held low for at least 40 ns (4 ``clk_cfg`` periods) with both clocks running.
 The core reset needs 2 cycles of synchronizer and 2 of distribution before the partitions are in reset.
 The ``clk_cfg`` side must also see ``core_ready`` fall, which takes about 3 core cycles and 3 ``clk_cfg`` edges (33 ns), so that ``core_reset_seen`` records every core reset.
 The ``clk_cfg`` reset holds the request to the core low long enough for the core's acknowledge to fall and return through its synchronizer, so the ``clk_cfg`` side leaves reset with the handshake idle.
