@@ -181,3 +181,82 @@ proc place_lane_repeaters { } {
   }
   return $repeaters
 }
+
+# Muon list 3's read data runs from its memory at the foot of the hub, under u_part3, to group 3's
+# lane registers in the column right of it. Each net gets a repeater in the strip's top row,
+# midway. Repair had left one BUFx2 beside the memory to drive the whole 117 um under u_part3,
+# which read 180.8 ps at SS at global route and 379.6 ps routed (run 019).
+proc place_muon_repeaters { } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+  set part3 [[dict get [partition_instances] 3] getBBox]
+  set legs {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] ne "fakeregfile_64x64" } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { ![$iterm isOutputSignal] || $net eq "NULL" } {
+        continue
+      }
+      set loads {}
+      foreach load [$net getITerms] {
+        if { $load ne $iterm } {
+          lappend loads $load
+        }
+      }
+      set in_column [expr { [llength $loads] > 0 }]
+      foreach load $loads {
+        set load_inst [$load getInst]
+        if { [$load_inst getPlacementStatus] ne "LOCKED" || [[$load_inst getBBox] xMin] < [$part3 xMax] } {
+          set in_column 0
+        }
+      }
+      if { $in_column } {
+        regexp {\[([0-9]+)\]} [[$iterm getMTerm] getName] -> bit
+        lappend legs [list $bit $net $loads [lindex [$iterm getAvgXY] 1]]
+      }
+    }
+  }
+  if { [llength $legs] != 64 } {
+    utl::error FLW 763 "expected 64 muon read data nets into the lane column right of u_part3, found [llength $legs]"
+  }
+
+  # the strip's top row, centred between the memory's pins and the column
+  set row_y ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if { [$box yMax] <= [$part3 yMin] && [$box xMin] < [$part3 xMax] && [$box xMax] > [$part3 xMin] &&
+         ($row_y eq "" || [$box yMin] > [lindex $row_y 0]) } {
+      set row_y [list [$box yMin] [$row getOrient] [[$row getSite] getWidth]]
+    }
+  }
+  lassign $row_y y orient site_width
+  set pitch [expr { [$master getWidth] + $site_width }]
+  set memory_x [lindex [lindex $legs 0] 3]
+  set middle [expr { ($memory_x + [$part3 xMax]) / 2 }]
+  set x [expr { $middle - [llength $legs] * $pitch / 2 }]
+  set x [expr { [$part3 xMin] + (($x - [$part3 xMin]) / $site_width) * $site_width }]
+
+  set repeaters {}
+  foreach leg [lsort -integer -index 0 $legs] {
+    lassign $leg bit net loads
+    set repeater [odb::dbInst_create $block $master "muon_read_${bit}_repeater"]
+    set strip_net [odb::dbNet_create $block "muon_read_${bit}_strip"]
+    foreach load $loads {
+      $load disconnect
+      $load connect $strip_net
+    }
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $strip_net
+    $repeater setOrient $orient
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus LOCKED
+    lappend repeaters $repeater
+    set x [expr { $x + $pitch }]
+  }
+  utl::info FLW 764 [format "%d muon read data repeaters under u_part3 from %.2f um, row at %.2f um" \
+    [llength $repeaters] [um [[[lindex $repeaters 0] getBBox] xMin]] [um $y]]
+  return $repeaters
+}

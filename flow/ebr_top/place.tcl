@@ -46,3 +46,4 @@ utl::info FLW 750 "$lane_buffers lane port buffers beside their pins"
 source flow/ebr_top/feed_repeaters.tcl
 lappend ::lane_register_cells {*}[place_feed_repeaters]
 lappend ::lane_register_cells {*}[place_lane_repeaters]
+lappend ::lane_register_cells {*}[place_muon_repeaters]
