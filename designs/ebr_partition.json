@@ -58,7 +58,7 @@
       "+test=r3_core_reset",
       "+test=r4_drain",
       "+test=r5_snapshot",
-      "+test=resets",
+      "+test=resets_dropped",
       "+test=markers",
       "+test=full_fifo",
       "+test=full_half",

@@ -69,7 +69,7 @@
       "+test=r3_core_reset",
       "+test=r4_drain",
       "+test=r5_snapshot",
-      "+test=resets",
+      "+test=resets_dropped",
       "+test=reset_cfg_transfer",
       "+test=markers",
       "+test=full_fifo",

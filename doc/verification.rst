@@ -35,6 +35,8 @@ Runs
      - Drops, unmatched objects and muons, early and mismatched markers in every cycle across three snapshots, then a quiet snapshot. Each of 12 counters reads within the range that the snapshot window allows, and the sum of its four reads equals the count that the model predicts. Accesses to unlisted addresses, writes to read-only addresses and reads of reserved counters follow the register map. Then seven SNAPSHOT writes held through ``rst_cfg_n`` (see below).
    * - ``resets``
      - Each reset alone and both together, at the minimum length of 40 ns, in the middle of slots and with traffic throughout, so that each reset starts from a state reached through traffic. Lanes follow the Interface, section Resets, and no sector or muon input is taken while the core is in reset. After ``rst_cfg_n``, alone or with ``rst_core_n``, a request first sampled high at Gr+1 or at Gr+2, the last ``clk_cfg`` edge in reset, is refused as held, and one first sampled at the next edge (Gr+3) is carried out. The first access after a core reset alone either is refused or returns the reset value.
+   * - ``resets_dropped``
+     - The stimulus and expected results of ``resets``, unchanged, then two events that each give one region 16 muons and 60 objects, region 5 and then region 0, each cut by a core reset while the region's muons are on the muon lane (see below). Every lane is 0 from Cf+4 on, and a lane that is not valid carries 0 also in the cycles before. Then five bound writes that the host drops in a ``rst_cfg_n`` reset, each followed by reads of BOUND_ETA[0], of the written register and of STATUS.
    * - ``reset_cfg_transfer``
      - ``rst_core_n``, ``rst_cfg_n`` and both, at the minimum length, falling 1.3 ns after each of 20 successive ``clk_cfg`` edges around a bound write (see below). Every transfer finishes with the answer in the table below, and the handshake recovers. After each reset the bound and STATUS are read, STATUS is cleared and the bound is written again.
    * - ``markers``
@@ -50,7 +52,19 @@ Runs
 
 The sign-off command takes at most twelve runs at each level.
 The partition's design file leaves out ``reset_cfg_transfer``, which tests the top's register port, and the top's leaves out ``saturation``, which the partition's list keeps.
+Both lists run ``resets_dropped`` in place of ``resets``.
+Its first 10,321 cycles and 64 accesses are those of ``resets``, with the same expected answers, lanes, slots and unsettled windows, so ``resets`` is run as its first part and neither level loses a check.
+A unit test of the model compares the two cases, and the files of ``resets`` stay in tests/cases/.
 Both benches simulate the whole top, so each run is made by the sign-off of one level or the other.
+
+In ``resets_dropped`` each core reset falls so that Cf, the first ``clk_core`` edge that samples it low, ends cycle c0 + 12 + 64l, where c0 is the marker that closes the region's event and l is the region's local index, 1 for region 5 and 0 for region 0.
+The region's 16 muons are then being read out, and at Cf+4, slot cycle 64l + 5, ``lane<p>_valid[3]`` is 0 and the muon lane must carry 0 as well.
+A lane data register that kept loading in reset would show the region's sixth muon there.
+Each dropped write starts with delay 0, so that E0 is Gf.
+After that edge the host lowers ``cfg_req`` and returns ``cfg_addr`` to 0, while ``cfg_write`` and ``cfg_wdata`` keep their values, and it takes no answer.
+The writes go to BOUND_PHI[0], BOUND_ETA[1], BOUND_PHI[3], BOUND_ETA[5] and BOUND_PHI[7], each with data of its own.
+Once the ``clk_cfg`` side has left reset, BOUND_ETA[0] must read the value written before the drops, the written register either the dropped data or its earlier value, and STATUS 3, after which STATUS is cleared.
+A register port that took the fields present at E1 in place of those sampled at E0 would forward a write of the dropped data to BOUND_ETA[0].
 
 In ``full_refusal`` the late FIFOs are (1, 1), (3, 0) and (4, 1), and their partners (0, 1), (2, 0) and (5, 1).
 Each late FIFO takes 31 objects an event, 16 before the swap, 10 after it and 5 lone ones, one more than a multiple of ``FIFO_DEPTH``.
@@ -113,9 +127,9 @@ Where they differ by plan, the expected results carry both outcomes.
 
 * A commit near a marker gives two lane predictions for the slots of the event that starts at that marker, and the testbench accepts them only if one of the two matches in every cycle. Reads that depend on the outcome are checked against it.
 * A counter read after a snapshot that is not quiet is checked against the range of counts between the earliest and latest cycle in which the snapshot can fall.
-* A request held through ``rst_cfg_n`` that falls before its answer may have taken effect once or not at all. The early run takes it and the late run does not, and the reads that follow accept either count.
+* A request held through ``rst_cfg_n`` that falls before its answer may have taken effect once or not at all. The early run takes it and the late run does not, and the reads that follow accept either count. A request that the host drops in the reset is taken in the same way.
 
-For 6 cycles after ``rst_core_n`` falls the lanes may still carry part of a slot, and they are not compared.
+For 6 cycles after ``rst_core_n`` falls the lanes may still carry part of a slot, and they are not compared with the model, but a lane that is not valid must carry 0 there as in every other cycle.
 
 Revision B
 ----------
@@ -204,6 +218,9 @@ The unit tests of the model (``python3 -m pytest model``, in the copy for Revisi
 
 The three RTL assertions hold in every run on Revision B.
 
+Revision B's lists take ``resets_dropped`` from the frozen lists in place of ``resets``, and its generator writes the same words for it as the frozen one.
+With ``signoff run --only design,bench`` on a copy with both patches applied, all twelve runs of each level pass on Revision B's RTL.
+
 Figures
 -------
 
@@ -275,6 +292,11 @@ Only a core reset shorter than 16 core cycles could show mutant 29, and one of o
 A case written to check this, with eleven core resets of the minimum length in list 1's readout and forty partition counter reads each cut by a core reset and followed by a read in the next ``clk_cfg`` cycle, passes with either mutant, and it is not kept as a run.
 With ``full_refusal`` in both lists, the partition's check catches 29 of 30 mutants and 20 of 20 in control logic, and the top's 28 of 30 and 19 of 20 as before.
 Coverage is unchanged, 100% of lines and branches at the partition and 100% of lines and 189 of 190 branches at the top.
+
+With ``resets_dropped`` in place of ``resets``, on the RTL with the mended register port and muon lane register, the top's check again catches 28 of 30 mutants and 19 of 20 in control logic.
+It leaves mutants 16 and 29 of the table alive, and mutant 109, which is the table's mutant 108, the lost reset of ``read_wait``, numbered anew in the draw over the changed RTL.
+Coverage at the top stays at 100% of lines and 189 of 190 branches, and the branch missed is the ``clk_cfg`` side's wait in SETTLE for the acknowledge to fall.
+The partition's mutation and coverage checks have not been run with the new list.
 
 Project checks
 --------------

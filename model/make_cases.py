@@ -52,9 +52,12 @@ CFG_SETTLED_FROM = 4
 # a SNAPSHOT held high through a clk_cfg reset that falls after edge E(d - 1), for these d
 HELD_DELAYS = (0, 1, 2, 3, 4, 5, 7)
 
+# writes that the host drops in a clk_cfg reset, by address, none of them to BOUND_ETA[0]
+DROPPED_WRITES = ((1, 0x015502AA), (2, 0x02330144), (7, 0x00CC0311), (10, 0x01E70099), (15, 0x03010202))
+
 # command kinds and reset selections, as the testbench decodes them
-ACCESS, RESET_THEN_ACCESS, RESET_ONLY, RESET_DURING, RESET_AROUND, HELD = 0, 1, 2, 3, 4, 5
-RESET_KINDS = (RESET_THEN_ACCESS, RESET_ONLY, RESET_DURING, RESET_AROUND, HELD)
+ACCESS, RESET_THEN_ACCESS, RESET_ONLY, RESET_DURING, RESET_AROUND, HELD, RESET_DROPPED = 0, 1, 2, 3, 4, 5, 6
+RESET_KINDS = (RESET_THEN_ACCESS, RESET_ONLY, RESET_DURING, RESET_AROUND, HELD, RESET_DROPPED)
 CORE, CFG, BOTH = 1, 2, 3
 
 MAGIC = 0x4542522000000001
@@ -228,7 +231,7 @@ def simulate(case, latency):
         if command.kind in (RESET_THEN_ACCESS, RESET_ONLY):
             resets.setdefault(command.start, []).append(command)
             effect += RESET_CYCLES + CFG_CYCLE * command.delay
-        elif command.kind in (RESET_DURING, HELD):
+        elif command.kind in (RESET_DURING, HELD, RESET_DROPPED):
             resets.setdefault(command.start + CFG_CYCLE * (command.delay + 1), []).append(command)
         elif command.kind == RESET_AROUND:
             resets.setdefault(command.start, []).append(command)
@@ -247,7 +250,7 @@ def simulate(case, latency):
         for command in effects.get(cycle, []):
             if command.kind == RESET_DURING:
                 command.results[latency] = during_result(command, model, cycle)
-            elif command.kind == HELD:
+            elif command.kind in (HELD, RESET_DROPPED):
                 command.results[latency] = held_result(command, model, cycle, latency)
             elif command.kind == RESET_THEN_ACCESS and command.reset & CFG and command.delay < 2:
                 # held: the request is already high when the clk_cfg side leaves reset
@@ -278,7 +281,8 @@ def during_result(command, model, cycle):
 def held_result(command, model, cycle, latency):
     """Answer to a request held high through a clk_cfg reset that falls 1.3 ns after edge E(delay - 1). The answer
     after the reset is cfg_err. The forwarded copy takes effect once in the early run, and in the late run only if the
-    reset falls after it was answered, since before that it may be lost in the reset."""
+    reset falls after it was answered, since before that it may be lost in the reset. A request that the host drops
+    in the reset takes effect in the same way, and its answer is not taken."""
     if latency == EFFECT_EARLY or command.delay >= CFG_SETTLED_FROM:
         model.access(cycle, command.write, command.address, command.data)
     return (1, 0)
@@ -343,7 +347,7 @@ def build(case):
 def expectation(case, command, early, late, model):
     """(check, index, err, v1, v2, v3) for one access."""
     check = command.check
-    if check == IGNORE or command.kind == RESET_ONLY:
+    if check == IGNORE or command.kind in (RESET_ONLY, RESET_DROPPED):
         return (IGNORE, 0, 0, 0, 0, 0)
     if command.kind == RESET_DURING:
         # only the early run takes the access before the reset falls
@@ -1011,6 +1015,54 @@ def reset_cfg_transfer():
     return case
 
 
+def resets_dropped():
+    """The run resets unchanged, then core resets in the muon part of a slot and bound writes that the host drops in
+    a clk_cfg reset."""
+    case = resets()
+    case.name = "resets_dropped"
+
+    # resets ends with regions 0 and 5 of tiling one loaded, and the first core reset clears them
+    start = muon_slot_reset(case, len(case.pins) + 20, 5)
+    start = muon_slot_reset(case, case.program(start, tiling_one()[:2]), 0)
+    start = dropped_writes(case, start)
+    case.at(start)
+    return case
+
+
+def muon_slot_reset(case, opening, region):
+    """Sixteen muons and 60 objects of one region in the event that opens with the marker in cycle opening, then a core
+    reset that the first clk_core edge samples at the end of slot cycle 64 l + 1 of the region, while its muons are on
+    the lane; returns the next free start."""
+    rng = case.random
+    case.marker(opening)
+    for number in range(ebr.MUON_REGION_LIMIT):
+        case.put_muon(opening + 20 + number, *core_point(rng, region))
+    flood(case, opening + 20, (0, 2, 4), region, 20)
+    closing = opening + ebr.EVENT_MIN_CYCLES
+    case.marker(closing)
+
+    # the bench lowers rst_core_n a quarter period into the cycle after the start
+    reset = closing + ebr.FIRST_SLOT_CYCLES + ebr.SLOT_CYCLES * (region % 2)
+    case.add(Command(reset, kind=RESET_ONLY, reset=CORE))
+    return reset + RESET_CYCLES + SPACING
+
+
+def dropped_writes(case, start):
+    """Bound writes dropped with delay 0, so that E0 is Gf. Each is followed by reads of BOUND_ETA[0], which must keep
+    its value, and of the written register, which holds the write or its earlier value."""
+    case.write(start, 0, tiling_one()[0])
+    start += SPACING
+    for address, value in DROPPED_WRITES:
+        case.add(Command(start, 1, address, value, kind=RESET_DROPPED, reset=CFG))
+        start += RESET_CYCLES + SPACING
+        case.read(start, 0)
+        case.read(start + SPACING, address, check=ONEOF)
+        case.read(start + 2 * SPACING, ebr.ADDR_STATUS)
+        case.write(start + 3 * SPACING, ebr.ADDR_STATUS, 1)
+        start += 4 * SPACING
+    return start
+
+
 def markers():
     case = Case("markers", 9)
     case.program(None, tiling_one())
@@ -1202,7 +1254,7 @@ def check_refusals(case, swaps, taken):
                                  f"{refused} from cycle {first}, {taken} planned")
 
 
-RUNS = [workload, r1_muon_overlap, r2_commit, r3_core_reset, r4_drain, r5_snapshot, resets,
+RUNS = [workload, r1_muon_overlap, r2_commit, r3_core_reset, r4_drain, r5_snapshot, resets, resets_dropped,
         reset_cfg_transfer, markers, full_fifo, full_half, full_refusal, saturation]
 
 

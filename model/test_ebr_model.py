@@ -3,6 +3,7 @@
 import unittest
 
 import ebr_model as ebr
+import make_cases as cases
 
 ONE_REGION = list(ebr.bound_words(-100, 100, 100, 200)) + [0, 0] * 7
 THREE_QUARTERS = -(-3 * ebr.FIFO_DEPTH // 4)
@@ -250,6 +251,62 @@ class Registers(unittest.TestCase):
         counter.snapshot()
         counter.increment(0)
         self.assertEqual((counter.held, counter.live), (0xFFFF, 1))
+
+
+class DroppedRequests(unittest.TestCase):
+
+    def test_dropped_write_may_take_effect_once(self):
+        case = cases.Case("dropped", 0)
+        case.write(None, 0, 0x00070200)
+        case.write(100, ebr.ADDR_STATUS, 1)
+        dropped = case.add(cases.Command(260, 1, 3, 0x015502AA, kind=cases.RESET_DROPPED, reset=cases.CFG))
+        target = case.read(463, 3, check=cases.ONEOF)
+        other = case.read(623, 0)
+        status = case.read(783, ebr.ADDR_STATUS)
+        case.at(900)
+        early, _, _ = cases.build(case)
+        # the early run takes the write, the late run loses it in the reset, and neither touches BOUND_ETA[0]
+        self.assertEqual(dropped.results[cases.EFFECT_EARLY], (1, 0))
+        self.assertEqual(early.shadow[3], 0x015502AA & ebr.BOUND_MASK)
+        self.assertEqual(dropped.expect[0], cases.IGNORE)
+        self.assertEqual(target.expect, (cases.ONEOF, 0, 0, 0x015502AA & ebr.BOUND_MASK, 0, 0))
+        self.assertEqual(other.expect, (cases.EXACT, 0, 0, 0x00070200, 0, 0))
+        self.assertEqual(status.expect, (cases.EXACT, 0, 0, 3, 0, 0))
+
+    def test_dropped_write_needs_room_for_the_reset(self):
+        case = cases.Case("dropped", 0)
+        case.add(cases.Command(100, 1, 3, 0x1, kind=cases.RESET_DROPPED, reset=cases.CFG))
+        case.read(100 + cases.SPACING, 0)
+        case.at(400)
+        with self.assertRaises(SystemExit):
+            cases.check_schedule(case, cases.simulate(case, cases.EFFECT_EARLY))
+
+
+class Runs(unittest.TestCase):
+
+    def test_resets_dropped_repeats_resets(self):
+        base = cases.resets()
+        whole = cases.resets_dropped()
+        base_model, base_lanes, _ = cases.build(base)
+        whole_model, whole_lanes, _ = cases.build(whole)
+        end = len(base.pins)
+
+        # the same pins and accesses up to the end of resets, and nothing added before it
+        self.assertEqual([pin_values(pins) for pins in base.pins], [pin_values(pins) for pins in whole.pins[:end]])
+        commands = base.setup + base.commands
+        self.assertEqual([cases.command_words(command) + cases.expect_words(command) for command in commands],
+                         [cases.command_words(command) + cases.expect_words(command)
+                          for command in (whole.setup + whole.commands)[:len(commands)]])
+        self.assertTrue(all(command.start >= end for command in whole.commands[len(base.commands):]))
+
+        # the same lanes, slots and unsettled windows up to that cycle
+        self.assertEqual(base_lanes, {key: value for key, value in whole_lanes.items() if key[0] < end})
+        self.assertEqual(base_model.lanes.slots, [slot for slot in whole_model.lanes.slots if slot[0] < end])
+        self.assertEqual(base_model.lanes.unsettled, [window for window in whole_model.lanes.unsettled if window[0] < end])
+
+
+def pin_values(pins):
+    return (pins.valid, pins.event, tuple(pins.data), pins.mu_valid, pins.mu_event, pins.mu_data)
 
 
 if __name__ == "__main__":
