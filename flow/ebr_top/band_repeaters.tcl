@@ -81,3 +81,12 @@ if { [info commands ::stock_detailed_placement] eq "" } {
     ::stock_detailed_placement {*}$args
   }
 }
+
+# The 2 um between u_part2 and the die's left edge has no rows and no pins. The global router took
+# a muon input net up it and over u_part2 round the crowded strip below, and repair put a
+# BUFx16f on that route 34 um from the nearest row, where its own legalization stopped (DPL-0036,
+# run 020). The channel gets no routing capacity.
+lassign [box_um [[dict get [partition_instances] 2] getBBox]] part2_x1 part2_y1 part2_x2 part2_y2
+foreach layer {M2 M3 M4 M5 M6 M7} {
+  set_global_routing_region_adjustment [list 0 $part2_y1 $part2_x1 $part2_y2] -layer $layer -adjustment 1.0
+}
