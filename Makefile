@@ -94,7 +94,7 @@ stamp-check:
 # early views of the placed partition, for the top's synthesis and early sign-off in CI
 PLACED_VIEWS = build/ebr_partition/placed_views
 
-# The three corners run side by side, about 3 minutes each, mostly in measuring the arcs again
+# The three corners run side by side, about 5 minutes each, mostly in measuring the arcs again
 # with derates.
 partition-placed-views: partition-place
 	pids=""; for corner in slow fast typical; do \

@@ -32,6 +32,12 @@ set_propagated_clock [all_clocks]
 # for the shift mode of the level above
 unset_case_analysis [get_ports scan_en]
 
+# The top's functional constraints give scan_en no input delay, since they hold it. Its arcs are
+# taken on clk_core, which times it in the shift mode.
+if { $::env(DESIGN_NAME) eq "ebr_top" } {
+  set_input_delay 0 -clock [get_clocks clk_core] [get_ports scan_en]
+}
+
 # the model takes source latency into its arcs
 set_clock_latency -source 0 [all_clocks]
 
@@ -58,53 +64,97 @@ set_input_transition -min 0 $data_inputs
 set_input_transition -min $clock_slew_min $clock_ports
 set_input_transition -max $clock_slew_max $clock_ports
 
+# write_timing_model goes ahead of every other timing command: on the routed partition a
+# timing update before it raised its clock-to-output arcs by 10 to 31 ps
 set corner $::env(CORNERS)
 set model $views/$::env(DESIGN_NAME)_$corner.lib
 write_timing_model $model
 
+# port clocks
+# Each data input is measured below on the clock of its own input delay, read here from the
+# startpoint of its paths before the delays are replaced; with -unconstrained a port whose paths
+# are all cut still shows it. A port with no clock whose paths are all bounded by set_max_delay,
+# like an asynchronous reset, keeps the model's arcs. Any other port without a single clock
+# stops the views, and the model is removed so that make does not take it as written.
+set port_clocks [dict create]
+set unclocked {}
+foreach port $data_inputs {
+  set launching {}
+  set bounded 1
+  foreach path [find_timing_paths -from $port -path_delay max -unconstrained \
+    -group_path_count 1 -endpoint_path_count 1] {
+    set clock [get_property $path startpoint_clock]
+    if { $clock ne "NULL" } {
+      lappend launching [get_name $clock]
+    } elseif { ![$path is_path_delay] } {
+      set bounded 0
+    }
+  }
+  set launching [lsort -unique $launching]
+  if { [llength $launching] == 1 } {
+    dict lappend port_clocks [lindex $launching 0] $port
+  } elseif { [llength $launching] > 1 } {
+    lappend unclocked "[get_full_name $port] ([join $launching {, }])"
+  } elseif { !$bounded } {
+    lappend unclocked "[get_full_name $port] (no input delay)"
+  }
+}
+if { [llength $unclocked] > 0 } {
+  file delete $model
+  utl::error FLW 788 "data inputs without a single clock in the constraints: [join $unclocked {, }]"
+}
+
 # derated setup and hold arcs
 # write_timing_model leaves set_timing_derate out of its setup and hold arcs,
-# and the level above derates no check arc, so the partition's own 5% would be
-# lost. Each arc is measured again on the derated paths, from the port with no
-# input delay to the worst register of its edge, and written over the model's.
-proc check_margins { ports period } {
+# and the level above derates no check arc, so the level's own 5% would be
+# lost. Each arc is measured again on the derated paths, from the port with a
+# zero input delay on its own clock to the worst register of that clock and
+# edge, and written over the model's.
+proc check_margins { ports clock } {
+  set related [get_full_name [get_property $clock sources]]
+  set period [get_property $clock period]
   set margins {}
   foreach port $ports {
     set name [get_full_name $port]
     foreach edge {rise fall} {
       foreach {check side} {setup max hold min} {
-        set path [lindex [find_timing_paths -path_delay $side -${edge}_from $port \
+        set path [lindex [find_timing_paths -path_delay $side -${edge}_from $port -to $clock \
           -group_path_count 1 -endpoint_path_count 1] 0]
-        if { $path eq "" } {
+        if { $path eq "" || [$path is_path_delay] } {
           continue
         }
         set slack [get_property $path slack]
-        dict set margins $name $check $edge [expr { $check eq "setup" ? $period - $slack : -$slack }]
+        dict set margins $name $related $check $edge [expr { $check eq "setup" ? $period - $slack : -$slack }]
       }
     }
   }
   return $margins
 }
 
+# every setup and hold value of the model as pin, clock pin, check, edge, written and measured
 proc write_margins { model margins } {
   set channel [open $model]
   set lines [split [read $channel] \n]
   close $channel
   set pin ""
+  set related ""
   set check ""
   set edge ""
-  set written 0
+  set values {}
   set result {}
   foreach line $lines {
     if { [regexp {^\s*pin\("(.*)"\)} $line -> pin] } {
       set check ""
+    } elseif { [regexp {related_pin : "(.*)";} $line -> related] } {
     } elseif { [regexp {timing_type : (setup|hold)_rising;} $line -> check] } {
     } elseif { [regexp {^\s*(rise|fall)_constraint\(scalar\)} $line -> edge] } {
-    } elseif { $check ne "" && $edge ne "" && [regexp {^(\s*)values\("} $line -> indent] } {
-      if { [dict exists $margins $pin $check $edge] } {
-        set line [format {%svalues("%.5f");} $indent [dict get $margins $pin $check $edge]]
-        incr written
+    } elseif { $check ne "" && $edge ne "" && [regexp {^(\s*)values\("([^"]*)"} $line -> indent written] } {
+      set measured ""
+      if { [dict exists $margins $pin $related $check $edge] } {
+        set measured [dict get $margins $pin $related $check $edge]
+        set line [format {%svalues("%.5f");} $indent $measured]
       }
+      lappend values [list $pin $related $check $edge $written $measured]
       set edge ""
     }
     lappend result $line
@@ -112,17 +162,47 @@ proc write_margins { model margins } {
   set channel [open $model w]
   puts -nonewline $channel [join $result \n]
   close $channel
-  return $written
+  return $values
 }
 
-set clocks [all_clocks]
-if { [llength $clocks] == 1 } {
-  set_clock_uncertainty 0 $clocks
-  set_input_delay 0 -clock $clocks $data_inputs
-  set margins [check_margins $data_inputs [get_property $clocks period]]
-  utl::info FLW 790 "[write_margins $model $margins] setup and hold values of $model taken with derates"
-} else {
-  utl::warn FLW 791 "[llength $clocks] clocks: the setup and hold arcs of $model carry no derate"
+set_clock_uncertainty 0 [all_clocks]
+set margins [dict create]
+dict for {clock ports} $port_clocks {
+  set_input_delay 0 -clock $clock $ports
+  set margins [dict merge $margins [check_margins $ports [get_clocks $clock]]]
+}
+set values [write_margins $model $margins]
+
+# values per clock
+foreach clock [all_clocks] {
+  set related [get_full_name [get_property $clock sources]]
+  set taken {}
+  foreach value $values {
+    if { [lindex $value 1] eq $related && [lindex $value 5] ne "" } {
+      lappend taken $value
+    }
+  }
+  utl::info FLW 790 "[get_name $clock]: [llength $taken] setup and hold values of $model taken with derates"
+  foreach check {setup hold} {
+    set arcs [lsearch -all -inline -exact -index 2 $taken $check]
+    if { [llength $arcs] == 0 } {
+      continue
+    }
+    set before [lindex [lsort -real -decreasing -index 4 $arcs] 0]
+    set after [lindex [lsort -real -decreasing -index 5 $arcs] 0]
+    utl::info FLW 789 [format "%s: worst %s arc %.2f ps (%s %s) as written by write_timing_model, %.2f ps (%s %s) with derates" \
+      [get_name $clock] $check [lindex $before 4] [lindex $before 0] [lindex $before 3] \
+      [lindex $after 5] [lindex $after 0] [lindex $after 3]]
+  }
+}
+
+# A port's arcs to another clock's registers are crossings, and the arcs of an asynchronous
+# input or of a path under set_max_delay are bounded alone: no clock period gives them a figure,
+# so they keep write_timing_model's values without the derate, and the warning names them.
+set kept [lsearch -all -inline -exact -index 5 $values ""]
+if { [llength $kept] > 0 } {
+  set crossings [lsort -unique [lmap value $kept { format "%s to %s" [lindex $value 0] [lindex $value 1] }]]
+  utl::warn FLW 791 "[llength $kept] setup and hold values of $model carry no derate: [join $crossings {, }]"
 }
 
 # slew limits
