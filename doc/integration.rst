@@ -670,7 +670,9 @@ Sign-off times every mode at all three corners.
 One set of extraction rules serves every corner, so each level has one SPEF.
 The Liberty views are scalar, one corner a session.
 Their data inputs are taken at the kit's slew limit of 320 ps, which each view sets as ``max_transition`` on those pins, and the clock pin at 10 to 80 ps.
-The partition's setup and hold values are measured again on the derated paths, but the top has two clocks, and its views' setup and hold values carry no derate.
+The setup and hold values of both levels' views are measured again on the derated paths, each data input on the clock of its own input delay and into that clock's registers.
+Values that no clock period bounds keep ``write_timing_model``'s figures without the derate: the arcs of ``rst_core_n`` and ``rst_cfg_n``, which ``set_max_delay`` bounds, and the top's arcs from ``scan_en`` into its ``clk_cfg`` registers (8 of the top's 2,024 values, named by warning FLW-791 in the views' logs).
+The views' clock-to-output delays carry no derate either: for the partition's ``lane_select`` at SS the view gives 325.8 ps, and timing of the routed partition 326.3 ps without the derate and 342.6 ps with it, so a chip-level run that reads the views sees outputs about 5% early.
 Paths through the memories rest on their typical-only views with the 10% derate, so every figure that touches them is an estimate.
 The SDC files source the sign-off command's ``sdc.tcl`` for the mean clock arrival, and a tool outside this flow needs that file or the delays written out against a fixed latency.
 The memories (``fakeregfile_128x64`` and ``fakeregfile_64x64``) have no layout in the kit, so the GDS holds them as empty cells, and DRC and LVS take them by their LEF pins.

@@ -58,7 +58,8 @@ Interconnect spread is therefore covered only by the derates of the constraints,
 The constraints read `/opt/signoff/sdc.tcl`, whose `at_mean_arrival` sets the port budgets from the mean clock arrival at the registers, so that file must be readable wherever they are used.
 
 The timing models are written one corner a session by `write_timing_model` from the routed database and its SPEF, with the constraints read without their driving cells.
-The partition's setup and hold arcs are measured again on the derated paths and written over the model's.
-The top has two clocks (`clk_core` and `clk_cfg`), so its setup and hold arcs are left as `write_timing_model` gives them, without the 5% derate.
+The setup and hold arcs of both levels are measured again on the derated paths, each data input on the clock of its own input delay, and written over the model's.
+The arcs of `rst_core_n` and `rst_cfg_n`, which `set_max_delay` bounds, and the top's arcs from `scan_en` into its `clk_cfg` registers keep the model's values without the 5% derate.
+The clock-to-output delays of the models carry no derate (partition `lane_select` at SS: 325.8 ps in the view, 342.6 ps in derated timing of the routed layout).
 
 The muon memories (`fakeregfile_64x64`) are abstracts of the kit and have no layout in the top's GDS.
