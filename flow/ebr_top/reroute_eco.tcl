@@ -14,9 +14,21 @@ if { [llength $names] == 0 } {
 }
 
 set block [ord::get_db_block]
-create_ndr -name slew_wide -width *2 -spacing *2
+# M4 and M5 keep their width, since wider wires there broke their rectangle-only rule at the
+# jogs (run 020)
+create_ndr -name slew_wide -width {M3 *2 M6:M7 *2} -spacing {M3 *2 M6:M7 *2}
 
-# the router takes the routed top again with its fill cells out, as after its own run
+# the router takes the routed top again with its fill cells out, as after its own run, and the
+# final stage's session has no FILL_CELLS, so the fill goes back by the masters taken out
+set fill_masters {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] eq "CORE_SPACER" } {
+    set fill_name [[$inst getMaster] getName]
+    if { $fill_name ni $fill_masters } {
+      lappend fill_masters $fill_name
+    }
+  }
+}
 remove_fillers
 
 # each net is reconnected at one load, so that the incremental global route takes it again
@@ -65,7 +77,7 @@ if { ![design_is_routed] } {
   utl::error FLW 876 "nets left unrouted after the nets were routed again"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_reroute_antennas.log
-filler_placement $::env(FILL_CELLS)
+filler_placement $fill_masters
 check_placement
 global_connect
 
