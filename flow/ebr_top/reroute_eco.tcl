@@ -29,6 +29,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# the cells that the trim made SLVT need fill of their own flavour beside them
+foreach fill_name $fill_masters {
+  regsub {_ASAP7_75t_[A-Z]+$} $fill_name _ASAP7_75t_SL slvt_name
+  if { $slvt_name ni $fill_masters && [[ord::get_db] findMaster $slvt_name] ne "NULL" } {
+    lappend fill_masters $slvt_name
+  }
+}
 remove_fillers
 
 # each net is reconnected at one load, so that the incremental global route takes it again
