@@ -6,8 +6,9 @@ Integration places ``ebr_top`` only, but the partition's outline, pins and views
 The functions of the ports and the register map are given in the Lyttelton-EBR Interface, and the floorplan, clock tree and power grid in the Lyttelton-EBR Specification.
 
 This is release 1.0: the design that run 017 built with ``make signoff`` from a clean checkout of commit ``46d5f7d``, which rebuilt the layouts of runs 015 and 016 unchanged.
-These notes describe release 1.0, which is rebuilt from that commit.
-The flow at later commits builds release 1.1, whose partition passes sign-off in run 019 and whose top is not yet built, and these notes will follow it once it is.
+These notes describe release 1.0, which is rebuilt from that commit, except where they name the flow of later commits.
+The flow at later commits builds release 1.1, whose partition passes sign-off in runs 019 and 020 and whose top had not passed its final stage in run 020, and these notes will follow it once it is built.
+The views that the flow writes now carry the derate in their setup and hold arcs on both clocks (see Timing views and hand-off), and release 1.0's top views do not.
 The design is not signed off.
 Every level of both revisions passes sign-off in run 017, and the project's flat timing across the hierarchy passes, but two of the project's own targets stay missed: skew across a partition boundary (30.4 ps at SS against 30 ps) and the partition's utilization (58.1% against 50 to 55%).
 Figures below that name runs 009, 010 or 013 were not measured again on runs 015 to 017; the floorplans and pins of both levels are the same in runs 009 to 017, so pin positions still describe the block.

@@ -296,3 +296,30 @@ A record of each run that decided something stands beside this table.
      - 0 (router)
      - not measured
      - run 019's top with 265 small buffers on nets over 100 um made BUFx6f at global route: no slew miss left; boundary skew by the tables 36.5, 24.1, 27.7 and 27.1 ps; not taken
+   * - 020
+     - ebr_partition
+     - GDS, full sign-off (PASS)
+     - +46.9 ps / 0 at sign-off
+     - +2.3 ps at sign-off
+     - 0
+     - 0 (router), 0 beyond stock (sign-off), LVS pass
+     - 54.9% of the core routed
+     - run 019's partition built from an empty folder on a new machine, every sign-off figure as in run 019; 29 of 30 and 20 of 20 mutants with ``resets_dropped``
+   * - 020
+     - ebr_partition_b
+     - GDS, full sign-off (PASS)
+     - +48.2 ps / 0 at sign-off
+     - +4.2 ps at sign-off
+     - 0 (incremental)
+     - 0 (router), 0 beyond stock (sign-off), LVS pass
+     - 55.004% of the core routed (over 55% by 0.5 um2)
+     - the same run; equivalence, scan and disturbance checks pass (138 cells added, none moved)
+   * - 020
+     - ebr_top
+     - detailed route; final stage stopped (five attempts)
+     - +24.2 ps after the trim in the flow's analysis
+     - -0.9 ps after the trim in the flow's analysis, against the flow's 18 ps at the memories (8 ps in the constraints)
+     - 0
+     - 0 (router)
+     - not measured
+     - register port and muon lane repairs; muon list 3's read data under 140 ps at global route with planned repeaters; global route first stopped at a repair buffer in the channel left of ``u_part2`` (DPL-0036); a feed leg into ``u_part1`` at 350.3 ps at SS, and the wide-wire reroute of the final stage stopped on Rect Only markers, missing fill settings and SLVT fill; boundary skew by the tables 27.1, 26.2, 27.4 and 26.6 ps

@@ -8,32 +8,34 @@ The top level `ebr_top` is L-shaped and holds four instances of one hardened par
 
 ## Release 1.1 (in progress)
 
-Release 1.1 plans in the partition's flow three structures that the tools had grown on their own, and adds a testbench run for two mutants that survived release 1.0.
-Each FIFO entry's 65 registers are split by location into four leaves of at most 17 registers, each with a BUFx4f at its centre, under the entry's clock gate made an ICGx4, in place of the nine BUFx12 that the tree builder gave each entry.
-The scan enable gets a buffer tree planned by location (512 BUFx3, 32 BUFx6f, 2 BUFx12), and the inverters behind the broadcast registers are made INVx3 before placement.
-The top keeps the kit's SLVT cells in its database, barred from synthesis and repair, so that its routed trim can also move a partition's clock branch earlier.
+Release 1.1's partition plans three structures that the tools had grown on their own: each FIFO entry's 65 registers in four leaves of at most 17, each under a BUFx4f, beneath the entry's clock gate made an ICGx4; a scan enable tree planned by location; and INVx3 behind the broadcast registers.
+Its top has two RTL repairs.
+The register port holds a request's fields from the edge that first samples `cfg_req` high until the transfer ends, so that a request cut off by `rst_cfg_n` is forwarded as sampled or not at all.
+The muon lane data register clears in reset with its valid flag, so that a lane that is not valid carries 0.
+The new run `resets_dropped` shows both, and it fails on the RTL before the repairs.
+The top's flow plans a repeater on each of muon list 3's read data nets, keeps the kit's SLVT cells for its routed boundary skew trim, and routes again with wide wires a net that a faster flavour cannot bring within the slew limit.
+The Liberty views of both levels now carry the 5% derate in their setup and hold arcs, on each clock.
 
-Run 019 (`make signoff` of commit `6838615`, and `4c9f2a6` from the top's steps on) built the partition and Revision B's partition, and both pass `signoff run` (SIGNOFF PASS).
-The top's final stage stopped: two pins behind muon list 3's memory came out at 372.0 and 379.6 ps at SS after routing, which the top's slew repair by threshold flavour cannot bring under the 320 ps limit.
-So neither revision's top was built, and the own checks and the hand-off were not run.
+Run 020 built every level from an empty `build/`, one step at a time, and the top's flow was mended four times on the way (the run's record in `runs/` gives the commits).
+The partition and Revision B's partition pass `signoff run` (SIGNOFF PASS), with the same figures as run 019.
+The top's final stage had not finished when this was written, so neither revision's top is signed off, and the own checks and the hand-off were not run on release 1.1.
 Release 1.1 is therefore **not built and not signed off**, and `signoff run --release` has not been run.
-Run 019 kept run 018's synthesis, floorplan and placement, so it is not a run from a clean checkout.
 
-| figure (partition, sign-off) | release 1.0 (run 017) | run 019 |
+| figure (partition, sign-off) | release 1.0 (run 017) | run 020 |
 |---|---|---|
 | utilization of the core, cells and banks | 58.1% (5,835.5 um2 of cells) | 54.9% (5,417.1 um2); Revision B 55.004%, over the target by 0.5 um2 |
-| clock buffers | 1,404 BUFx12, 327.5 um2 | 801 (480 BUFx4f, 321 BUFx12), 130.9 um2 |
-| scan enable buffers | 1,253, 177.7 um2 | 545, 49.8 um2 |
-| repair buffers | 1,732, 145.2 um2 | 921, 81.9 um2 |
-| hold buffers | 1,719, 173.2 um2 | 1,237, 125.2 um2 |
+| clock buffers | 1,404 BUFx12, 327.5 um2 | 801 (480 BUFx4f, 321 BUFx12), 130.9 um2 (run 019) |
 | clock latency, skew, port skew | 271.5 ps, 41.5 ps, 24.0 ps | 266.1 ps, 43.6 ps, 22.7 ps |
 | clock edge at TT (limit 60 ps) | 24.7 ps | 46.6 ps |
-| setup at SS, hold at FF | +4.3 ps, +3.0 ps | +46.9 ps, +2.3 ps |
-| power at TT (clock buffers) | 56.25 mW (3.60 mW) | 56.03 mW (3.53 mW) |
-| mutants | 28 of 30, 19 of 20 | 29 of 30, 20 of 20 |
-| skew across a partition boundary at SS | 30.4 ps (flat) | not measured; 23.2 to 36.5 ps by the routed trim's tables |
+| setup at SS, hold at FF | +4.3 ps, +3.0 ps | +46.9 ps, +2.3 ps; Revision B +48.2 ps, +4.2 ps |
+| power at TT | 56.25 mW | 56.03 mW |
+| mutants | 28 of 30, 19 of 20 | 29 of 30, 20 of 20; the top's 28 of 30, 19 of 20 |
+| skew across a partition boundary at SS | 30.4 ps (flat) | not measured by the flat check; 26.2 to 27.4 ps by the routed trim's tables |
 
-Run 019's record in `runs/` gives the figures of the unfinished top and what the boundary skew trim did with SLVT at hand.
+Open on the top, with their figures in run 020's record:
+
+- One feed leg into `u_part1` (`brd_data[220]`) routed to 350.3 ps at SS against the 320 ps limit, and 311.4 ps even from a BUFx6f. The final stage now routes such a net again with wide wires, and that stage had not passed when this was written.
+- The views' clock-to-output delays carry no derate (325.8 ps in the partition's view for `lane_select` at SS, 342.6 ps in derated timing of the routed partition). The setup and hold arcs of both levels are derated.
 
 ## Release 1.0
 
