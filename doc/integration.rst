@@ -7,7 +7,7 @@ The functions of the ports and the register map are given in the Lyttelton-EBR I
 
 This is release 1.0: the design that run 017 built with ``make signoff`` from a clean checkout of commit ``46d5f7d``, which rebuilt the layouts of runs 015 and 016 unchanged.
 These notes describe release 1.0, which is rebuilt from that commit, except where they name the flow of later commits.
-The flow at later commits builds release 1.1, whose partition passes sign-off in runs 019 and 020 and whose top had not passed its final stage in run 020, and these notes will follow it once it is built.
+The flow at later commits builds release 1.1, whose partition passes sign-off in runs 019 and 020 and whose top did not pass its final stage in run 020, and these notes will follow it once it is built.
 The views that the flow writes now carry the derate in their setup and hold arcs on both clocks (see Timing views and hand-off), and release 1.0's top views do not.
 The design is not signed off.
 Every level of both revisions passes sign-off in run 017, and the project's flat timing across the hierarchy passes, but two of the project's own targets stay missed: skew across a partition boundary (30.4 ps at SS against 30 ps) and the partition's utilization (58.1% against 50 to 55%).

@@ -31,8 +31,8 @@ It is therefore not one ``make signoff`` from a clean checkout.
      - 15:33
      - each stopped in the new reroute (below)
    * - top, sixth attempt from the final stage
-     - @@TOP_END@@
-     - @@TOP_RESULT@@
+     - 15:56
+     - stopped at the reroute's slew check, 362.6 ps (below)
 
 The top's sign-off, Revision B's top, its sign-off, the hand-off and the own checks were not run in this session.
 
@@ -149,7 +149,13 @@ The reroute stopped three times, each after about 25 minutes of detailed routing
 
 The fourth attempt ran beside a copy that routed the leg again without the wide rule, and both reached 0 markers before the fill stopped them, so neither got as far as its slew check.
 
-@@SIXTH@@
+The sixth attempt routed the leg again with double width and spacing on M3, M6 and M7, reached 0 markers, put the fill back, and its slew check stopped the stage::
+
+    u_part1/brd_data[220]                 310.00  362.55  -52.55 (VIOLATED)
+    [ERROR FLW-0879] 1 pins within 10 ps of the 320 ps slew limit at SS after the nets were routed again
+
+The leg came out slower than before (350.3 ps), so wide wires on those layers do not mend it, and the router left its vertical run on a layer of default width or took a longer way.
+The next step is the feed's own arrangement: the legs that climb furthest up the feed are driven from its foot, 88 um and more from their pins, in a channel without rows, and none of this was tried.
 
 Boundary skew
 -------------
@@ -216,7 +222,7 @@ Not checked
 -----------
 
 - The top of either revision was not finished in this session, so its sign-off, the flat timing, scan shift and four-state checks of the top, the targets and the hand-off did not run on release 1.1.
-- The wide-wire reroute has not yet brought a feed leg under the limit in a finished run.
+- The wide-wire reroute did not bring the feed leg under the limit (362.6 ps in the sixth attempt).
 - The views' clock-to-output arcs carry no derate (above).
 - Revision B's partition stays at 55.004% of the core, 0.5 um2 over the target.
 - This is not one ``make signoff`` from a clean checkout.

@@ -316,10 +316,10 @@ A record of each run that decided something stands beside this table.
      - the same run; equivalence, scan and disturbance checks pass (138 cells added, none moved)
    * - 020
      - ebr_top
-     - detailed route; final stage stopped (five attempts)
+     - detailed route; final stage stopped (six attempts)
      - +24.2 ps after the trim in the flow's analysis
      - -0.9 ps after the trim in the flow's analysis, against the flow's 18 ps at the memories (8 ps in the constraints)
      - 0
      - 0 (router)
      - not measured
-     - register port and muon lane repairs; muon list 3's read data under 140 ps at global route with planned repeaters; global route first stopped at a repair buffer in the channel left of ``u_part2`` (DPL-0036); a feed leg into ``u_part1`` at 350.3 ps at SS, and the wide-wire reroute of the final stage stopped on Rect Only markers, missing fill settings and SLVT fill; boundary skew by the tables 27.1, 26.2, 27.4 and 26.6 ps
+     - register port and muon lane repairs; muon list 3's read data under 140 ps at global route with planned repeaters; global route first stopped at a repair buffer in the channel left of ``u_part2`` (DPL-0036); a feed leg into ``u_part1`` at 350.3 ps at SS, and the wide-wire reroute of the final stage stopped on Rect Only markers, missing fill settings and SLVT fill, and then read 362.6 ps on the leg; boundary skew by the tables 27.1, 26.2, 27.4 and 26.6 ps

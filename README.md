@@ -18,7 +18,7 @@ The Liberty views of both levels now carry the 5% derate in their setup and hold
 
 Run 020 built every level from an empty `build/`, one step at a time, and the top's flow was mended four times on the way (the run's record in `runs/` gives the commits).
 The partition and Revision B's partition pass `signoff run` (SIGNOFF PASS), with the same figures as run 019.
-The top's final stage had not finished when this was written, so neither revision's top is signed off, and the own checks and the hand-off were not run on release 1.1.
+The top's final stage did not pass, so neither revision's top is signed off, and the own checks and the hand-off were not run on release 1.1.
 Release 1.1 is therefore **not built and not signed off**, and `signoff run --release` has not been run.
 
 | figure (partition, sign-off) | release 1.0 (run 017) | run 020 |
@@ -34,7 +34,7 @@ Release 1.1 is therefore **not built and not signed off**, and `signoff run --re
 
 Open on the top, with their figures in run 020's record:
 
-- One feed leg into `u_part1` (`brd_data[220]`) routed to 350.3 ps at SS against the 320 ps limit, and 311.4 ps even from a BUFx6f. The final stage now routes such a net again with wide wires, and that stage had not passed when this was written.
+- One feed leg into `u_part1` (`brd_data[220]`) routed to 350.3 ps at SS against the 320 ps limit, and 311.4 ps even from a BUFx6f. The final stage routes such a net again with wide wires, but the rerouted leg read 362.6 ps, so the stage stops (FLW-0879).
 - The views' clock-to-output delays carry no derate (325.8 ps in the partition's view for `lane_select` at SS, 342.6 ps in derated timing of the routed partition). The setup and hold arcs of both levels are derated.
 
 ## Release 1.0
