@@ -154,7 +154,34 @@ The sixth attempt routed the leg again with double width and spacing on M3, M6 a
     u_part1/brd_data[220]                 310.00  362.55  -52.55 (VIOLATED)
     [ERROR FLW-0879] 1 pins within 10 ps of the 320 ps slew limit at SS after the nets were routed again
 
-The leg came out slower than before (350.3 ps), so wide wires on those layers do not mend it, and the router left its vertical run on a layer of default width or took a longer way.
+The leg came out slower than before (350.3 ps), so wide wires on those layers do not mend it.
+Its wires, summed by layer from the databases, show why: the routed leg is about 190 um long, twice the 88 um between the repeater and the pin, and both routes run about 100 um on M5, which keeps its width:
+
+.. list-table::
+   :header-rows: 1
+
+   * - route of ``u_part1_brd_data_220_feed_net``
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+   * - as routed (``6_1_fill.odb``)
+     - 19.0 um
+     - 38.4 um
+     - 29.8 um
+     - 99.6 um
+     - 2.8 um
+     - 0
+   * - routed again, wide on M3, M6 and M7
+     - 21.2 um
+     - 36.9 um
+     - 28.0 um
+     - 99.3 um
+     - 4.6 um
+     - 2.4 um
+
 The next step is the feed's own arrangement: the legs that climb furthest up the feed are driven from its foot, 88 um and more from their pins, in a channel without rows, and none of this was tried.
 
 Boundary skew
