@@ -99,9 +99,35 @@ proc place_feed_repeaters { } {
     # Under the foot, lowest pins nearest the hub, 16 um to either side of it but no nearer than
     # 16 um to the notch. The notch and the feed bring no strap to the rows beside their corner,
     # and repeaters there took VSS to 2.26% (run 012).
-    lassign [notch_box] notch_x
-    set area [list [expr { $feed_x1 - [dbu 16.0] }] [expr { $feed_y1 - [dbu 30.0] }] \
+    lassign [notch_box] notch_x notch_y
+    set depth [dbu 30.0]
+    set area [list [expr { $feed_x1 - [dbu 16.0] }] [expr { $feed_y1 - $depth }] \
       [expr { min($feed_x2 + [dbu 16.0], [dbu $notch_x] - [dbu 16.0]) }] [expr { $feed_y1 - [dbu 3.0] }]]
+    # The part of a foot beside the notch that the repeaters leave holds no cell. Sectors 0 to 2
+    # enter at the notch's lower corner and their wires run left across that part; with the
+    # sector registers and their hold buffers there (57% of its rows), the legs to u_part1
+    # turned up to 25 um down and back, and one routed 190 um for the 88 um to its pin (run 020).
+    if { $feed_x2 >= [dbu $notch_x] && [lindex $area 2] < $feed_x2 } {
+      set keep_out [list [lindex $area 2] [expr { $feed_y1 - $depth }] $feed_x2 $feed_y1]
+      # the row end caps stay outside, since the placement checks count a fixed cell in a
+      # blockage as out of its row
+      lassign $keep_out kx1 ky1 kx2 ky2
+      foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if { [$inst isFixed] && [$box xMax] > $kx1 && [$box xMin] < $kx2 &&
+             [$box yMax] > $ky1 && [$box yMin] < $ky2 } {
+          if { [$box xMin] + [$box xMax] < $kx1 + $kx2 } {
+            set kx1 [expr { max($kx1, [$box xMax]) }]
+          } else {
+            set kx2 [expr { min($kx2, [$box xMin]) }]
+          }
+        }
+      }
+      set keep_out [list $kx1 $ky1 $kx2 $ky2]
+      odb::dbBlockage_create $block {*}$keep_out
+      utl::info FLW 766 [format "%s: no cells in %.2f %.2f %.2f %.2f at the feed's foot" \
+        [$partition getName] {*}[lmap value $keep_out { um $value }]]
+    }
     place_in_rows $repeaters_here $area
     lappend repeaters {*}$repeaters_here
     set count [llength $repeaters_here]
