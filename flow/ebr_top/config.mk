@@ -108,7 +108,7 @@ export POST_GLOBAL_ROUTE_TCL = flow/ebr_top/global_route.tcl
 export POST_FILLCELL_TCL = flow/ebr_partition/fill.tcl
 
 # Slew repair on the routed top where its extracted wires leave a data pin within 10 ps of the
-# 320 ps limit at SS, by the driver's flavour and then by wide wires, ahead of the final report
+# 320 ps limit at SS, by the driver's flavour, ahead of the final report
 export PRE_FINAL_REPORT_TCL = flow/ebr_top/final_eco.tcl
 
 # project files by the step that reads them first; the partition's views, scan chains and
@@ -125,7 +125,6 @@ stamp_files.4_1_cts = flow/ebr_top/clock_tree.tcl flow/ebr_top/cts_repair.tcl fl
 stamp_files.5_1_grt = flow/ebr_top/band_repeaters.tcl flow/ebr_top/global_route.tcl
 stamp_files.5_3_fillcell = flow/ebr_partition/fill.tcl
 stamp_files.6_1_fill = flow/ebr_top/final_eco.tcl flow/lib/flavour_eco.tcl flow/ebr_top/slew_eco.tcl \
-  flow/ebr_top/reroute_eco.tcl flow/ebr_top/slew_check.tcl \
   flow/ebr_top/clock_trim.tcl flow/ebr_top/partition_clocks.tcl $(PARTITION_VIEWS)/ebr_partition_slow_insertion.txt
 stamp_files.6_1_merged = $(ADDITIONAL_GDS)
 include flow/lib/stamps.mk

@@ -75,22 +75,14 @@ foreach entry $violators {
   utl::info FLW 835 "$name: $slew at SS, driver [$driver getName] made a $faster"
 }
 
-# Pins that a faster flavour leaves within the margin have their nets routed again with wires of
-# double width and spacing in the final report's session (flow/ebr_top/reroute_eco.tcl). On run
-# 020's top a feed leg into u_part1 read 350.3 ps, and 311.4 ps even from a BUFx6f, since its
-# wire holds most of the delay.
-set reroute {}
-foreach entry [slew_eco_violators] {
-  lassign $entry name slew
-  set net [[sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]] getName]
-  if { $net ni $reroute } {
-    lappend reroute $net
-  }
-  utl::info FLW 836 "$name: $slew at SS after the swaps, its net $net to be routed again with wide wires"
+# A pin that a faster flavour leaves within the margin stops the stage. On run 020's top a feed
+# leg into u_part1 read 350.3 ps, 311.4 ps even from a BUFx6f, and 362.6 ps once routed again
+# with wide wires, since its wire held most of the delay; its cure was in the placement round the
+# feed's foot (run 021).
+set left [slew_eco_violators]
+if { [llength $left] > 0 } {
+  utl::error FLW 836 "[llength $left] pins still within the margin of the slew limit at SS: $left"
 }
-set stream [open $::env(RESULTS_DIR)/6_reroute_nets.txt w]
-puts -nonewline $stream [join $reroute "\n"]
-close $stream
 # hold through the faster drivers
 foreach inst $swapped {
   foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
@@ -103,4 +95,4 @@ foreach inst $swapped {
   }
 }
 flavour_eco_write [concat $clock_trim_swapped $swapped]
-utl::info FLW 838 "[llength $swapped] drivers swapped to a faster flavour, [llength $reroute] nets to be routed again"
+utl::info FLW 838 "[llength $swapped] drivers swapped to a faster flavour; slew at SS within $slew_eco_margin ps of the limit nowhere"
