@@ -7,7 +7,8 @@ The functions of the ports and the register map are given in the Lyttelton-EBR I
 
 This is release 1.0: the design that run 017 built with ``make signoff`` from a clean checkout of commit ``46d5f7d``, which rebuilt the layouts of runs 015 and 016 unchanged.
 These notes describe release 1.0, which is rebuilt from that commit, except where they name the flow of later commits.
-The flow at later commits builds release 1.1, whose partition passes sign-off in runs 019 and 020 and whose top did not pass its final stage in run 020, and these notes will follow it once it is built.
+The flow at later commits builds release 1.1: its partition passes sign-off in runs 019 and 020, and both revisions of its top in run 021, built one step at a time on one build rather than by one ``make signoff`` from a clean checkout, and these notes will follow release 1.1 once it is built that way.
+Release 1.1's top keeps the part of the strip's foot beside the notch free of cells, and its routed trim moves the top's boundary leaves before the partitions' branches (Lyttelton-EBR Specification, sections Floorplan and Clock tree); its figures are in run 021's record.
 The views that the flow writes now carry the derate in their setup and hold arcs on both clocks (see Timing views and hand-off), and release 1.0's top views do not.
 The design is not signed off.
 Every level of both revisions passes sign-off in run 017, and the project's flat timing across the hierarchy passes, but two of the project's own targets stay missed: skew across a partition boundary (30.4 ps at SS against 30 ps) and the partition's utilization (58.1% against 50 to 55%).
@@ -772,11 +773,11 @@ Sign-off items stand with their figures and causes in the sign-off configuration
      - figure
      - run
    * - skew across a partition boundary
-     - 30.4 ps at SS against 30 ps, between ``u_broadcast.brd_data[358]`` and ``u_part0``'s register of that bit; 28.4 ps at FF passes. The top aims each partition's clock branch with the views' tables of the clock arrival at the port registers and trims it by flavour once routed, but ``u_part0``'s branch routed 8.2 ps later than its aim, and with LVT and RVT alone the trim only makes a branch later (60.2 ps in run 015). No aim can bring a partition under 26.4 ps by the tables, since the 384 broadcast registers are clocked over 34.0 ps at SS and the partition's registers behind the broadcast bus over 18.8 ps; two trials in run 017 that narrowed the feed legs' detours and the broadcast registers' spread were not taken
-     - 016, 017
+     - 30.4 ps at SS against 30 ps, between ``u_broadcast.brd_data[358]`` and ``u_part0``'s register of that bit; 28.4 ps at FF passes. The top aims each partition's clock branch with the views' tables of the clock arrival at the port registers and trims it by flavour once routed, but ``u_part0``'s branch routed 8.2 ps later than its aim, and with LVT and RVT alone the trim only makes a branch later (60.2 ps in run 015). No aim can bring a partition under 26.4 ps by the tables, since the 384 broadcast registers are clocked over 34.0 ps at SS and the partition's registers behind the broadcast bus over 18.8 ps; two trials in run 017 that narrowed the feed legs' detours and the broadcast registers' spread were not taken. Release 1.1's top passes: its routed trim also moves the leaf buffers of the top's boundary registers, and the flat check reads 27.3 ps at SS and 18.7 ps at FF (27.2 ps and 17.6 ps with Revision B's partition)
+     - 016, 017, 021
    * - partition utilization
-     - 58.1% after routing against 50 to 55%
-     - 015, 017
+     - 58.1% after routing against 50 to 55%; release 1.1's partition reads 54.9% and passes, and Revision B's 55.004%
+     - 015, 017, 020
    * - repair on the extracted routed wires
      - only by threshold flavour: a repair stage on each routed level swaps cells to another flavour of the same footprint (two registers of the partition for hold, three drivers of the top for slew); a hold buffer's route with the other wires kept did not converge, and repair buffers on the routed top broke its routing in run 010
      - 010, 015

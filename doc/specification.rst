@@ -337,7 +337,9 @@ The channels between partitions are 11.87 um and 11.98 um wide.
 The channels and strips carry only wires, and long top nets stay on M4 to M7 with repeaters in the hub and the bands.
 Each partition feed is 439 nets (397 broadcast, 23 register bus, 19 clock, reset and test).
 Every broadcast input of ``u_part0`` and ``u_part1`` has a BUFx4f repeater at the foot of its feed, in the hub's rows within 16 um to either side of the feed, 3 to 30 um below it and at least 16 um from the notch.
-The repeaters are placed with the pins and held through global placement, and the wire from each repeater to its pin is kept from repair, so that it runs straight up the feed (at most about 105 um).
+The rest of the foot of the strip to ``u_part1``, from those repeaters to the notch and 30 um deep, holds no cell (a placement blockage), since sectors 0 to 2 enter beside it at the notch's corner and their wires cross it: with the sector registers and their hold buffers in it, 57% of its rows used, one leg routed 190 um for the 88 um to its pin and reached 350.3 ps at SS (run 020).
+The repeaters are placed with the pins and held through global placement, and the wire from each repeater to its pin is kept from repair.
+In run 021 the legs into ``u_part0`` route 144 um at most, and those into ``u_part1``, which turn from the repeaters left of the strip into it, up to 186 um, 171 of the 397 over 1.3 times the distance between their ends; the worst reaches 295.8 ps at SS against 320 ps.
 Repair had placed its own buffers on rows at the far end of the strip to ``u_part1``, and in run 010 a broadcast wire into ``u_part0`` ran 343 um round ``u_part1`` and reached its pin with a 733.7 ps edge.
 
 .. list-table::
@@ -426,6 +428,9 @@ The estimates ordered run 015's four branches unlike the routed ones (the wire b
 With LVT and RVT alone that trim moves a branch only later, by 9 to 12 ps a cell, so a branch that routes later than its aim stayed as it was: in run 016 the branches came 4.8 to 13.2 ps later than estimated, and ``u_part0`` ended 0.4 ps over the limit, and in run 017 it stood 8.2 ps later than its centre (30.4 ps at SS).
 The top's database and repair corners therefore also hold the kit's SLVT cells, which the don't-use list bars from synthesis and every repair, so that the trim can move a branch earlier too, by about 7 ps a cell.
 On run 017's routed top that trim takes one branch buffer of ``u_part0`` to SLVT and its worst boundary skew by the tables from 34.6 to 27.7 ps.
+No branch shift narrows the spread of the top's own boundary registers, and on run 021's routed top the broadcast registers' clock arrivals spread over 48.3 ps at SS, which left every partition at 33.9 ps or more.
+The trim therefore first moves the leaf buffers of the top's boundary registers, one flavour at a time: the leaf of the latest register faster or that of the earliest slower, whichever narrows the worst partition more, within the same setup and hold floors.
+On run 021's top it moved 15 leaves (4 to SLVT, 11 to RVT) and two branch buffers, and the project's flat check reads 27.3 ps at SS and 18.7 ps at FF across the boundaries.
 The clock leaves right of ``u_part3``, which clock the muon lane registers of group 3, hang on one BUFx12 under ``u_part3``, halfway along it.
 That repeater is fed through a tap beside the driver of the tree net that brings those registers nearest the mean clock arrival of the port registers, and the tap's wire is kept from repair.
 In run 010 the tree builder's net to them ran 186 um under ``u_part3`` and reached their leaves 88 ps after its driver, and those registers stood 55.8 ps after the port registers' mean against the 47.2 ps port skew limit.

@@ -323,3 +323,30 @@ A record of each run that decided something stands beside this table.
      - 0 (router)
      - not measured
      - register port and muon lane repairs; muon list 3's read data under 140 ps at global route with planned repeaters; global route first stopped at a repair buffer in the channel left of ``u_part2`` (DPL-0036); a feed leg into ``u_part1`` at 350.3 ps at SS, and the wide-wire reroute of the final stage stopped on Rect Only markers, missing fill settings and SLVT fill, and then read 362.6 ps on the leg; boundary skew by the tables 27.1, 26.2, 27.4 and 26.6 ps
+   * - 021
+     - ebr_top
+     - GDS, full sign-off (PASS)
+     - +32.3 ps / 0 at sign-off
+     - +3.4 ps at sign-off
+     - 0
+     - 0 (router), 0 beyond stock (sign-off), LVS pass
+     - 54.4% of the L routed
+     - the part of the strip's foot beside the notch kept free of cells: worst feed leg into ``u_part1`` 295.8 ps at SS (350.3 ps in run 020); the top's boundary leaves trimmed by flavour before the branches, boundary skew by the tables 29.2, 28.2, 28.7 and 30.5 ps; flat boundary skew 27.3 ps at SS and 18.7 ps at FF (passes), flat timing +38.2 ps and +2.3 ps; own checks and hand-off pass
+   * - 021
+     - ebr_top_b
+     - GDS, full sign-off (PASS)
+     - +32.8 ps / 0 at sign-off
+     - +3.4 ps at sign-off
+     - 0
+     - 0 (router), 0 beyond stock (sign-off), LVS pass
+     - 54.4% of the L routed
+     - the same top with Revision B's partition merged in; flat boundary skew 27.2 ps at SS and 17.6 ps at FF (passes)
+   * - 021 (B)
+     - ebr_top
+     - GDS (trial, no sign-off)
+     - not kept
+     - not kept
+     - 0
+     - 0 (router)
+     - not measured
+     - the same keep-out with the feed repeaters below the notch's edge: no slew miss, but the broadcast registers spread and the boundary skew stood at 54.9 ps before the trim; not taken

@@ -29,31 +29,31 @@ ebr_partition_b,timed_endpoints,52072
 ebr_partition_b,wire_length_um,253849
 ebr_top,bench_first_slot_cycles,11
 ebr_top,bench_objects_per_cycle,6
-ebr_top,cell_area_um2,3944.36
+ebr_top,cell_area_um2,3889.96
 ebr_top,core_area_um2,141171
 ebr_top,die_area_um2,142899
 ebr_top,excepted_endpoints,1592
 ebr_top,exceptions,30
-ebr_top,hold_slack_ns,0.004641
+ebr_top,hold_slack_ns,0.00341
 ebr_top,max_delays_ns,1.556
 ebr_top,period_ns,0.943
-ebr_top,power_mw,273.656
-ebr_top,setup_slack_ns,0.032395
-ebr_top,synth_cells,22222
+ebr_top,power_mw,272.559
+ebr_top,setup_slack_ns,0.032293
+ebr_top,synth_cells,21699
 ebr_top,timed_endpoints,27475
-ebr_top,wire_length_um,499227
+ebr_top,wire_length_um,491872
 ebr_top_b,bench_first_slot_cycles,11
 ebr_top_b,bench_objects_per_cycle,6
-ebr_top_b,cell_area_um2,3944.36
+ebr_top_b,cell_area_um2,3889.96
 ebr_top_b,core_area_um2,141171
 ebr_top_b,die_area_um2,142899
 ebr_top_b,excepted_endpoints,1592
 ebr_top_b,exceptions,30
-ebr_top_b,hold_slack_ns,0.004641
+ebr_top_b,hold_slack_ns,0.00341
 ebr_top_b,max_delays_ns,1.556
 ebr_top_b,period_ns,0.943
-ebr_top_b,power_mw,273.747
-ebr_top_b,setup_slack_ns,0.032395
-ebr_top_b,synth_cells,22222
+ebr_top_b,power_mw,272.648
+ebr_top_b,setup_slack_ns,0.032838
+ebr_top_b,synth_cells,21699
 ebr_top_b,timed_endpoints,27475
-ebr_top_b,wire_length_um,499227
+ebr_top_b,wire_length_um,491872

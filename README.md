@@ -4,38 +4,49 @@ Lyttelton-EBR is the event-buffer router of a collider Level-1 correlator chip, 
 It takes six sector streams of 64-bit objects and one muon stream, assigns every object to the eta-phi regions whose programmed bounds it falls in, buffers each region's objects for one event in double-buffered two-port SRAM banks, and sends each region's event on four lanes in a fixed 64-cycle slot.
 The top level `ebr_top` is L-shaped and holds four instances of one hardened partition, `ebr_partition`, each of which owns two of the eight regions.
 
-<img src="runs/images/016_top_routed.png" width="640" alt="routed top level of release 1.0, M2 to M7: four partitions, the hub with the muon memories, and the notch at the top right">
-
 ## Release 1.1 (in progress)
+
+<img src="runs/images/021_top_routed.png" width="640" alt="routed top level of run 021, M2 to M7: four partitions, the hub with the muon memories, and the notch at the top right">
 
 Release 1.1's partition plans three structures that the tools had grown on their own: each FIFO entry's 65 registers in four leaves of at most 17, each under a BUFx4f, beneath the entry's clock gate made an ICGx4; a scan enable tree planned by location; and INVx3 behind the broadcast registers.
 Its top has two RTL repairs.
 The register port holds a request's fields from the edge that first samples `cfg_req` high until the transfer ends, so that a request cut off by `rst_cfg_n` is forwarded as sampled or not at all.
 The muon lane data register clears in reset with its valid flag, so that a lane that is not valid carries 0.
 The new run `resets_dropped` shows both, and it fails on the RTL before the repairs.
-The top's flow plans a repeater on each of muon list 3's read data nets, keeps the kit's SLVT cells for its routed boundary skew trim, and routes again with wide wires a net that a faster flavour cannot bring within the slew limit.
-The Liberty views of both levels now carry the 5% derate in their setup and hold arcs, on each clock.
+The top's flow plans a repeater on each of muon list 3's read data nets, keeps the part of the strip's foot beside the notch free of cells so that the feed legs into `u_part1` keep within the slew limit, and keeps the kit's SLVT cells for its routed boundary skew trim, which now moves the leaf buffers of the top's boundary registers before the partitions' branches.
+The Liberty views of both levels carry the 5% derate in their setup and hold arcs, on each clock.
 
-Run 020 built every level from an empty `build/`, one step at a time, and the top's flow was mended four times on the way (the run's record in `runs/` gives the commits).
-The partition and Revision B's partition pass `signoff run` (SIGNOFF PASS), with the same figures as run 019.
-The top's final stage did not pass, so neither revision's top is signed off, and the own checks and the hand-off were not run on release 1.1.
-Release 1.1 is therefore **not built and not signed off**, and `signoff run --release` has not been run.
+Run 020 built the partition and Revision B's partition from an empty `build/`, and run 021 built the top on that build from global placement on (the runs' records in `runs/` give the commits).
+Every level of both revisions passes `signoff run` (SIGNOFF PASS): the partition (28 checks), Revision B's partition (29), the top (29) and Revision B's top (29).
+The project's flat timing passes on both tops, and its check of the skew across the partition boundaries passes for the first time: 27.3 ps at SS and 18.7 ps at FF on the top, 27.2 ps and 17.6 ps on Revision B's top, against 30 ps.
+`make own-checks` passes (OWN CHECKS PASS), Revision B's own checks fail only on its partition's utilization, and `make handoff` wrote both revisions of both levels (HANDOFF PASS, 61 files), with the top's views derated in their setup and hold arcs.
+Release 1.1 is **not declared**: it was built one step at a time on one build, not by one `make signoff` from a clean checkout, Revision B's partition uses 55.004% of its core against 55%, and `signoff run --release` has not been run.
 
-| figure (partition, sign-off) | release 1.0 (run 017) | run 020 |
+| figure (sign-off) | release 1.0 (run 017) | release 1.1 (runs 020 and 021) |
 |---|---|---|
-| utilization of the core, cells and banks | 58.1% (5,835.5 um2 of cells) | 54.9% (5,417.1 um2); Revision B 55.004%, over the target by 0.5 um2 |
-| clock buffers | 1,404 BUFx12, 327.5 um2 | 801 (480 BUFx4f, 321 BUFx12), 130.9 um2 (run 019) |
-| clock latency, skew, port skew | 271.5 ps, 41.5 ps, 24.0 ps | 266.1 ps, 43.6 ps, 22.7 ps |
-| clock edge at TT (limit 60 ps) | 24.7 ps | 46.6 ps |
-| setup at SS, hold at FF | +4.3 ps, +3.0 ps | +46.9 ps, +2.3 ps; Revision B +48.2 ps, +4.2 ps |
-| power at TT | 56.25 mW | 56.03 mW |
-| mutants | 28 of 30, 19 of 20 | 29 of 30, 20 of 20; the top's 28 of 30, 19 of 20 |
-| skew across a partition boundary at SS | 30.4 ps (flat) | not measured by the flat check; 26.2 to 27.4 ps by the routed trim's tables |
+| partition: utilization of the core | 58.1% (5,835.5 um2 of cells) | 54.9% (5,417.1 um2); Revision B 55.004%, over the target by 0.5 um2 |
+| partition: clock buffers | 1,404 BUFx12, 327.5 um2 | 801 (480 BUFx4f, 321 BUFx12), 130.9 um2 (run 019) |
+| partition: clock latency, skew, port skew | 271.5 ps, 41.5 ps, 24.0 ps | 266.1 ps, 43.6 ps, 22.7 ps |
+| partition: clock edge at TT (limit 60 ps) | 24.7 ps | 46.6 ps |
+| partition: setup at SS, hold at FF | +4.3 ps, +3.0 ps | +46.9 ps, +2.3 ps; Revision B +48.2 ps, +4.2 ps |
+| partition: power at TT | 56.25 mW | 56.03 mW |
+| top: setup at SS, hold at FF | +32.4 ps, +4.6 ps | +32.3 ps, +3.4 ps; Revision B +32.8 ps, +3.4 ps |
+| top: worst data slew at SS (limit 320 ps) | not kept | 295.8 ps, at `u_part1/brd_data[319]` |
+| top: static drop (limit 2%) | 1.65% | 1.53% (VDD), 1.50% (VSS) |
+| top: port skew at SS, clock edge at TT | 26.2 ps, 25.3 ps | 22.7 ps, 33.1 ps |
+| top: power at TT | 273.7 mW | 272.6 mW |
+| skew across a partition boundary at SS (flat, limit 30 ps) | 30.4 ps | 27.3 ps (Revision B 27.2 ps); 18.7 ps at FF |
+| flat timing: setup at SS, hold at FF | +4.3 ps, +3.9 ps | +38.2 ps, +2.3 ps |
+| mutants | 28 of 30, 19 of 20 at each level | partition 29 of 30, 20 of 20 (Revision B 29 of 30, 19 of 20); top 28 of 30, 19 of 20 (Revision B 27 of 30, 18 of 20) |
 
-Open on the top, with their figures in run 020's record:
+Open, with their figures in the runs' records:
 
-- One feed leg into `u_part1` (`brd_data[220]`) routed to 350.3 ps at SS against the 320 ps limit, and 311.4 ps even from a BUFx6f. The final stage routes such a net again with wide wires, but the rerouted leg read 362.6 ps, so the stage stops (FLW-0879).
+- Revision B's partition uses 55.004% of its core, 0.5 um2 over the target.
+- The feed legs into `u_part1` still route about twice the distance between their ends (40.7 mm for the 397 legs); the worst reads 295.8 ps at SS, 24 ps inside the limit.
 - The views' clock-to-output delays carry no derate (325.8 ps in the partition's view for `lane_select` at SS, 342.6 ps in derated timing of the routed partition). The setup and hold arcs of both levels are derated.
+- Revision B's mutation check leaves mutants alive in the bank arbiter that it changes (11, 100 and 108 at the top, 104 at the partition), listed in the verification notes without a better test yet.
+
+The final stage's wide-wire reroute (`eco/retired/reroute_eco.tcl` and `eco/retired/slew_check.tcl`), which run 020 tried on the feed leg and which read 362.6 ps, is no longer part of the flow; it runs from `flow/ebr_top/` at commit `4d57d95`.
 
 ## Release 1.0
 
@@ -52,7 +63,7 @@ Its ECO places each `owed` flop as an SDFHx4: it routes without violations and p
 
 Figures come from the run named in `runs/` at the commit that recorded it.
 Run 017 rebuilt the layouts of runs 015 and 016 unchanged from a clean checkout, and the figures marked 017 are its own readings.
-The table describes release 1.0; run 019's partition figures stand in the table of release 1.1 above, and its top has none.
+The table describes release 1.0; release 1.1's figures (runs 020 and 021) stand in its table above.
 
 | target | specification | measured | run |
 |---|---|---|---|
