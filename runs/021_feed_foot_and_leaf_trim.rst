@@ -75,7 +75,7 @@ Variant B moved the broadcast registers apart, and its boundary skew is out of r
 On variant A's routed top, sign-off reads the worst data slew at SS as 295.8 ps at ``u_part1/brd_data[319]`` (287.9 and 282.9 ps next), and ``u_part0``'s legs reach 210.4 ps at most (an own session on the extracted top).
 
 The blockage mended the worst legs but not the detours as a whole.
-The 397 legs into ``u_part1`` route 40.7 mm together (40.2 mm in run 020), 171 of them over 1.3 times the distance between their ends (168 in run 020), and the longest 186.1 um (219.7 um), with 140 um of it on M2 and M3.
+The 397 legs into ``u_part1`` route 40.6 mm together for the 29.8 mm between their ends (40.1 mm for 29.7 mm in run 020), 171 of them over 1.3 times their distance (168 in run 020), and the longest 186.1 um (219.7 um), with 140 um of it on M2 and M3.
 ``u_part0``'s legs route 144.3 um at most, and 9 of them over 1.3 times their distance.
 The margin on the leg slews is therefore 24 ps, and the cause of the detours, the legs' turn from a cluster left of the feed into it, stays.
 
@@ -184,4 +184,4 @@ Not checked
 -----------
 
 - This is not one ``make signoff`` from a clean checkout.
-- The legs into ``u_part1`` still route about twice the distance between their ends (above).
+- The legs into ``u_part1`` still route 1.36 times the distance between their ends in total, and one by one up to 3.6 times (124 um for 34 um, to ``brd_data[15]``) (above).

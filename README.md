@@ -42,7 +42,7 @@ Release 1.1 is **not declared**: it was built one step at a time on one build, n
 Open, with their figures in the runs' records:
 
 - Revision B's partition uses 55.004% of its core, 0.5 um2 over the target.
-- The feed legs into `u_part1` still route about twice the distance between their ends (40.7 mm for the 397 legs); the worst reads 295.8 ps at SS, 24 ps inside the limit.
+- The feed legs into `u_part1` still detour: 40.6 mm of wire for the 29.8 mm between the ends of the 397 legs, 171 of them over 1.3 times their distance; the worst reads 295.8 ps at SS, 24 ps inside the limit.
 - The views' clock-to-output delays carry no derate (325.8 ps in the partition's view for `lane_select` at SS, 342.6 ps in derated timing of the routed partition). The setup and hold arcs of both levels are derated.
 - Revision B's mutation check leaves mutants alive in the bank arbiter that it changes (11, 100 and 108 at the top, 104 at the partition), listed in the verification notes without a better test yet.
 
