@@ -3,7 +3,8 @@ Run 021: a cell-free foot for the strip to u_part1, and the top's boundary leave
 
 Run 021 built the top again on run 020's build, from global placement on, since the feed repeaters' script changed, and kept run 020's partition and Revision B's partition, whose inputs no change of this run touches.
 The two mendings of this run are in ``flow/ebr_top/feed_repeaters.tcl`` and ``flow/ebr_top/clock_trim.tcl``.
-The committed files differ from the ones that the run used in comments and in the nesting of one condition only: the committed feed repeater script places the same 794 repeaters at the same locations and orientations and makes the same blockage on run 020's placed database, and the committed trim gives the same swaps and the same log lines on run 021's routed top.
+The files that the run used differ from the committed ones in comments, in the nesting of one condition and in the trim's shared procedures, and the final stage still held the wide-wire reroute, which found no net.
+The committed flow then built the top once more from global placement on a copy of the same build (19:39): its DEF, netlist, constraints and flavour swaps are byte for byte the run's, and its SPEF and GDS differ only in their dates.
 It is not a run from a clean checkout, and the thread counts are the committed ones.
 
 .. list-table::
