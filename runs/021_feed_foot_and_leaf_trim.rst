@@ -24,7 +24,7 @@ It is not a run from a clean checkout, and the thread counts are the committed o
      - the trim brings the worst boundary skew by the tables from 33.9 to 30.5 ps (below)
    * - ``signoff run`` of variant A before the leaf trim, and of the trimmed top
      - 18:05
-     - both stopped by hand, the first near its end (every check but DRC passed) and the second after 12 minutes, since one command stopped both
+     - both stopped by hand, the first near its end (every check but DRC passed) and the second after about 6 minutes, since one command stopped both
    * - ``signoff run`` of the top and of Revision B's top (6 threads each, side by side)
      - 18:39
      - SIGNOFF PASS, 29 checks each
